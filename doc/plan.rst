@@ -1,0 +1,439 @@
+Echinus-A2A specification
+=========================
+
+Echinus-A2A is the attention-output all-to-all and projection block of the
+inference accelerator. Each accelerator carries two, one for each
+tensor-parallel link complex. A block has links to eight peer devices. It
+receives attention outputs (activations) from the peers, multiplies them by
+its shard of the output projection, and returns split-K partial sums to the
+device that owns each output column, where they are reduced and passed to
+local egress.
+
+The block is built in ASAP7 at a core clock of 1.125 GHz (888 ps) at the SS
+corner (0.63 V, 100 C) as two levels:
+
+============  ===============  ==================  ===========================
+level         module           instances           estimate
+============  ===============  ==================  ===========================
+partition     ``a2a_port``     ``u_port0`` to      22,000 cells
+                               ``u_port7``
+top           ``echinus_a2a``  one                 18,000 cells of own logic,
+                                                   14 SRAMs
+============  ===============  ==================  ===========================
+
+The signals, packets and registers seen from outside are specified in the
+interface document (Echinus-A2A interface). This document gives the data
+flow, the link protocol, the numerics, clocking, resets and the floorplan.
+
+Data flow
+---------
+
+Token slots and tiles
+~~~~~~~~~~~~~~~~~~~~~
+
+A token slot is 32 FP8 E4M3 activations from each of the eight source ports,
+four 64-bit words per port, so one slot holds K = 256 elements. Element ``k``
+of a slot (0 to 255) is byte ``k mod 8`` (bits ``8*(k mod 8)+7`` down to
+``8*(k mod 8)``) of word ``(k div 16) mod 4`` of the reorder bank
+``2*(k div 64) + ((k div 8) mod 2)``.
+
+A weight tile is 16 output columns by K = 256 FP8 E4M3 weights. The weight
+store has four 256x128 banks, taken as two pairs (banks 0 and 1 form pair 0,
+banks 2 and 3 form pair 1). Each pair holds two tiles (tile 0 in rows 0 to
+127, tile 1 in rows 128 to 255). Weight ``(k, j)`` of tile ``t`` (element
+``k``, column ``j``) is byte ``k mod 16`` of row ``128*t + 16*(k div 32) +
+j`` of bank ``2*pair + ((k div 16) mod 2)``. This layout does not depend on
+``ARRAY_WIDTH``.
+
+The array computes one dot product of ``ARRAY_WIDTH`` elements (AW, 8, 16
+or 32) every core cycle. For each token slot and each tile of the sweep, the
+sequencer walks ``256/AW`` chunks. Chunk ``c`` holds elements ``AW*c`` to
+``AW*c+AW-1`` of the slot and is held for 16 cycles, while the weights of
+columns 0 to 15 for the same elements stream past, one column a cycle. A
+slot and tile therefore take ``4096/AW`` cycles (256 at AW = 16) and give 16
+FP32 column sums, which form one reduction group of eight 64-bit words
+(column ``2w`` in bits 31:0 and ``2w+1`` in bits 63:32 of word ``w``).
+
+The sequencer reads each activation word once per slot and tile, ahead of
+the chunk that needs it, so the reorder banks see ``AW/8`` reads per 16
+cycles.
+
+Sweeps
+~~~~~~
+
+Software starts a sweep by writing the ``SWEEP`` register: the weight pair,
+the number of tiles (1 or 2) and the number of token slots (1 to 16). Up to
+two sweeps can be queued. The sequencer runs the sweeps in order. Within a
+sweep it takes the slots in ring order; for each slot it computes tile 0,
+then tile 1 when present, and releases the slot in all eight reorder banks
+when the last tile of that slot has been issued to the array. It starts a
+slot only when all 32 words of that slot are present in all eight banks, and
+it needs a reduction-group credit and PSUM queue space for the tile's owner
+(below). Consecutive slots, tiles and sweeps are issued without idle cycles
+when their data and credits are there.
+
+A tile's results go to its owner, given by ``OWNER_MAP``: a port number 0
+to 7, or 8 for this device. Every device of the complex runs the same sweep
+sequence, so the ``n``-th slot-and-tile result with a given owner lands in
+the same reduction group at the owner, whichever device computed it. The
+sequencer keeps one group counter for each owner (mod 64, the low five bits
+give the group) and increments it for each result sent to that owner.
+
+Reduction window
+~~~~~~~~~~~~~~~~
+
+The reduction window is a ring of 32 groups of eight 64-bit words, 256 words
+in two 128x64 banks (word address ``a = 8*group + word``; bank ``a mod 2``,
+row ``a div 2``). Every word has a contribution counter. Each contribution
+adds its two FP32 values into the stored word. The number of contributions
+that complete a word is ``CONTRIB`` (1 to 9).
+
+A contribution that finds the word's counter at zero uses +0 as the stored
+operand, whatever the bank or the forwarding registers hold. Stale sums left
+by a reset, a flush or power-up are therefore never added to a new result.
+
+The contribution that completes a word writes the finished sum back to the
+bank and marks the word complete. When all eight words of the oldest group
+in the ring are complete, the drain reads them in order and passes them to
+local egress as one ``SUM`` packet, and only then releases the group and
+clears its counters. A stalled ``m_axis`` therefore never loses a sum: it
+only delays releases, and the contributors run out of group credits.
+
+Pipeline
+^^^^^^^^
+
+A PSUM word enters the reduction unit from the ingress crossbar, one word a
+cycle at most. Its read-add-write loop takes five cycles:
+
+=====  ==========================================================================
+cycle  action
+=====  ==========================================================================
+1      bank read of the word; counter read
+2      operand select (bank, write-stage register, or last-written register),
+       zero when the counter is 0, exponent compare and alignment
+3      add (two FP32 adders, one for each half)
+4      normalize and round
+5      bank write, counter write
+=====  ==========================================================================
+
+A second access to the same word 3 cycles after the first takes its operand
+from the write-stage register, and one 4 cycles after from the last-written
+register, which holds the last written word and its address for one more
+cycle. An access 1 or 2 cycles after the first stalls the crossbar until the
+distance is 3, and counts as contention in ``RED_STALLS``. An access 5 or
+more cycles later reads the bank. The counters follow the same rule. On the
+crossbar, flits to one group are at least 3 words apart (a header and at
+least two payload words), so stalls do not occur in normal traffic.
+
+The SRAM model returns the old word when a read and a write to the same row
+fall on the same edge.
+
+Drain reads use the bank read port in cycles in which no PSUM word is
+issued. The crossbar's header cycles leave such cycles in every flit.
+
+Reorder windows
+~~~~~~~~~~~~~~~
+
+Each source port has a reorder bank of 32 slots of four words (word address
+``4*slot + word``) with a present bit for each word. ACT flits write words
+and set present bits. The sequencer releases a slot by clearing its four
+present bits, in ring order.
+
+Flow control
+~~~~~~~~~~~~
+
+Flow control has two levels. A flit enters a shared bus of the top only when
+its space at the destination is already reserved, so the crossbar and the
+egress buses never wait for a destination.
+
+Link credits, one pool for each traffic class, are sized by the receiving
+partition's RX buffer: 16 ACT flits and 4 PSUM flits. The classes never share
+buffer space.
+
+Window credits: the sender of DATA holds, for each peer, the count of free
+reorder slots at that peer for this device's source port. The sequencer
+holds, for each owner, the count of free reduction groups at the owner. A
+credit is taken when the slot or group is first written and returned when
+the receiver's release count passes it.
+
+Every flit header carries running counts, one bit wider than the pool they
+count, so that the difference of two counts is unambiguous and lost headers
+lose no credit:
+
+=================  ======  ===========================================
+count              modulo  counts
+=================  ======  ===========================================
+``act_freed``      32      ACT RX buffer entries freed
+``psum_freed``     8       PSUM RX buffer entries freed
+``slot_rel``       64      reorder slots of this source port released
+``group_rel``      64      reduction groups released
+=================  ======  ===========================================
+
+The sender's credit is ``pool - ((sent - last_seen) mod M)`` for a pool of
+``pool`` entries and a count modulo ``M``.
+
+Link protocol
+-------------
+
+Lanes and words
+~~~~~~~~~~~~~~~
+
+A port link has two lanes in each direction, each 32 data bits and a valid
+bit on its own forwarded clock. One 64-bit link word moves each core cycle:
+lane 0 carries bits 31:0 and lane 1 bits 63:32. A word with valid low is an
+idle word and is not written into the lane FIFO.
+
+A flit is four link words. Word 0 carries the header in bits 31:0 and the
+CRC in bits 63:32. Words 1 to 3 are payload. Payload words that the count
+does not cover are sent as zero and are covered by the CRC, but are neither
+written nor counted at the receiver.
+
+Header
+~~~~~~
+
+=======  =============  ======================================================
+bits     field          meaning
+=======  =============  ======================================================
+31:30    ``type``       1 ACT, 2 PSUM, 3 CREDIT (0 marks an ALIGN word)
+29:28    ``count``      payload words, 1 to 3 (0 for CREDIT)
+27:20    ``addr``       ACT: reorder address of the first word (bit 27 is 0);
+                        PSUM: reduction address of the first word;
+                        CREDIT: 0
+19:15    ``act_freed``  running count, mod 32
+14:12    ``psum_freed`` running count, mod 8
+11:6     ``slot_rel``   running count, mod 64
+5:0      ``group_rel``  running count, mod 64
+=======  =============  ======================================================
+
+An ACT flit never crosses a token slot's four words, and a PSUM flit never
+crosses a group's eight words, so a slot is sent as 3 + 1 words and a group
+as 3 + 3 + 2.
+
+CRC
+~~~
+
+The CRC is CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFFFFFF, final complement) over 28 bytes: the header's four bytes
+and then the payload words 1 to 3, each byte in little-endian order (bits 7:0
+first). It is the value that ``zlib.crc32`` gives for those bytes.
+
+ALIGN words
+~~~~~~~~~~~
+
+ALIGN words train a link after a reset, a lane reset, a CRC error or a
+window flush. They are link words, not flits. Bits 31:30 of lane 0 are 0,
+which no flit header has.
+
+=====  =======  ======================  =========================================
+lane   bits     field                   meaning
+=====  =======  ======================  =========================================
+0, 1   29:24    marker                  0x2A
+0, 1   23:20    ``seq``                 increments by one for each ALIGN word
+0      19       ``rx_aligned``          the sender's receiver is aligned
+0      18       ``win_flushed``         the sender's windows are flushed (below)
+0      17:13    ``act_free``            free ACT RX entries, 0 to 16
+0      12:8     ``act_freed``           running count
+0      7:5      ``psum_free``           free PSUM RX entries, 0 to 4
+0      4:2      ``psum_freed``          running count
+0      1:0      zero
+1      19:14    ``slot_rel``            running count
+1      13:8     ``group_rel``           running count
+1      7:0      zero
+=====  =======  ======================  =========================================
+
+Training
+~~~~~~~~
+
+A port in training sends only ALIGN words. Its receiver pops each lane FIFO
+alone until both heads are ALIGN words with the same ``seq``; a lane whose
+head is not an ALIGN word, or is behind the other (by ``seq``, mod 16), is
+popped. Once the heads match, the lanes are aligned and pop together.
+
+A port leaves training when its receiver is aligned, it has received at
+least 8 ALIGN words with ``rx_aligned`` set, and its own lane resets have
+been acknowledged. It loads its link credits from the last ALIGN word
+received: ``act_free`` and ``act_freed`` together, and ``psum_free`` and
+``psum_freed`` together. It also loads the last seen ``slot_rel`` and
+``group_rel`` (below). It then sends flits. The first word after the far
+end's last ALIGN word is a flit header, which starts flit framing.
+
+At a flit boundary, a word whose lane 0 has ``type`` 0 and the ALIGN
+marker means that the far end has returned to training. The receiver drops
+the port to training as well.
+
+Errors
+~~~~~~
+
+There is no replay. A flit with a bad CRC, or a header with an illegal type
+or count, is dropped and counted in ``CRC_ERRORS``, and no credit is
+returned for it. The port then returns to training, which realigns the
+lanes in case a flipped valid bit has slipped one lane by a word. After
+training, each receiver advertises its free space, that is the pool less
+the flits that it still holds.
+
+Data lost with a dropped flit leaves a reorder slot or a reduction word
+incomplete. The sequencer's watchdog sets ``STATUS.stalled`` when a slot or
+group waits longer than ``WATCHDOG`` cycles. Software then flushes the
+windows of every device of the complex.
+
+CREDIT flits and idles
+~~~~~~~~~~~~~~~~~~~~~~
+
+A CREDIT flit (header only, zero payload) is sent when a running count has
+changed since the last header sent, and no waiting flit can be sent now,
+that is, none has link credit. A port that has nothing else to send sends
+CREDIT flits at least once every 64 cycles, so that counts are refreshed
+even after a header has been lost.
+
+The TX framer sends one idle word (valid low on both lanes) at least once in
+every 2,048 cycles, so that a peer whose clock is up to 100 ppm faster
+cannot fill a lane FIFO. Otherwise, a port in the link state sends a flit
+word every cycle.
+
+Windows across a reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Window counts and ring positions survive a lane reset and a retrain. They do
+not survive a device reset or a window flush, and a running peer must then
+not use the counts that it holds. Each port therefore keeps a flag
+``win_flushed``, set by ``rst_n`` and by a window flush, and reports it in
+its ALIGN words. When training completes:
+
+===================  ==================  ===========================================
+own ``win_flushed``  far ``win_flushed``  result
+===================  ==================  ===========================================
+0                    0                   counts kept; ACT and PSUM flits flow
+1                    1                   both ends restart at zero: credits full,
+                                         last seen counts 0; flag cleared; flits
+                                         flow
+0                    1                   ACT and PSUM flits held (``STATUS``
+                                         shows ``peer_flushed``) until this
+                                         device is flushed as well
+1                    0                   ACT and PSUM flits held until the far
+                                         end is flushed
+===================  ==================  ===========================================
+
+A held port still carries CREDIT flits. A flush retrains every port, so two
+flushed ends meet in training.
+
+Window flush
+~~~~~~~~~~~~
+
+Writing ``FLUSH`` discards all window state of the device: every reorder
+slot and present bit, every reduction counter and completion bit, the
+sequencer and its queued sweeps, the ring positions and group counters, and
+the DATA and PSUM queues of ``port_egress``. It sets ``win_flushed`` on all
+eight ports and retrains them. It leaves the registers, the weight store and
+the link credits alone. It also ends the decoder's discard state.
+
+Host ordering rules
+~~~~~~~~~~~~~~~~~~~
+
+The hosts keep the windows from deadlocking across devices:
+
+* Every WEIGHT packet of a sweep is sent before that sweep's DATA.
+* A sweep uses at most 16 token slots, half of each window, so that the
+  next sweep's DATA can flow while the current one computes.
+* Each device runs the same sweeps, with the same owner map, in the same
+  order.
+
+Numerics
+--------
+
+FP8 E4M3 follows the OCP 8-bit floating point format: one sign bit, four
+exponent bits with a bias of 7, three mantissa bits, subnormals when the
+exponent field is 0, no infinities, and NaN for exponent and mantissa fields
+all ones (0x7F and 0xFF). The largest value is 448.
+
+Products are exact. The sum of the AW products of one chunk and one column
+is computed exactly in fixed point (units of 2^-18) and rounded once to FP32
+with round to nearest, ties to even. The result is added to the column's
+accumulator with an FP32 addition. A chunk containing a NaN product gives the
+canonical NaN 0x7FC00000, and a column sum that has taken a NaN stays NaN.
+An exact zero sum is +0.
+
+FP32 addition, in the array's accumulators and in the reduction unit, is
+IEEE 754 binary32 addition with round to nearest, ties to even, with these
+exceptions: subnormal inputs are taken as zero of the same sign, a subnormal
+result is returned as +0, any NaN input gives 0x7FC00000, and +Inf plus -Inf
+gives 0x7FC00000. An overflow gives an infinity of the result's sign. The sum
+of +0 and -0 is +0, and of -0 and -0 is -0.
+
+The accumulator of each column starts at +0 for each slot and tile.
+
+Registers and local packets
+---------------------------
+
+The interface document lists them. In short, the host reaches the registers
+only through CONFIG packets on ``s_axis``, the stream that also carries
+DATA and WEIGHT packets. So that a blocked DATA or WEIGHT packet can never
+hold back the status read and the flush that recover from it, the decoder
+has a wait limit (``WAIT_LIMIT``). A DATA or WEIGHT packet that has waited
+longer at the head of the stream puts the decoder into a discard state, in
+which it drops every DATA and WEIGHT packet, counts them in ``DISCARDED``,
+and still executes CONFIG packets, until a flush ends it.
+
+Clocks, modes and resets
+------------------------
+
+=================  ==================  =====================  ==========  ============================
+clock              partition port      top port               period      relation
+=================  ==================  =====================  ==========  ============================
+``core_clk``       ``core_clk``        ``core_clk``           888 ps      main
+rx lane clock      ``rx0_lclk``,       ``p<N>_rx<L>_lclk``    888 ps      asynchronous to all others
+                   ``rx1_lclk``
+tx forwarded       ``tx0_fclk``,       ``p<N>_tx<L>_fclk``    888 ps      generated from ``core_clk``
+clock              ``tx1_fclk`` (out)
+``scan_clk``       ``scan_clk``        ``scan_clk``           10 ns       shift mode only
+=================  ==================  =====================  ==========  ============================
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``scan_mode`` = 1, every flop on ``scan_clk`` through the clock mux at each
+domain root, ``scan_en`` free).
+
+``rst_n`` is synchronous to ``core_clk`` and active low. Every flop has a
+synchronous reset or none. Each rx lane domain has its own reset, made from
+``rst_n`` and the lane's reset bit in the port's ``CTRL`` register by
+``reset_sync``. The same bit resets the core side of the lane's FIFO. The
+lane's reset acknowledge is synchronized back into ``core_clk``, and the port
+stays in training until it has returned. A lane whose clock is absent never
+acknowledges, and ``PSTATUS`` shows it.
+
+================================  ==============================================
+reset                             effect
+================================  ==============================================
+``rst_n``                         everything: registers to their reset values,
+                                  windows flushed, links in training
+lane reset bit (port ``CTRL``)    that lane's capture flops and FIFO (both sides);
+                                  the port returns to training; window counts,
+                                  RX buffer contents and registers are kept
+================================  ==============================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axis_tready`` is low while ``rst_n`` is low and in the first cycle after
+it, and a port's ``ing_*`` and ``egr_*`` carry nothing while it trains.
+
+Clock gates (``clock_gate``) take an enable that includes the domain reset,
+so a synchronous reset always reaches registers behind a gate. The gate's
+test enable is ``scan_en``.
+
+Floorplan
+---------
+
+Partition: a 1:2 rectangle at 58 % starting utilization, about 104 um by
+52 um from the first synthesis. The north edge holds, from west to east, the
+pins of RX0, RX1, TX0 and TX1, 34 pins a lane on M5 with the lane clock in
+the middle of its group. The receive path runs down the west half and the
+transmit path up the east half. Capture flops and FIFO write sides sit in a
+region under their pins, launch flops likewise under theirs. The south edge
+holds ``ing_*`` under the west half, ``egr_*`` under the east half, and
+``core_clk`` at the centre. Signals and power use M1 to M6.
+
+Top: about 900 um by 150 um. The eight partitions stand in a row against the
+north edge with channels of at most 12 um. Each PHY port of the top is
+placed directly above its partition pin. Below each partition sit its
+``port_ingress``, ``port_egress`` and reorder bank. The centre, under
+partitions 3 and 4, holds the array with the weight banks two on each side,
+the sequencer, the reduction unit with its two banks, and the decoder. The
+AXI4-Stream ports and ``core_clk`` are at the centre of the south edge.
+Signals route to M7, and M8 and M9 carry the power mesh.
