@@ -1,0 +1,24 @@
+// Two-port 128x64 SRAM
+module sram_1r1w_128x64 (
+    input  logic        clk,
+    input  logic        ren,
+    input  logic [6:0]  raddr,
+    output logic [63:0] rdata,
+    input  logic        wen,
+    input  logic [6:0]  waddr,
+    input  logic [63:0] wdata
+);
+
+    fakeregfile_128x64 u_macro (
+        .rclk     (clk),
+        .ren_in   (ren),
+        .raddr_in (raddr),
+        .rdata_out(rdata),
+        .wclk     (clk),
+        .wen_in   (wen),
+        .waddr_in (waddr),
+        .wdata_in (wdata),
+        .wmask_in ({64{1'b1}})
+    );
+
+endmodule

@@ -1,0 +1,50 @@
+# echinus_a2a scan shift mode
+
+# Scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# TX forwarded clocks
+# In shift mode the clock mux at each partition's core_clk root passes scan_clk, which then leaves on tx_fclk.
+foreach port [get_ports {p*_tx*_fclk}] {
+    set name [get_name $port]
+    create_generated_clock -name $name -source [get_ports scan_clk] -divide_by 1 $port
+}
+
+# Clock margins
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM derates
+# The SRAM macros have a typical view only, so they carry 10 % in place of the corner's own spread.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# Mode
+# Shift mode selects scan_clk at every clock root. scan_en stays free so that shift and capture are both timed.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Tester ports
+set tester_inputs [get_ports {rst_n scan_en scan_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready p*_rx*_data[*] p*_rx*_valid}]
+set tester_outputs [get_ports {scan_out[*] s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_input_delay -clock scan_clk -max 2000 $tester_inputs
+set_input_delay -clock scan_clk -min 0 $tester_inputs
+set_output_delay -clock scan_clk -max 2000 $tester_outputs
+set_output_delay -clock scan_clk -min 0 $tester_outputs
+
+# TX lanes
+foreach port [get_ports {p*_tx*_fclk}] {
+    set name [get_name $port]
+    set lane [string range $name 0 end-5]
+    set_output_delay -clock $name -max 2000 [get_ports "${lane}_data[*] ${lane}_valid"]
+    set_output_delay -clock $name -min 0 [get_ports "${lane}_data[*] ${lane}_valid"]
+}
