@@ -1,0 +1,1293 @@
+// Echinus-A2A top testbench
+`timescale 1ns/1fs
+module echinus_a2a_tb;
+
+    localparam int SETS = 40;
+    localparam int EXACT_SET = 32;
+    localparam int REDUCE_GROUPS = 5;
+    localparam longint WATCHDOG_CYCLES = 40000;
+
+    typedef struct {
+        int          index;
+        logic [63:0] words [8];
+    } group_t;
+
+    // Vectors from tests/cases/gen_top_cases.py
+    logic [127:0] weight_image [1024];
+    logic [63:0]  act_image [SETS * 32];
+    logic [63:0]  expect_image [4 * SETS * 8];
+    logic [63:0]  reduce_image [REDUCE_GROUPS * 24];
+    logic [63:0]  flit_image [32];
+
+    // Clocks, reset and test inputs
+    real          period_ns = 0.888;
+    string        test_name = "sweep";
+    logic         core_clk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic         scan_clk = 1'b0;
+    logic         scan_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [7:0]   scan_in = '0;
+    logic [7:0]   scan_out;
+    longint       cycle = 0;
+    int           errors = 0;
+
+    // PHY lanes
+    logic         rx_lclk [8][2];
+    logic [31:0]  rx_data [8][2];
+    logic         rx_valid [8][2];
+    logic         tx_fclk [8][2];
+    logic [31:0]  tx_data [8][2];
+    logic         tx_valid [8][2];
+
+    // Local streams
+    logic [127:0] s_axis_tdata = '0;
+    logic         s_axis_tvalid = 1'b0;
+    logic         s_axis_tready;
+    logic         s_axis_tlast = 1'b0;
+    logic [127:0] m_axis_tdata;
+    logic         m_axis_tvalid;
+    logic         m_axis_tready = 1'b0;
+    logic         m_axis_tlast;
+
+    echinus_a2a dut (
+        .core_clk      (core_clk),
+        .rst_n         (rst_n),
+        .scan_clk      (scan_clk),
+        .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .p0_rx0_lclk   (rx_lclk[0][0]),
+        .p0_rx0_data   (rx_data[0][0]),
+        .p0_rx0_valid  (rx_valid[0][0]),
+        .p0_tx0_fclk   (tx_fclk[0][0]),
+        .p0_tx0_data   (tx_data[0][0]),
+        .p0_tx0_valid  (tx_valid[0][0]),
+        .p0_rx1_lclk   (rx_lclk[0][1]),
+        .p0_rx1_data   (rx_data[0][1]),
+        .p0_rx1_valid  (rx_valid[0][1]),
+        .p0_tx1_fclk   (tx_fclk[0][1]),
+        .p0_tx1_data   (tx_data[0][1]),
+        .p0_tx1_valid  (tx_valid[0][1]),
+        .p1_rx0_lclk   (rx_lclk[1][0]),
+        .p1_rx0_data   (rx_data[1][0]),
+        .p1_rx0_valid  (rx_valid[1][0]),
+        .p1_tx0_fclk   (tx_fclk[1][0]),
+        .p1_tx0_data   (tx_data[1][0]),
+        .p1_tx0_valid  (tx_valid[1][0]),
+        .p1_rx1_lclk   (rx_lclk[1][1]),
+        .p1_rx1_data   (rx_data[1][1]),
+        .p1_rx1_valid  (rx_valid[1][1]),
+        .p1_tx1_fclk   (tx_fclk[1][1]),
+        .p1_tx1_data   (tx_data[1][1]),
+        .p1_tx1_valid  (tx_valid[1][1]),
+        .p2_rx0_lclk   (rx_lclk[2][0]),
+        .p2_rx0_data   (rx_data[2][0]),
+        .p2_rx0_valid  (rx_valid[2][0]),
+        .p2_tx0_fclk   (tx_fclk[2][0]),
+        .p2_tx0_data   (tx_data[2][0]),
+        .p2_tx0_valid  (tx_valid[2][0]),
+        .p2_rx1_lclk   (rx_lclk[2][1]),
+        .p2_rx1_data   (rx_data[2][1]),
+        .p2_rx1_valid  (rx_valid[2][1]),
+        .p2_tx1_fclk   (tx_fclk[2][1]),
+        .p2_tx1_data   (tx_data[2][1]),
+        .p2_tx1_valid  (tx_valid[2][1]),
+        .p3_rx0_lclk   (rx_lclk[3][0]),
+        .p3_rx0_data   (rx_data[3][0]),
+        .p3_rx0_valid  (rx_valid[3][0]),
+        .p3_tx0_fclk   (tx_fclk[3][0]),
+        .p3_tx0_data   (tx_data[3][0]),
+        .p3_tx0_valid  (tx_valid[3][0]),
+        .p3_rx1_lclk   (rx_lclk[3][1]),
+        .p3_rx1_data   (rx_data[3][1]),
+        .p3_rx1_valid  (rx_valid[3][1]),
+        .p3_tx1_fclk   (tx_fclk[3][1]),
+        .p3_tx1_data   (tx_data[3][1]),
+        .p3_tx1_valid  (tx_valid[3][1]),
+        .p4_rx0_lclk   (rx_lclk[4][0]),
+        .p4_rx0_data   (rx_data[4][0]),
+        .p4_rx0_valid  (rx_valid[4][0]),
+        .p4_tx0_fclk   (tx_fclk[4][0]),
+        .p4_tx0_data   (tx_data[4][0]),
+        .p4_tx0_valid  (tx_valid[4][0]),
+        .p4_rx1_lclk   (rx_lclk[4][1]),
+        .p4_rx1_data   (rx_data[4][1]),
+        .p4_rx1_valid  (rx_valid[4][1]),
+        .p4_tx1_fclk   (tx_fclk[4][1]),
+        .p4_tx1_data   (tx_data[4][1]),
+        .p4_tx1_valid  (tx_valid[4][1]),
+        .p5_rx0_lclk   (rx_lclk[5][0]),
+        .p5_rx0_data   (rx_data[5][0]),
+        .p5_rx0_valid  (rx_valid[5][0]),
+        .p5_tx0_fclk   (tx_fclk[5][0]),
+        .p5_tx0_data   (tx_data[5][0]),
+        .p5_tx0_valid  (tx_valid[5][0]),
+        .p5_rx1_lclk   (rx_lclk[5][1]),
+        .p5_rx1_data   (rx_data[5][1]),
+        .p5_rx1_valid  (rx_valid[5][1]),
+        .p5_tx1_fclk   (tx_fclk[5][1]),
+        .p5_tx1_data   (tx_data[5][1]),
+        .p5_tx1_valid  (tx_valid[5][1]),
+        .p6_rx0_lclk   (rx_lclk[6][0]),
+        .p6_rx0_data   (rx_data[6][0]),
+        .p6_rx0_valid  (rx_valid[6][0]),
+        .p6_tx0_fclk   (tx_fclk[6][0]),
+        .p6_tx0_data   (tx_data[6][0]),
+        .p6_tx0_valid  (tx_valid[6][0]),
+        .p6_rx1_lclk   (rx_lclk[6][1]),
+        .p6_rx1_data   (rx_data[6][1]),
+        .p6_rx1_valid  (rx_valid[6][1]),
+        .p6_tx1_fclk   (tx_fclk[6][1]),
+        .p6_tx1_data   (tx_data[6][1]),
+        .p6_tx1_valid  (tx_valid[6][1]),
+        .p7_rx0_lclk   (rx_lclk[7][0]),
+        .p7_rx0_data   (rx_data[7][0]),
+        .p7_rx0_valid  (rx_valid[7][0]),
+        .p7_tx0_fclk   (tx_fclk[7][0]),
+        .p7_tx0_data   (tx_data[7][0]),
+        .p7_tx0_valid  (tx_valid[7][0]),
+        .p7_rx1_lclk   (rx_lclk[7][1]),
+        .p7_rx1_data   (rx_data[7][1]),
+        .p7_rx1_valid  (rx_valid[7][1]),
+        .p7_tx1_fclk   (tx_fclk[7][1]),
+        .p7_tx1_data   (tx_data[7][1]),
+        .p7_tx1_valid  (tx_valid[7][1]),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .s_axis_tlast  (s_axis_tlast),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .m_axis_tlast  (m_axis_tlast)
+    );
+
+    // Peer commands and results, moved by the glue below each peer
+    typedef struct {
+        logic [63:0] words [4];
+        int          slot;
+    } slot_command_t;
+
+    typedef struct {
+        logic [7:0]  addr;
+        int          count;
+        logic [63:0] words [3];
+        bit          new_group;
+        int          number;
+        int          gap;
+    } psum_command_t;
+
+    slot_command_t slot_commands [8][$];
+    psum_command_t psum_commands [8][$];
+    group_t        act_done [8][$];
+    group_t        psum_done [8][$];
+    bit            peer_running [8];
+    bit            peer_allow_errors [8];
+    bit            peer_hold_release [8];
+    bit            peer_flush_request [8];
+    int            peer_corrupt [8];
+    int            peer_trainings [8];
+    bit            peer_link [8];
+    bit            peer_busy [8];
+    int            peer_psum_credit [8];
+    int            peer_slot_credit [8];
+    int            peer_far_slot_rel [8];
+    int            peer_crc_errors [8];
+    longint        peer_data_flits [8];
+    longint        peer_lane_words [8];
+
+    for (genvar n = 0; n < 8; n++) begin : g_peer
+        top_peer #(.PORT(n)) u_peer (
+            .rx0_lclk (rx_lclk[n][0]),
+            .rx0_data (rx_data[n][0]),
+            .rx0_valid(rx_valid[n][0]),
+            .rx1_lclk (rx_lclk[n][1]),
+            .rx1_data (rx_data[n][1]),
+            .rx1_valid(rx_valid[n][1]),
+            .tx0_fclk (tx_fclk[n][0]),
+            .tx0_data (tx_data[n][0]),
+            .tx0_valid(tx_valid[n][0]),
+            .tx1_fclk (tx_fclk[n][1]),
+            .tx1_data (tx_data[n][1]),
+            .tx1_valid(tx_valid[n][1])
+        );
+
+        always @(posedge core_clk) begin
+            slot_command_t slot_command;
+            psum_command_t psum_command;
+            group_t        done;
+
+            // Pass controls and commands to the peer
+            u_peer.running = peer_running[n];
+            u_peer.allow_errors = peer_allow_errors[n];
+            u_peer.hold_release = peer_hold_release[n];
+            if (peer_corrupt[n] != 0) begin
+                u_peer.corrupt_type = peer_corrupt[n];
+                peer_corrupt[n] = 0;
+            end
+            if (peer_flush_request[n]) begin
+                u_peer.flush();
+                peer_flush_request[n] = 1'b0;
+            end
+            while (slot_commands[n].size() > 0) begin
+                slot_command = slot_commands[n].pop_front();
+                u_peer.send_slot(slot_command.words[0], slot_command.words[1],
+                                 slot_command.words[2], slot_command.words[3], slot_command.slot);
+            end
+            while (psum_commands[n].size() > 0) begin
+                psum_command = psum_commands[n].pop_front();
+                u_peer.send_psum(psum_command.addr, psum_command.count, psum_command.words[0],
+                                 psum_command.words[1], psum_command.words[2],
+                                 psum_command.new_group, psum_command.number, psum_command.gap);
+            end
+
+            // Collect what the peer received
+            while (u_peer.act_done.size() > 0) begin
+                done.index = u_peer.act_done[0].index;
+                for (int w = 0; w < 8; w++)
+                    done.words[w] = u_peer.act_done[0].words[w];
+                void'(u_peer.act_done.pop_front());
+                act_done[n].push_back(done);
+            end
+            while (u_peer.psum_done.size() > 0) begin
+                done.index = u_peer.psum_done[0].index;
+                for (int w = 0; w < 8; w++)
+                    done.words[w] = u_peer.psum_done[0].words[w];
+                void'(u_peer.psum_done.pop_front());
+                psum_done[n].push_back(done);
+            end
+            peer_link[n] = u_peer.in_link && !u_peer.held && !u_peer.retrain_pending;
+            peer_busy[n] = u_peer.act_queue.size() > 0 || u_peer.psum_queue.size() > 0
+                           || u_peer.tx_word_index < 4;
+            peer_psum_credit[n] = u_peer.psum_credit();
+            peer_slot_credit[n] = u_peer.slot_credit();
+            peer_far_slot_rel[n] = int'(u_peer.far_slot_rel);
+            peer_crc_errors[n] = u_peer.crc_errors;
+            peer_trainings[n] = u_peer.trainings;
+            peer_data_flits[n] = longint'(u_peer.act_flits_received + u_peer.psum_flits_received);
+        end
+    end
+
+    // Host state mirrored by the bench
+    logic [128:0] ingress_queue [$];
+    longint       beats_accepted = 0;
+    bit           reset_request = 1'b1;
+    bit           rst_n_sampled = 1'b0;
+    logic [15:0]  owner_map = 16'h8888;
+    int           contrib = 1;
+    int           group_count [9];
+    int           slot_sets [$];
+    int           data_sequence [8];
+    int           act_slot_sequence = 0;
+    group_t       expected_sums [$];
+    group_t       expected_psums [8][$];
+    group_t       expected_data [8][$];
+    bit           ignore_sums = 1'b0;
+    bit           ignore_peer_traffic = 1'b0;
+    logic [43:0]  responses [$];
+    longint       sum_cycles [$];
+    int           sums_seen = 0;
+    int           m_ready_mode = 1;
+
+    // Vector access
+    function automatic logic [63:0] act_word(input int set, input int port, input int w);
+        return act_image[set * 32 + port * 4 + w];
+    endfunction
+
+    function automatic logic [63:0] expect_word(input int pair, input int tile, input int set,
+                                                input int w);
+        return expect_image[((pair * 2 + tile) * SETS + set) * 8 + w];
+    endfunction
+
+    function automatic logic [63:0] data_word(input int port, input int sequence_number,
+                                              input int w);
+        return 64'h9E37_79B9_7F4A_7C15 * 64'(1 + port * 100003 + sequence_number * 4 + w)
+               ^ 64'(sequence_number);
+    endfunction
+
+    task automatic fail(input string message);
+        errors++;
+        $display("ERROR at cycle %0d: %s", cycle, message);
+        $error("%s", message);
+    endtask
+
+    // Count core cycles and stop a run that hangs
+    string phase = "start";
+
+    always @(posedge core_clk) begin
+        cycle++;
+        if (cycle > WATCHDOG_CYCLES) begin
+            $display("watchdog expired in phase '%s'", phase);
+            $display("BENCH FAIL");
+            $finish;
+        end
+    end
+
+    // Drive the reset and s_axis, one beat a cycle from the ingress queue
+    always @(posedge core_clk) begin
+        if (s_axis_tvalid && s_axis_tready) begin
+            if (!rst_n)
+                fail("s_axis accepted a beat while rst_n is low");
+            void'(ingress_queue.pop_front());
+            beats_accepted++;
+        end
+        if (cycle > 2 && (!rst_n || !rst_n_sampled) && s_axis_tready)
+            fail("s_axis_tready high during reset or in the first cycle after it");
+        rst_n_sampled = rst_n;
+        rst_n <= !reset_request;
+        if (!reset_request && ingress_queue.size() > 0) begin
+            s_axis_tvalid <= 1'b1;
+            s_axis_tdata <= ingress_queue[0][127:0];
+            s_axis_tlast <= ingress_queue[0][128];
+        end else begin
+            s_axis_tvalid <= 1'b0;
+        end
+    end
+
+    // Receive m_axis packets and check SUM packets in order
+    int           m_beat = 0;
+    group_t       current_sum;
+    longint       current_sum_cycle;
+    logic         m_held = 1'b0;
+    logic [128:0] m_held_beat;
+
+    task automatic check_sum(input group_t sum, input longint started);
+        group_t expected;
+        sums_seen++;
+        if (ignore_sums)
+            return;
+        sum_cycles.push_back(started);
+        if (expected_sums.size() == 0) begin
+            fail($sformatf("unexpected SUM packet for group %0d", sum.index));
+            return;
+        end
+        expected = expected_sums.pop_front();
+        if (sum.index != expected.index)
+            fail($sformatf("SUM for group %0d, expected group %0d", sum.index, expected.index));
+        for (int w = 0; w < 8; w++)
+            if (sum.words[w] !== expected.words[w])
+                fail($sformatf("SUM group %0d word %0d is %016h, expected %016h", sum.index, w,
+                               sum.words[w], expected.words[w]));
+    endtask
+
+    task automatic take_beat(input logic [127:0] data, input logic last);
+        if (m_beat == 0) begin
+            if (data[127:124] == 4'd1) begin
+                if (!last)
+                    fail("CONFIG response without tlast");
+                responses.push_back({data[107:96], data[31:0]});
+            end else if (data[127:124] == 4'd4) begin
+                if (last)
+                    fail("SUM header with tlast");
+                current_sum.index = int'(data[100:96]);
+                current_sum_cycle = cycle;
+                m_beat = 1;
+            end else begin
+                fail($sformatf("m_axis packet of type %0d", data[127:124]));
+            end
+        end else begin
+            current_sum.words[2 * (m_beat - 1)] = data[63:0];
+            current_sum.words[2 * (m_beat - 1) + 1] = data[127:64];
+            if (m_beat == 4) begin
+                if (!last)
+                    fail("SUM packet without tlast on its fifth beat");
+                m_beat = 0;
+                check_sum(current_sum, current_sum_cycle);
+            end else begin
+                if (last)
+                    fail("SUM packet ends early");
+                m_beat++;
+            end
+        end
+    endtask
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            m_beat = 0;
+            m_held = 1'b0;
+        end else begin
+            if (m_held && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== m_held_beat))
+                fail("m_axis beat changed before it was taken");
+            if (m_axis_tvalid && m_axis_tready) begin
+                take_beat(m_axis_tdata, m_axis_tlast);
+                m_held = 1'b0;
+            end else begin
+                m_held = m_axis_tvalid === 1'b1;
+                m_held_beat = {m_axis_tlast, m_axis_tdata};
+            end
+        end
+        case (m_ready_mode)
+            0: m_axis_tready <= 1'b1;
+            1: m_axis_tready <= 1'b0;
+            default: m_axis_tready <= ($urandom % 4) != 0;
+        endcase
+    end
+
+    // Check what the peers received against the expected traffic
+    task automatic compare_group(input string what, input int port, input group_t got,
+                                 input bit present, input group_t expected, input int words);
+        if (!present) begin
+            fail($sformatf("peer %0d: unexpected %s entry %0d", port, what, got.index));
+            return;
+        end
+        if (got.index != expected.index)
+            fail($sformatf("peer %0d: %s entry %0d, expected %0d", port, what, got.index,
+                           expected.index));
+        for (int w = 0; w < words; w++)
+            if (got.words[w] !== expected.words[w])
+                fail($sformatf("peer %0d: %s entry %0d word %0d is %016h, expected %016h", port,
+                               what, got.index, w, got.words[w], expected.words[w]));
+    endtask
+
+    always @(posedge core_clk) begin
+        group_t got;
+        group_t expected;
+        bit     present;
+        for (int n = 0; n < 8; n++) begin
+            while (act_done[n].size() > 0) begin
+                got = act_done[n].pop_front();
+                if (!ignore_peer_traffic) begin
+                    present = expected_data[n].size() > 0;
+                    if (present)
+                        expected = expected_data[n].pop_front();
+                    compare_group("ACT slot", n, got, present, expected, 4);
+                end
+            end
+            while (psum_done[n].size() > 0) begin
+                got = psum_done[n].pop_front();
+                if (!ignore_peer_traffic) begin
+                    present = expected_psums[n].size() > 0;
+                    if (present)
+                        expected = expected_psums[n].pop_front();
+                    compare_group("PSUM group", n, got, present, expected, 8);
+                end
+            end
+        end
+    end
+
+    // Count TX lane words for the workload figure
+    longint tx_lane_words = 0;
+
+    always @(posedge core_clk) begin
+        for (int n = 0; n < 8; n++)
+            for (int l = 0; l < 2; l++)
+                if (tx_valid[n][l] === 1'b1)
+                    tx_lane_words++;
+    end
+
+    // Host operations
+    task automatic push_beat(input logic [127:0] data, input logic last);
+        ingress_queue.push_back({last, data});
+    endtask
+
+    task automatic wait_ingress();
+        while (ingress_queue.size() > 0)
+            @(posedge core_clk);
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    function automatic logic [127:0] config_beat(input int addr, input bit write,
+                                                 input logic [31:0] data);
+        return {4'd1, write, 11'd0, 4'd0, 12'(addr), 64'd0, data};
+    endfunction
+
+    task automatic cfg_write(input int addr, input logic [31:0] data);
+        push_beat(config_beat(addr, 1'b1, data), 1'b1);
+    endtask
+
+    task automatic cfg_read(input int addr, output logic [31:0] data);
+        logic [43:0] response;
+        push_beat(config_beat(addr, 1'b0, 32'd0), 1'b1);
+        while (responses.size() == 0)
+            @(posedge core_clk);
+        response = responses.pop_front();
+        if (response[43:32] != 12'(addr))
+            fail($sformatf("read response for %03h, expected %03h", response[43:32], addr));
+        data = response[31:0];
+    endtask
+
+    task automatic check_read(input int addr, input logic [31:0] expected, input string name,
+                              input logic [31:0] mask = 32'hFFFF_FFFF);
+        logic [31:0] value;
+        cfg_read(addr, value);
+        if ((value & mask) !== (expected & mask))
+            fail($sformatf("%s (%03h) reads %08h, expected %08h (mask %08h)", name, addr, value,
+                           expected, mask));
+    endtask
+
+    function automatic int port_reg(input int port, input int r);
+        return 'h100 + 'h10 * port + r;
+    endfunction
+
+    task automatic set_owner_map(input logic [15:0] value);
+        owner_map = value;
+        cfg_write('h001, {16'd0, value});
+    endtask
+
+    task automatic set_contrib(input int value);
+        contrib = value;
+        cfg_write('h002, 32'(value));
+    endtask
+
+    // Write every row of one weight pair by two WEIGHT packets
+    task automatic load_pair(input int pair);
+        for (int bank = 2 * pair; bank < 2 * pair + 2; bank++) begin
+            push_beat({4'd2, 10'd0, 2'(bank), 8'd0, 8'd0, 96'd0}, 1'b0);
+            for (int row = 0; row < 256; row++)
+                push_beat(weight_image[bank * 256 + row], row == 255);
+        end
+    endtask
+
+    // Send activation sets from all eight peers, one token slot each
+    task automatic send_sets(input int first, input int count);
+        slot_command_t command;
+        for (int i = 0; i < count; i++) begin
+            for (int port = 0; port < 8; port++) begin
+                for (int w = 0; w < 4; w++)
+                    command.words[w] = act_word(first + i, port, w);
+                command.slot = act_slot_sequence;
+                slot_commands[port].push_back(command);
+            end
+            slot_sets.push_back(first + i);
+            act_slot_sequence++;
+        end
+    endtask
+
+    // Queue a sweep and the results that it must give
+    task automatic start_sweep(input int pair, input int tiles, input int slots);
+        group_t result;
+        int     set;
+        int     owner;
+        cfg_write('h003, 32'((slots << 8) | ((tiles - 1) << 1) | pair));
+        for (int n = 0; n < slots; n++) begin
+            set = slot_sets.pop_front();
+            for (int t = 0; t < tiles; t++) begin
+                owner = int'((owner_map >> (4 * (2 * pair + t))) & 16'hF);
+                result.index = group_count[owner] % 32;
+                group_count[owner] = (group_count[owner] + 1) % 64;
+                for (int w = 0; w < 8; w++)
+                    result.words[w] = expect_word(pair, t, set, w);
+                if (owner == 8) begin
+                    if (contrib == 1)
+                        expected_sums.push_back(result);
+                end else begin
+                    expected_psums[owner].push_back(result);
+                end
+            end
+        end
+    endtask
+
+    // Send one DATA packet: a token slot for the peer on one port
+    task automatic send_data(input int port);
+        group_t expected;
+        logic [63:0] words [4];
+        for (int w = 0; w < 4; w++)
+            words[w] = data_word(port, data_sequence[port], w);
+        push_beat({4'd3, 9'd0, 3'(port), 112'd0}, 1'b0);
+        push_beat({words[1], words[0]}, 1'b0);
+        push_beat({words[3], words[2]}, 1'b1);
+        expected.index = data_sequence[port] % 32;
+        for (int w = 0; w < 8; w++)
+            expected.words[w] = w < 4 ? words[w] : 64'd0;
+        expected_data[port].push_back(expected);
+        data_sequence[port]++;
+    endtask
+
+    function automatic bit traffic_done();
+        if (expected_sums.size() > 0)
+            return 1'b0;
+        for (int n = 0; n < 8; n++)
+            if (expected_psums[n].size() > 0 || expected_data[n].size() > 0)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic wait_traffic(input string name);
+        phase = name;
+        while (!traffic_done())
+            @(posedge core_clk);
+    endtask
+
+    // Wait for every link, from both ends
+    task automatic wait_links();
+        logic [31:0] value;
+        bit          up;
+        phase = "link training";
+        for (int n = 0; n < 8; n++)
+            while (!peer_link[n])
+                @(posedge core_clk);
+        for (int n = 0; n < 8; n++) begin
+            up = 1'b0;
+            while (!up) begin
+                cfg_read(port_reg(n, 1), value);
+                up = value[1:0] == 2'd2 && value[5];
+            end
+        end
+    endtask
+
+    // Forget the host's window state, as after a flush of every device
+    task automatic clear_host_state();
+        for (int o = 0; o < 9; o++)
+            group_count[o] = 0;
+        for (int n = 0; n < 8; n++) begin
+            data_sequence[n] = 0;
+            expected_psums[n].delete();
+            expected_data[n].delete();
+        end
+        slot_sets.delete();
+        expected_sums.delete();
+        act_slot_sequence = 0;
+    endtask
+
+    task automatic flush_peers();
+        for (int n = 0; n < 8; n++)
+            peer_flush_request[n] = 1'b1;
+    endtask
+
+    task automatic allow_link_errors(input bit allow);
+        for (int n = 0; n < 8; n++)
+            peer_allow_errors[n] = allow;
+    endtask
+
+    // Reset the device from the first cycle of the run
+    task automatic start_up();
+        for (int n = 0; n < 8; n++)
+            peer_running[n] = 1'b1;
+        clear_host_state();
+        reset_request = 1'b1;
+        wait_cycles(24);
+        reset_request = 1'b0;
+        m_ready_mode = 0;
+        wait_links();
+    endtask
+
+    // Registers by CONFIG packets
+    task automatic test_config();
+        logic [31:0] value;
+        phase = "top register reset values";
+        check_read('h000, 32'hEC4A_2A01, "ID");
+        check_read('h001, 32'h0000_8888, "OWNER_MAP");
+        check_read('h002, 32'd1, "CONTRIB");
+        check_read('h003, 32'd0, "SWEEP");
+        check_read('h005, 32'd4096, "WAIT_LIMIT");
+        check_read('h006, 32'd65536, "WATCHDOG");
+        check_read('h007, 32'd0, "STATUS");
+        check_read('h008, 32'd0, "DISCARDED");
+        check_read('h009, 32'd0, "RED_STALLS");
+        check_read('h00A, 32'd0, "RESULTS");
+        check_read('h00B, 32'd0, "SUMS");
+        check_read('h00C, 32'd0, "unused 00C");
+        check_read('h0FF, 32'd0, "unused 0FF");
+        check_read('h180, 32'd0, "unused 180");
+        check_read('hFFF, 32'd0, "unused FFF");
+
+        phase = "top register writes";
+        cfg_write('h001, 32'h0000_3812);
+        check_read('h001, 32'h0000_3812, "OWNER_MAP after write", 32'h0000_FFFF);
+        cfg_write('h002, 32'd5);
+        check_read('h002, 32'd5, "CONTRIB after write");
+        cfg_write('h002, 32'd0);
+        check_read('h002, 32'd1, "CONTRIB written 0");
+        cfg_write('h002, 32'd12);
+        check_read('h002, 32'd9, "CONTRIB written 12");
+        cfg_write('h005, 32'd1234);
+        check_read('h005, 32'd1234, "WAIT_LIMIT after write");
+        cfg_write('h006, 32'd777);
+        check_read('h006, 32'd777, "WATCHDOG after write");
+        cfg_write('h006, 32'd65536);
+        cfg_write('h000, 32'h1234_5678);
+        check_read('h000, 32'hEC4A_2A01, "ID after write");
+        cfg_write('h008, 32'h55);
+        check_read('h008, 32'd0, "DISCARDED after write");
+        cfg_write('h0FE, 32'hFFFF_FFFF);
+        check_read('h0FE, 32'd0, "unused 0FE after write");
+
+        // Write and read in back-to-back beats
+        cfg_write('h001, 32'h0000_8765);
+        check_read('h001, 32'h0000_8765, "OWNER_MAP read in the cycle after its write", 32'h0000_FFFF);
+
+        // Issue reads back to back: responses in request order
+        phase = "read order";
+        for (int a = 0; a < 12; a++)
+            push_beat(config_beat(a == 4 ? 'h00C : a, 1'b0, 32'd0), 1'b1);
+        for (int a = 0; a < 12; a++) begin
+            while (responses.size() == 0)
+                @(posedge core_clk);
+            value = responses.pop_front()[43:32];
+            if (value != 32'(a == 4 ? 'h00C : a))
+                fail($sformatf("response %0d for address %03h", a, value));
+        end
+
+        phase = "port registers";
+        for (int n = 0; n < 8; n++) begin
+            check_read(port_reg(n, 0), 32'd0, $sformatf("PCTRL %0d", n));
+            check_read(port_reg(n, 1), 32'h0000_003E, $sformatf("PSTATUS %0d state", n), 32'h0000_00FF);
+            check_read(port_reg(n, 2), 32'd0, $sformatf("CRC_ERRORS %0d", n));
+            check_read(port_reg(n, 3), 32'd0, $sformatf("RETRAINS %0d", n));
+            check_read(port_reg(n, 5), 32'd0, $sformatf("unused port register 5 of %0d", n));
+        end
+
+        // Wait for credits to settle, then read them
+        wait_cycles(200);
+        for (int n = 0; n < 8; n++)
+            check_read(port_reg(n, 1), {16'd0, 3'd4, 5'd16, 8'h3E}, $sformatf("PSTATUS %0d credits", n),
+                       32'h0000_FFFF);
+
+        // Retrain one port
+        phase = "retrain";
+        cfg_write(port_reg(3, 0), 32'h10);
+        check_read(port_reg(3, 0), 32'd0, "PCTRL retrain bit reads 0", 32'h0000_0013);
+        wait_cycles(50);
+        wait_links();
+        check_read(port_reg(3, 3), 32'd1, "RETRAINS 3 after retrain");
+        check_read(port_reg(4, 3), 32'd0, "RETRAINS 4 after retrain of 3");
+        check_read(port_reg(3, 2), 32'd0, "CRC_ERRORS 3 after retrain");
+
+        // Queue two sweeps that wait for data; a third is dropped
+        phase = "sweep queue";
+        cfg_write('h003, 32'h0000_0100);
+        cfg_write('h003, 32'h0000_0101);
+        check_read('h003, 32'd2, "SWEEP with two queued", 32'h0000_001F);
+        check_read('h007, 32'h0000_000C, "STATUS with two sweeps queued");
+        cfg_write('h003, 32'h0000_0100);
+        check_read('h003, 32'd2, "SWEEP after a third write", 32'h0000_001F);
+        check_read('h007, 32'h0000_001C, "STATUS after a dropped sweep");
+
+        // Flush the queued sweeps
+        phase = "flush of queued sweeps";
+        cfg_write('h004, 32'd1);
+        flush_peers();
+        check_read('h003, 32'd0, "SWEEP after FLUSH", 32'h0000_001F);
+        check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_000F);
+        check_read('h001, 32'h0000_8765, "OWNER_MAP kept by FLUSH", 32'h0000_FFFF);
+        wait_cycles(50);
+        wait_links();
+        for (int n = 0; n < 8; n++)
+            check_read(port_reg(n, 1), 32'h0000_003E, $sformatf("PSTATUS %0d after FLUSH", n),
+                       32'h0000_00FF);
+    endtask
+
+    // Sweep with results to a remote owner and to local egress
+    task automatic test_sweep();
+        phase = "weights";
+        load_pair(0);
+        set_owner_map(16'h8882);
+        send_sets(0, 4);
+        start_sweep(0, 2, 4);
+        for (int i = 0; i < 6; i++) begin
+            send_data(2);
+            send_data(7);
+        end
+        wait_traffic("sweep results");
+        check_read('h00A, 32'd8, "RESULTS");
+        check_read('h00B, 32'd4, "SUMS");
+        check_read('h007, 32'd0, "STATUS after the sweep", 32'h0000_000F);
+        check_read('h008, 32'd0, "DISCARDED after the sweep");
+    endtask
+
+    // Reduction of peer contributions with the local result
+    task automatic push_psum(input int port, input int addr, input int count, input int words_base,
+                             input int first_word, input bit new_group, input int gap);
+        psum_command_t command;
+        command.addr = 8'(addr);
+        command.count = count;
+        for (int w = 0; w < 3; w++)
+            command.words[w] = w < count ? reduce_image[words_base + first_word + w] : 64'd0;
+        command.new_group = new_group;
+        command.number = addr / 8;
+        command.gap = gap;
+        psum_commands[port].push_back(command);
+    endtask
+
+    task automatic wait_psum_credit(input int port);
+        while (peer_psum_credit[port] < 4 || peer_busy[port])
+            @(posedge core_clk);
+    endtask
+
+    task automatic test_reduce();
+        group_t      total;
+        logic [31:0] stalls;
+        int          a;
+        int          b;
+        phase = "weights";
+        load_pair(1);
+        set_contrib(3);
+        wait_ingress();
+
+        // Send both contributions of groups 0 to 2 from peer 1, flits 0, 1 and 2 idle words apart
+        phase = "peer contributions";
+        for (int g = 0; g < 3; g++) begin
+            a = g * 24;
+            b = g * 24 + 8;
+            wait_psum_credit(1);
+            push_psum(1, 8 * g, 3, a, 0, 1'b1, 0);
+            push_psum(1, 8 * g, 3, b, 0, 1'b0, g);
+            push_psum(1, 8 * g + 3, 3, a, 3, 1'b0, g);
+            push_psum(1, 8 * g + 3, 3, b, 3, 1'b0, g);
+            wait_cycles(2);
+            wait_psum_credit(1);
+            push_psum(1, 8 * g + 6, 2, a, 6, 1'b0, 0);
+            push_psum(1, 8 * g + 6, 2, b, 6, 1'b0, g);
+            wait_cycles(2);
+        end
+
+        // Send group 3 as one-word flits, so that accesses to one word are 2 apart
+        a = 3 * 24;
+        b = 3 * 24 + 8;
+        for (int w = 0; w < 8; w += 2) begin
+            wait_psum_credit(1);
+            push_psum(1, 24 + w, 1, a, w, w == 0, 0);
+            push_psum(1, 24 + w, 1, b, w, 1'b0, 0);
+            push_psum(1, 24 + w + 1, 1, a, w + 1, 1'b0, 0);
+            push_psum(1, 24 + w + 1, 1, b, w + 1, 1'b0, 0);
+            wait_cycles(2);
+        end
+
+        // Send group 4 from two peers at once
+        a = 4 * 24;
+        b = 4 * 24 + 8;
+        wait_psum_credit(1);
+        wait_psum_credit(2);
+        push_psum(1, 32, 3, a, 0, 1'b1, 0);
+        push_psum(2, 32, 3, b, 0, 1'b1, 0);
+        push_psum(1, 35, 3, a, 3, 1'b0, 0);
+        push_psum(2, 35, 3, b, 3, 1'b0, 0);
+        push_psum(1, 38, 2, a, 6, 1'b0, 0);
+        push_psum(2, 38, 2, b, 6, 1'b0, 0);
+
+        // Let the local results complete every group
+        phase = "local results";
+        for (int g = 0; g < REDUCE_GROUPS; g++) begin
+            total.index = g;
+            for (int w = 0; w < 8; w++)
+                total.words[w] = reduce_image[g * 24 + 16 + w];
+            expected_sums.push_back(total);
+        end
+        send_sets(EXACT_SET, REDUCE_GROUPS);
+        start_sweep(1, 1, REDUCE_GROUPS);
+        wait_traffic("reduced sums");
+        cfg_read('h009, stalls);
+        $display("RED_STALLS %0d", stalls);
+        check_read('h00B, 32'(REDUCE_GROUPS), "SUMS after reduction");
+        check_read('h007, 32'd0, "STATUS after reduction", 32'h0000_000F);
+    endtask
+
+    // Hold m_axis, then release it: every sum arrives
+    task automatic test_backpressure();
+        phase = "weights";
+        load_pair(0);
+        send_sets(4, 4);
+        m_ready_mode = 1;
+        start_sweep(0, 2, 4);
+        phase = "m_axis held";
+        wait_cycles(8 * 256 + 600);
+        if (sums_seen != 0)
+            fail("a SUM packet moved while tready was low");
+        if (m_axis_tvalid !== 1'b1)
+            fail("no SUM packet waiting while tready is low");
+        m_ready_mode = 2;
+        wait_traffic("sums after release");
+        check_read('h00B, 32'd8, "SUMS after backpressure");
+    endtask
+
+    // Fill the reorder and reduction windows, then wrap both rings
+    task automatic test_wrap();
+        bit full;
+        phase = "weights";
+        load_pair(0);
+        m_ready_mode = 1;
+        send_sets(0, 34);
+        phase = "reorder window full";
+        full = 1'b0;
+        while (!full) begin
+            @(posedge core_clk);
+            full = 1'b1;
+            for (int n = 0; n < 8; n++)
+                if (peer_slot_credit[n] != 0 || peer_link[n] == 1'b0)
+                    full = 1'b0;
+        end
+        wait_cycles(100);
+        for (int n = 0; n < 8; n++)
+            if (peer_far_slot_rel[n] != 0)
+                fail($sformatf("peer %0d saw slots released before any sweep", n));
+        start_sweep(0, 1, 16);
+        start_sweep(0, 1, 16);
+
+        // Queue the third sweep once the first has issued its last tile
+        phase = "first sweep";
+        while (peer_far_slot_rel[0] < 16)
+            @(posedge core_clk);
+        wait_cycles(600);
+        start_sweep(0, 1, 2);
+        phase = "reduction window full";
+        while (peer_far_slot_rel[0] < 32)
+            @(posedge core_clk);
+        wait_cycles(1200);
+        if (sums_seen != 0)
+            fail("a SUM packet moved while tready was low");
+        for (int n = 0; n < 8; n++)
+            if (peer_far_slot_rel[n] != 32)
+                fail($sformatf("peer %0d saw %0d slots released with the reduction window full",
+                               n, peer_far_slot_rel[n]));
+        m_ready_mode = 0;
+        wait_traffic("sums after the wrap");
+        for (int n = 0; n < 8; n++)
+            if (peer_far_slot_rel[n] != 34)
+                fail($sformatf("peer %0d saw %0d slots released, expected 34", n, peer_far_slot_rel[n]));
+        check_read('h00B, 32'd34, "SUMS after the wrap");
+    endtask
+
+    // Start traffic of every kind for the reset runs
+    task automatic start_traffic(input int data_port0, input int data_port1);
+        load_pair(0);
+        set_owner_map(16'h8882);
+        send_sets(0, 4);
+        start_sweep(0, 2, 4);
+        for (int i = 0; i < 16; i++) begin
+            send_data(data_port0);
+            send_data(data_port1);
+        end
+        phase = "first sum";
+        while (sums_seen == 0)
+            @(posedge core_clk);
+        wait_cycles(40);
+    endtask
+
+    // Check the device end to end after a reset
+    task automatic run_again(input int first_set, input int data_port0, input int data_port1);
+        load_pair(0);
+        set_owner_map(16'h8882);
+        send_sets(first_set, 2);
+        start_sweep(0, 2, 2);
+        for (int i = 0; i < 4; i++) begin
+            send_data(data_port0);
+            send_data(data_port1);
+        end
+        wait_traffic("traffic after the reset");
+    endtask
+
+    // Device reset in mid-traffic, with an access in the first cycle after it
+    task automatic test_reset();
+        logic [43:0] value;
+        start_traffic(0, 3);
+        phase = "rst_n";
+        allow_link_errors(1'b1);
+        reset_request = 1'b1;
+        @(posedge core_clk);
+        ingress_queue.delete();
+        ignore_sums = 1'b1;
+        ignore_peer_traffic = 1'b1;
+        flush_peers();
+        clear_host_state();
+        owner_map = 16'h8888;
+        contrib = 1;
+        wait_cycles(20);
+        ignore_sums = 1'b0;
+        push_beat(config_beat('h001, 1'b0, 32'd0), 1'b1);
+        reset_request = 1'b0;
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        if (rst_n !== 1'b1 || s_axis_tvalid !== 1'b1)
+            fail("bench did not offer a beat in the first cycle after reset");
+        while (responses.size() == 0)
+            @(posedge core_clk);
+        value = responses.pop_front();
+        if (value != {12'h001, 32'h0000_8888})
+            fail($sformatf("read in the first cycle after reset returned %011h", value));
+        check_read('h00A, 32'd0, "RESULTS after reset");
+        wait_links();
+        ignore_peer_traffic = 1'b0;
+        allow_link_errors(1'b0);
+        run_again(8, 0, 3);
+        check_read('h00A, 32'd4, "RESULTS after the run that followed reset");
+    endtask
+
+    // Lane reset through the port registers in mid-traffic
+    task automatic test_lane_reset();
+        logic [31:0] value;
+        start_traffic(5, 2);
+        phase = "peers idle";
+        for (int n = 0; n < 8; n++)
+            while (peer_busy[n])
+                @(posedge core_clk);
+        phase = "lane reset";
+        cfg_write(port_reg(5, 0), 32'h1);
+        wait_ingress();
+        wait_cycles(40);
+        cfg_write(port_reg(5, 0), 32'h0);
+        cfg_read(port_reg(5, 1), value);
+        if (value[1:0] == 2'd2)
+            fail("port 5 link up in the cycle after its lane reset ended");
+        send_sets(8, 2);
+        start_sweep(0, 2, 2);
+        for (int i = 0; i < 4; i++)
+            send_data(5);
+        wait_links();
+        check_read(port_reg(5, 3), 32'd1, "RETRAINS 5 after the lane reset");
+        check_read(port_reg(5, 2), 32'd0, "CRC_ERRORS 5 after the lane reset");
+        check_read(port_reg(5, 1), 32'h0000_0020, "PSTATUS 5 flags after the lane reset",
+                   32'h0000_00E0);
+        check_read(port_reg(4, 3), 32'd0, "RETRAINS 4 after the lane reset of 5");
+        wait_traffic("traffic after the lane reset");
+        check_read('h00A, 32'd12, "RESULTS after the lane reset");
+    endtask
+
+    // Window flush in mid-traffic
+    task automatic test_flush();
+        logic [31:0] value;
+        start_traffic(1, 6);
+        send_sets(4, 4);
+        phase = "flush";
+        wait_ingress();
+        allow_link_errors(1'b1);
+        ignore_sums = 1'b1;
+        ignore_peer_traffic = 1'b1;
+        cfg_write('h004, 32'd1);
+        push_beat(config_beat('h003, 1'b0, 32'd0), 1'b1);
+        wait_ingress();
+        flush_peers();
+        clear_host_state();
+        while (responses.size() == 0)
+            @(posedge core_clk);
+        value = responses.pop_front()[31:0];
+        if (value[4:0] != 5'd0)
+            fail($sformatf("SWEEP reads %0d in the cycle after FLUSH", value[4:0]));
+        ignore_sums = 1'b0;
+        check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_000B);
+        wait_links();
+        wait_cycles(20);
+        ignore_peer_traffic = 1'b0;
+        allow_link_errors(1'b0);
+        run_again(12, 1, 6);
+    endtask
+
+    // Decoder discard state after the wait limit
+    task automatic test_discard();
+        longint offered;
+        longint waited;
+        phase = "malformed packets";
+        load_pair(0);
+        push_beat({4'd6, 124'd0}, 1'b0);
+        push_beat(128'd1, 1'b1);
+        push_beat({4'd3, 9'd0, 3'd4, 112'd0}, 1'b1);
+        push_beat(config_beat('h001, 1'b1, 32'h0000_1111), 1'b0);
+        push_beat(128'd2, 1'b1);
+        push_beat({4'd2, 10'd0, 2'd1, 8'd0, 8'd0, 96'd0}, 1'b1);
+        push_beat({4'd3, 9'd0, 3'd4, 112'd0}, 1'b0);
+        push_beat(128'd3, 1'b0);
+        push_beat(128'd4, 1'b0);
+        push_beat(128'd5, 1'b1);
+        check_read('h008, 32'd5, "DISCARDED after five malformed packets");
+        check_read('h001, 32'h0000_8888, "OWNER_MAP after a malformed write", 32'h0000_FFFF);
+        send_data(4);
+        wait_traffic("DATA after malformed packets");
+
+        // Block a WEIGHT packet behind a sweep that has no data
+        phase = "wait limit";
+        cfg_write('h005, 32'd64);
+        cfg_write('h003, 32'h0000_0100);
+        wait_ingress();
+        offered = cycle;
+        push_beat({4'd2, 10'd0, 2'd0, 8'd0, 8'd0, 96'd0}, 1'b0);
+        push_beat(weight_image[0], 1'b1);
+        wait_ingress();
+        waited = cycle - offered;
+        $display("blocked WEIGHT packet waited %0d cycles", waited);
+        if (waited < 64 || waited > 64 + 24)
+            fail($sformatf("WEIGHT packet waited %0d cycles with WAIT_LIMIT 64", waited));
+        push_beat({4'd3, 9'd0, 3'd4, 112'd0}, 1'b0);
+        push_beat(128'd6, 1'b0);
+        push_beat(128'd7, 1'b1);
+        check_read('h007, 32'h0000_000A, "STATUS in the discard state", 32'h0000_000B);
+        check_read('h008, 32'd7, "DISCARDED in the discard state");
+        wait_cycles(200);
+        if (act_done[4].size() > 0)
+            fail("a discarded DATA packet reached its peer");
+
+        // End the discard state by FLUSH
+        phase = "flush ends discarding";
+        cfg_write('h004, 32'd1);
+        flush_peers();
+        clear_host_state();
+        check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_000B);
+        wait_links();
+        load_pair(0);
+        send_data(4);
+        wait_traffic("DATA after the discard state");
+        check_read('h008, 32'd7, "DISCARDED after FLUSH");
+    endtask
+
+    // Bad flits: a CREDIT flit retrains the port, a lost ACT flit stalls the sequencer
+    task automatic test_link_error();
+        logic [31:0] value;
+        int          trainings;
+        load_pair(0);
+        phase = "bad CREDIT flit";
+        trainings = peer_trainings[3];
+        peer_corrupt[3] = 3;
+        while (peer_trainings[3] == trainings)
+            @(posedge core_clk);
+        wait_links();
+        check_read(port_reg(3, 2), 32'd1, "CRC_ERRORS 3 after a bad CREDIT flit");
+        check_read(port_reg(3, 3), 32'd1, "RETRAINS 3 after a bad CREDIT flit");
+        check_read(port_reg(3, 1), 32'h0000_0020, "PSTATUS 3 flags after a bad CREDIT flit",
+                   32'h0000_00E0);
+        send_sets(0, 2);
+        start_sweep(0, 2, 2);
+        wait_traffic("sweep after a bad CREDIT flit");
+
+        // Lose one ACT flit: the slot never completes and the watchdog reports it
+        phase = "bad ACT flit";
+        cfg_write('h006, 32'd300);
+        peer_corrupt[6] = 1;
+        send_sets(2, 1);
+        cfg_write('h003, 32'h0000_0100);
+        value = 0;
+        for (int i = 0; i < 40 && !value[0]; i++) begin
+            wait_cycles(50);
+            cfg_read('h007, value);
+        end
+        if (!value[0])
+            fail("STATUS.stalled not set with a slot missing a flit");
+        check_read(port_reg(6, 2), 32'd1, "CRC_ERRORS 6 after a bad ACT flit");
+        check_read('h00A, 32'd4, "RESULTS with a slot missing a flit");
+
+        // Recover by a flush of every device
+        phase = "flush after the lost flit";
+        cfg_write('h004, 32'd1);
+        flush_peers();
+        clear_host_state();
+        check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_000B);
+        wait_links();
+        cfg_write('h006, 32'd65536);
+        run_again(8, 2, 4);
+    endtask
+
+    // Sustained workload: throughput of the array and of the links
+    task automatic test_workload();
+        longint first_cycle;
+        longint last_cycle;
+        longint flits_start;
+        longint flits_end;
+        longint words_start;
+        longint window_start;
+        longint window_end;
+        real    dot_per_cycle;
+        real    tx_bits;
+        real    lane_bits;
+        phase = "weights";
+        load_pair(0);
+        set_owner_map(16'h8858);
+        send_sets(0, 8);
+        wait_ingress();
+        start_sweep(0, 2, 8);
+        wait_ingress();
+
+        // Stream DATA to two ports for the link figure
+        phase = "DATA to two ports";
+        window_start = cycle;
+        flits_start = 0;
+        for (int n = 0; n < 8; n++)
+            flits_start += peer_data_flits[n];
+        words_start = tx_lane_words;
+        for (int i = 0; i < 250; i++) begin
+            send_data(0);
+            send_data(1);
+        end
+        while (expected_data[0].size() > 0 || expected_data[1].size() > 0)
+            @(posedge core_clk);
+        window_end = cycle;
+        flits_end = 0;
+        for (int n = 0; n < 8; n++)
+            flits_end += peer_data_flits[n];
+        wait_traffic("workload results");
+
+        // Dot products from the first local result to the last: each local result
+        // is one slot, and two slot-and-tile issues (512 dot products) lie between
+        // consecutive ones, so the count covers issues of equal pipeline latency.
+        first_cycle = sum_cycles[0];
+        last_cycle = sum_cycles[sum_cycles.size() - 1];
+        dot_per_cycle = real'((sum_cycles.size() - 1) * 2 * 256) / real'(last_cycle - first_cycle);
+        $display("local results %0d from cycle %0d to %0d", sum_cycles.size(), first_cycle, last_cycle);
+        $display("FIGURE dot_per_cycle %0.4f", dot_per_cycle);
+
+        // TX figure: ACT and PSUM flit words (four words of 64 bits each) leaving
+        // all 16 lanes while the host sends DATA to ports 0 and 1
+        tx_bits = real'((flits_end - flits_start) * 256) / real'(window_end - window_start);
+        lane_bits = real'((tx_lane_words - words_start) * 32) / real'(window_end - window_start);
+        $display("valid TX lane bits per cycle, CREDIT flits included: %0.2f", lane_bits);
+        $display("FIGURE tx_bits_per_cycle %0.2f", tx_bits);
+        if (dot_per_cycle < 1.0)
+            $display("dot_per_cycle %0.4f is below the goal of 1.0", dot_per_cycle);
+    endtask
+
+    // Check the bench's own CRC against the model's flits
+    task automatic check_bench_crc();
+        logic [31:0] crc;
+        for (int f = 0; f < 8; f++) begin
+            crc = g_peer[0].u_peer.flit_crc(flit_image[4 * f][31:0], flit_image[4 * f + 1],
+                                            flit_image[4 * f + 2], flit_image[4 * f + 3]);
+            if (crc != flit_image[4 * f][63:32])
+                fail($sformatf("bench CRC %08h for reference flit %0d, expected %08h", crc, f,
+                               flit_image[4 * f][63:32]));
+        end
+    endtask
+
+    initial begin
+        real value;
+        if ($value$plusargs("period_ns=%f", value))
+            period_ns = value;
+        void'($value$plusargs("test=%s", test_name));
+        $readmemh("tests/cases/top_weights.hex", weight_image);
+        $readmemh("tests/cases/top_acts.hex", act_image);
+        $readmemh("tests/cases/top_expect.hex", expect_image);
+        $readmemh("tests/cases/top_reduce.hex", reduce_image);
+        $readmemh("tests/cases/top_flits.hex", flit_image);
+        for (int n = 0; n < 8; n++) begin
+            peer_running[n] = 1'b0;
+            peer_allow_errors[n] = 1'b0;
+            peer_hold_release[n] = 1'b0;
+            peer_flush_request[n] = 1'b0;
+            peer_corrupt[n] = 0;
+        end
+        $display("test %s, core clock period %0.3f ns", test_name, period_ns);
+        fork
+            forever begin
+                #(period_ns / 2.0);
+                core_clk = ~core_clk;
+            end
+        join_none
+        check_bench_crc();
+        start_up();
+        $display("links up at cycle %0d", cycle);
+        case (test_name)
+            "config": test_config();
+            "sweep": test_sweep();
+            "reduce": test_reduce();
+            "backpressure": test_backpressure();
+            "wrap": test_wrap();
+            "reset": test_reset();
+            "lanereset": test_lane_reset();
+            "flush": test_flush();
+            "discard": test_discard();
+            "linkerror": test_link_error();
+            "workload": test_workload();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        for (int n = 0; n < 8; n++)
+            if (peer_crc_errors[n] != 0 && !peer_allow_errors[n])
+                $display("peer %0d saw %0d bad flits", n, peer_crc_errors[n]);
+        $display("test %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
