@@ -250,16 +250,18 @@ head is not an ALIGN word, or is behind the other (by ``seq``, mod 16), is
 popped. Once the heads match, the lanes are aligned and pop together.
 
 A port leaves training when its receiver is aligned, it has received at
-least 8 ALIGN words with ``rx_aligned`` set, and its own lane resets have
-been acknowledged. It loads its link credits from the last ALIGN word
+least 8 ALIGN words with ``rx_aligned`` set, it has sent at least 8 ALIGN
+words with ``rx_aligned`` set, and its own lane resets have been
+acknowledged. Both ends therefore leave training, whichever is first. It loads its link credits from the last ALIGN word
 received: ``act_free`` and ``act_freed`` together, and ``psum_free`` and
 ``psum_freed`` together. It also loads the last seen ``slot_rel`` and
 ``group_rel`` (below). It then sends flits. The first word after the far
 end's last ALIGN word is a flit header, which starts flit framing.
 
-At a flit boundary, a word whose lane 0 has ``type`` 0 and the ALIGN
-marker means that the far end has returned to training. The receiver drops
-the port to training as well.
+At a flit boundary, an ALIGN word with ``rx_aligned`` clear means that the
+far end has returned to training, and the receiver drops the port to
+training as well. An ALIGN word with ``rx_aligned`` set is the far end's
+last training words and is skipped.
 
 Errors
 ~~~~~~
@@ -323,7 +325,10 @@ Writing ``FLUSH`` discards all window state of the device: every reorder
 slot and present bit, every reduction counter and completion bit, the
 sequencer and its queued sweeps, the ring positions and group counters, and
 the DATA and PSUM queues of ``port_egress``. It sets ``win_flushed`` on all
-eight ports and retrains them. It leaves the registers, the weight store and
+eight ports and retrains them. Each port empties its RX buffers, because
+their flits belong to the flushed windows, and its freed counts advance by
+the flits dropped, so the free space that it advertises after training is
+the whole pool. It leaves the registers, the weight store and
 the link credits alone. It also ends the decoder's discard state.
 
 Host ordering rules
