@@ -10,13 +10,15 @@ module rx_buffer (
     input  logic        commit,
     input  logic        commit_class,
     input  logic        abort,
+    input  logic        flush,
     input  logic        link_up,
+    input  logic        link_up_next,
     output logic        act_full,
     output logic        psum_full,
-    output logic [4:0]  act_free,
     output logic [4:0]  act_freed,
-    output logic [2:0]  psum_free,
+    output logic [4:0]  act_held,
     output logic [2:0]  psum_freed,
+    output logic [2:0]  psum_held,
     output logic [63:0] ing_data,
     output logic        ing_valid,
     output logic        ing_first,
@@ -25,47 +27,64 @@ module rx_buffer (
 );
 
     // Entries 0 to 15 hold ACT flits, 16 to 19 PSUM flits
-    logic [63:0] entry [20][4];
-    logic [19:0] entry_enable;
-    logic [19:0] entry_clk;
+    logic [19:0][3:0][63:0] store;
+
     logic [4:0]  act_speculative;
     logic [4:0]  act_write;
     logic [4:0]  act_load;
     logic [4:0]  act_read;
+    logic [3:0]  act_entry;
+    logic [1:0]  act_index;
     logic [2:0]  psum_speculative;
     logic [2:0]  psum_write;
     logic [2:0]  psum_load;
     logic [2:0]  psum_read;
-    logic [3:0]  act_entry;
     logic [1:0]  psum_entry;
-    logic [4:0]  target;
-    logic [1:0]  act_index;
     logic [1:0]  psum_index;
+    logic [4:0]  target;
+    logic [4:0]  act_write_next;
+    logic [2:0]  psum_write_next;
     logic [63:0] act_word;
     logic [63:0] psum_word;
     logic [1:0]  act_count;
     logic [1:0]  psum_count;
     logic        act_available;
     logic        psum_available;
+    logic        act_open;
+    logic        psum_open;
+    logic        out_valid;
     logic        out_last;
+    logic        out_valid_next;
     logic        move;
-    logic        hold;
     logic        swap;
     logic        load_out;
     logic        load_class;
-    logic        continue_flit;
     logic        last_served;
 
-    // Choose the entry written by the current flit
+    // Count committed flits, including the one committed in this cycle
+    assign act_write_next = act_write + {4'd0, commit && !commit_class};
+    assign psum_write_next = psum_write + {2'd0, commit && commit_class};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            act_write  <= '0;
+            psum_write <= '0;
+        end else begin
+            act_write  <= act_write_next;
+            psum_write <= psum_write_next;
+        end
+    end
+
+    // Choose the entry written by the arriving flit; an aborted flit gives its entry back
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             act_speculative  <= '0;
             psum_speculative <= '0;
             act_entry        <= '0;
             psum_entry       <= '0;
-        end else if (abort) begin
-            act_speculative  <= act_write + {4'd0, commit && !commit_class};
-            psum_speculative <= psum_write + {2'd0, commit && commit_class};
+        end else if (abort || flush) begin
+            act_speculative  <= act_write_next;
+            psum_speculative <= psum_write_next;
         end else if (write_valid && (write_word == 2'd0)) begin
             if (write_class) begin
                 psum_speculative <= psum_speculative + 3'd1;
@@ -85,69 +104,53 @@ module rx_buffer (
         end
     end
 
-    // Gate each entry's clock, open only while its flit is written
+    // Store each word behind its own clock gate
     for (genvar e = 0; e < 20; e++) begin : g_entry
-        assign entry_enable[e] = write_valid && (target == e[4:0]);
-
-        clock_gate u_gate (
-            .clk        (clk),
-            .rst_n      (rst_n),
-            .enable     (entry_enable[e]),
-            .test_enable(scan_en),
-            .gated_clk  (entry_clk[e])
-        );
-
         for (genvar w = 0; w < 4; w++) begin : g_word
-            always_ff @(posedge entry_clk[e]) begin
-                if (write_word == w[1:0]) begin
-                    entry[e][w] <= write_data;
-                end
+            logic        enable;
+            logic        gated_clk;
+            logic [63:0] value;
+
+            assign enable = write_valid && (target == e[4:0]) && (write_word == w[1:0]);
+
+            clock_gate u_gate (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .enable     (enable),
+                .test_enable(scan_en),
+                .gated_clk  (gated_clk)
+            );
+
+            // Entries need no reset because the pointers guard them
+            always_ff @(posedge gated_clk) begin
+                value <= write_data;
             end
+
+            assign store[e][w] = value;
         end
     end
 
-    // Commit and free pointers
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            act_write  <= '0;
-            psum_write <= '0;
-        end else if (commit) begin
-            if (commit_class) begin
-                psum_write <= psum_write + 3'd1;
-            end else begin
-                act_write <= act_write + 5'd1;
-            end
-        end
-    end
-
+    // Report occupancy for the ALIGN words and the framer
     assign act_full = ((act_speculative - act_read) == 5'd16);
     assign psum_full = ((psum_speculative - psum_read) == 3'd4);
     assign act_freed = act_read;
     assign psum_freed = psum_read;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            act_free  <= 5'd16;
-            psum_free <= 3'd4;
-        end else begin
-            act_free  <= 5'd16 - (act_write - act_read);
-            psum_free <= 3'd4 - (psum_write - psum_read);
-        end
-    end
+    assign act_held = act_write - act_read;
+    assign psum_held = psum_write - psum_read;
 
     // Read the next word of each class
     assign act_available = (act_write != act_load);
     assign psum_available = (psum_write != psum_load);
-    assign act_word = entry[{1'b0, act_load[3:0]}][act_index];
-    assign psum_word = entry[{3'b100, psum_load[1:0]}][psum_index];
-    assign act_count = entry[{1'b0, act_load[3:0]}][0][29:28];
-    assign psum_count = entry[{3'b100, psum_load[1:0]}][0][29:28];
+    assign act_open = (act_index != 2'd0);
+    assign psum_open = (psum_index != 2'd0);
+    assign act_word = store[{1'b0, act_load[3:0]}][act_index];
+    assign psum_word = store[{3'b100, psum_load[1:0]}][psum_index];
+    assign act_count = store[{1'b0, act_load[3:0]}][0][29:28];
+    assign psum_count = store[{3'b100, psum_load[1:0]}][0][29:28];
 
-    // Output register towards ing_*; a header that waits may give way to the other class
+    // Offer words on ing_* only in the link state; a header that waits may give way to the other class
     assign move = ing_valid && ing_ready[ing_class];
-    assign hold = ing_valid && !move;
-    assign continue_flit = ing_valid && !out_last;
-    assign swap = hold && ing_first && (ing_class ? act_available : psum_available);
+    assign swap = ing_valid && !move && ing_first && (ing_class ? act_available : psum_available);
 
     always_comb begin
         load_out = 1'b0;
@@ -155,10 +158,13 @@ module rx_buffer (
         if (swap) begin
             load_out = 1'b1;
             load_class = !ing_class;
-        end else if (!hold && link_up) begin
-            if (continue_flit) begin
+        end else if ((!out_valid || move) && link_up) begin
+            if (act_open) begin
                 load_out = 1'b1;
-                load_class = ing_class;
+                load_class = 1'b0;
+            end else if (psum_open) begin
+                load_out = 1'b1;
+                load_class = 1'b1;
             end else if (act_available && psum_available) begin
                 load_out = 1'b1;
                 load_class = !last_served;
@@ -169,8 +175,12 @@ module rx_buffer (
         end
     end
 
+    assign out_valid_next = !flush && (load_out || (out_valid && !move));
+
+    // Pointers and the output register
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            out_valid   <= 1'b0;
             ing_valid   <= 1'b0;
             ing_first   <= 1'b0;
             ing_class   <= 1'b0;
@@ -182,7 +192,19 @@ module rx_buffer (
             psum_load   <= '0;
             act_read    <= '0;
             psum_read   <= '0;
+        end else if (flush) begin
+            // Drop every flit, so that the freed counts advance by the flits dropped
+            out_valid  <= 1'b0;
+            ing_valid  <= 1'b0;
+            act_index  <= '0;
+            psum_index <= '0;
+            act_load   <= act_write_next;
+            psum_load  <= psum_write_next;
+            act_read   <= act_write_next;
+            psum_read  <= psum_write_next;
         end else begin
+            out_valid <= out_valid_next;
+            ing_valid <= out_valid_next && link_up_next;
             if (move && out_last) begin
                 if (ing_class) begin
                     psum_read <= psum_read + 3'd1;
@@ -198,7 +220,6 @@ module rx_buffer (
                 end
             end
             if (load_out) begin
-                ing_valid <= 1'b1;
                 ing_class <= load_class;
                 if (load_class) begin
                     ing_first <= (psum_index == 2'd0);
@@ -219,11 +240,9 @@ module rx_buffer (
                         act_index <= act_index + 2'd1;
                     end
                 end
-                if (load_class != ing_class || !continue_flit) begin
+                if (!(act_open || psum_open) || swap) begin
                     last_served <= load_class;
                 end
-            end else if (move) begin
-                ing_valid <= 1'b0;
             end
         end
     end
