@@ -1,0 +1,1433 @@
+// Port partition testbench
+`timescale 1ns/1fs
+module a2a_port_tb;
+
+    localparam int ACT_POOL = 16;
+    localparam int PSUM_POOL = 4;
+    localparam int WINDOW = 32;
+    localparam int LATENCY = 10;
+    localparam int IDLE_LIMIT = 2048;
+    localparam int HEADER_GAP_LIMIT = 66;
+    localparam int FLITS_FROM_MODEL = 64;
+    localparam int ALIGNS_FROM_MODEL = 32;
+
+    localparam logic [3:0] PCTRL = 4'd0;
+    localparam logic [3:0] PSTATUS = 4'd1;
+    localparam logic [3:0] CRC_ERRORS = 4'd2;
+    localparam logic [3:0] RETRAINS = 4'd3;
+
+    typedef struct {
+        logic [1:0]  kind;
+        int          count;
+        logic [7:0]  addr;
+        logic [63:0] payload [3];
+        bit          new_entry;
+        bit          may_drop;
+    } out_flit_t;
+
+    // Clocks, reset and test inputs
+    real          period_ns = 0.888;
+    string        test_name = "traffic";
+    logic         core_clk = 1'b0;
+    logic         rst_n = 1'b0;
+    bit           reset_request = 1'b1;
+    logic         scan_clk = 1'b0;
+    logic         scan_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [3:0]   scan_in = '0;
+    logic [3:0]   scan_out;
+    longint       cycle = 0;
+    longint       cycle_limit = 60000;
+    int           errors = 0;
+    string        phase = "start";
+
+    // Lanes
+    logic         rx0_lclk;
+    logic [31:0]  rx0_data;
+    logic         rx0_valid;
+    logic         rx1_lclk;
+    logic [31:0]  rx1_data;
+    logic         rx1_valid;
+    logic         tx0_fclk;
+    logic [31:0]  tx0_data;
+    logic         tx0_valid;
+    logic         tx1_fclk;
+    logic [31:0]  tx1_data;
+    logic         tx1_valid;
+
+    // Core side
+    logic [63:0]  ing_data;
+    logic         ing_valid;
+    logic         ing_first;
+    logic         ing_class;
+    logic [1:0]   ing_ready = '0;
+    logic [63:0]  egr_data = '0;
+    logic         egr_valid = 1'b0;
+    logic         egr_first = 1'b0;
+    logic         egr_class = 1'b0;
+    logic [1:0]   egr_ready;
+    logic [5:0]   win_slot_rel = '0;
+    logic [5:0]   win_group_rel = '0;
+    logic         win_flush = 1'b0;
+    logic [5:0]   win_peer_slot_rel;
+    logic [5:0]   win_peer_group_rel;
+    logic         win_live;
+    logic         cfg_wr = 1'b0;
+    logic [3:0]   cfg_addr = '0;
+    logic [31:0]  cfg_wdata = '0;
+    logic [31:0]  cfg_rdata;
+
+    a2a_port dut (
+        .core_clk          (core_clk),
+        .rst_n             (rst_n),
+        .scan_clk          (scan_clk),
+        .scan_mode         (scan_mode),
+        .scan_en           (scan_en),
+        .scan_in           (scan_in),
+        .scan_out          (scan_out),
+        .rx0_lclk          (rx0_lclk),
+        .rx0_data          (rx0_data),
+        .rx0_valid         (rx0_valid),
+        .rx1_lclk          (rx1_lclk),
+        .rx1_data          (rx1_data),
+        .rx1_valid         (rx1_valid),
+        .tx0_fclk          (tx0_fclk),
+        .tx0_data          (tx0_data),
+        .tx0_valid         (tx0_valid),
+        .tx1_fclk          (tx1_fclk),
+        .tx1_data          (tx1_data),
+        .tx1_valid         (tx1_valid),
+        .ing_data          (ing_data),
+        .ing_valid         (ing_valid),
+        .ing_first         (ing_first),
+        .ing_class         (ing_class),
+        .ing_ready         (ing_ready),
+        .egr_data          (egr_data),
+        .egr_valid         (egr_valid),
+        .egr_first         (egr_first),
+        .egr_class         (egr_class),
+        .egr_ready         (egr_ready),
+        .win_slot_rel      (win_slot_rel),
+        .win_group_rel     (win_group_rel),
+        .win_flush         (win_flush),
+        .win_peer_slot_rel (win_peer_slot_rel),
+        .win_peer_group_rel(win_peer_group_rel),
+        .win_live          (win_live),
+        .cfg_wr            (cfg_wr),
+        .cfg_addr          (cfg_addr),
+        .cfg_wdata         (cfg_wdata),
+        .cfg_rdata         (cfg_rdata)
+    );
+
+    port_peer u_peer (
+        .rx0_lclk (rx0_lclk),
+        .rx0_data (rx0_data),
+        .rx0_valid(rx0_valid),
+        .rx1_lclk (rx1_lclk),
+        .rx1_data (rx1_data),
+        .rx1_valid(rx1_valid),
+        .tx0_fclk (tx0_fclk),
+        .tx0_data (tx0_data),
+        .tx0_valid(tx0_valid),
+        .tx1_fclk (tx1_fclk),
+        .tx1_data (tx1_data),
+        .tx1_valid(tx1_valid)
+    );
+
+    task automatic fail(input string message);
+        errors++;
+        $display("ERROR at cycle %0d (%s): %s", cycle, phase, message);
+    endtask
+
+    function automatic logic [63:0] data_word(input int stream, input int number, input int w);
+        logic [63:0] value;
+        value = 64'h9E37_79B9_7F4A_7C15 * 64'(1 + stream * 7919 + number * 4 + w);
+        return value ^ (value >> 29) ^ {32'(number), 16'(stream), 16'(w)};
+    endfunction
+
+    // Core clock and cycle count
+    initial begin
+        real value;
+        if ($value$plusargs("test=%s", test_name))
+            $display("test %s", test_name);
+        if ($value$plusargs("period_ns=%f", value))
+            period_ns = value;
+        u_peer.period_ns = period_ns;
+        forever begin
+            #(period_ns / 2.0);
+            core_clk = !core_clk;
+        end
+    end
+
+    string       shown_phase = "";
+
+    always @(posedge core_clk) begin
+        cycle++;
+        if (phase != shown_phase) begin
+            $display("cycle %0d: %s", cycle, phase);
+            shown_phase = phase;
+        end
+        if (cycle > cycle_limit) begin
+            $display("watchdog expired after %0d cycles in phase '%s'", cycle, phase);
+            $display("BENCH FAIL");
+            $finish;
+        end
+    end
+
+    // Check the bench's CRC and ALIGN packing against the model's vectors
+    logic [63:0] model_flits [4 * FLITS_FROM_MODEL];
+    logic [63:0] model_aligns [2 * ALIGNS_FROM_MODEL];
+
+    task automatic check_model_vectors();
+        logic [63:0] word;
+        logic [63:0] fields;
+        $readmemh("tests/cases/port_flits.hex", model_flits);
+        $readmemh("tests/cases/port_align.hex", model_aligns);
+        for (int f = 0; f < FLITS_FROM_MODEL; f++) begin
+            word = model_flits[4 * f];
+            if (u_peer.flit_crc(word[31:0], model_flits[4 * f + 1], model_flits[4 * f + 2],
+                                model_flits[4 * f + 3]) !== word[63:32])
+                fail($sformatf("bench CRC differs from the model for flit %0d", f));
+        end
+        for (int a = 0; a < ALIGNS_FROM_MODEL; a++) begin
+            fields = model_aligns[2 * a + 1];
+            word = u_peer.pack_align(fields[33:30], fields[29], fields[28], int'(fields[27:23]),
+                                     fields[22:18], int'(fields[17:15]), fields[14:12],
+                                     fields[11:6], fields[5:0]);
+            if (word !== model_aligns[2 * a])
+                fail($sformatf("bench ALIGN word %016h differs from the model's %016h", word,
+                               model_aligns[2 * a]));
+        end
+        $display("checked %0d model flits and %0d model ALIGN words", FLITS_FROM_MODEL,
+                 ALIGNS_FROM_MODEL);
+    endtask
+
+    // Egress side of the top
+    out_flit_t   act_out [$];
+    out_flit_t   psum_out [$];
+    out_flit_t   egr_act_log [$];
+    out_flit_t   egr_psum_log [$];
+    out_flit_t   current;
+    bit          current_active = 1'b0;
+    bit          current_committed = 1'b0;
+    int          current_word = 0;
+    bit          egr_enable = 1'b1;
+    bit          psum_turn = 1'b0;
+    bit [5:0]    slots_started = '0;
+    bit [5:0]    groups_started = '0;
+    int          slot_number = 0;
+    int          group_number = 0;
+    longint      egr_flits = 0;
+
+    function automatic int slot_credit();
+        return WINDOW - int'(6'(slots_started - win_peer_slot_rel));
+    endfunction
+
+    function automatic int group_credit();
+        return WINDOW - int'(6'(groups_started - win_peer_group_rel));
+    endfunction
+
+    task automatic queue_slots(input int count);
+        out_flit_t flit;
+        for (int i = 0; i < count; i++) begin
+            flit.kind = 2'd1;
+            flit.may_drop = 1'b0;
+            flit.count = 3;
+            flit.addr = 8'(4 * (slot_number % WINDOW));
+            for (int w = 0; w < 3; w++)
+                flit.payload[w] = data_word(0, slot_number, w);
+            flit.new_entry = 1'b1;
+            act_out.push_back(flit);
+            flit.count = 1;
+            flit.addr = 8'(4 * (slot_number % WINDOW) + 3);
+            flit.payload = '{data_word(0, slot_number, 3), 64'd0, 64'd0};
+            flit.new_entry = 1'b0;
+            act_out.push_back(flit);
+            slot_number++;
+        end
+    endtask
+
+    task automatic queue_groups(input int count);
+        out_flit_t flit;
+        for (int i = 0; i < count; i++) begin
+            for (int part = 0; part < 3; part++) begin
+                flit.kind = 2'd2;
+                flit.may_drop = 1'b0;
+                flit.count = part == 2 ? 2 : 3;
+                flit.addr = 8'(8 * (group_number % WINDOW) + 3 * part);
+                for (int w = 0; w < 3; w++)
+                    flit.payload[w] = w < flit.count ? data_word(1, group_number, 3 * part + w)
+                                                     : 64'd0;
+                flit.new_entry = part == 0;
+                psum_out.push_back(flit);
+            end
+            group_number++;
+        end
+    endtask
+
+    task automatic reset_egress();
+        act_out.delete();
+        psum_out.delete();
+        current_active = 1'b0;
+        current_committed = 1'b0;
+        current_word = 0;
+        slots_started = '0;
+        groups_started = '0;
+        slot_number = 0;
+        group_number = 0;
+    endtask
+
+    // Mark sent flits that the peer has not received as ones that may be lost
+    task automatic mark_egress_undelivered();
+        foreach (egr_act_log[i])
+            egr_act_log[i].may_drop = 1'b1;
+        foreach (egr_psum_log[i])
+            egr_psum_log[i].may_drop = 1'b1;
+    endtask
+
+    function automatic logic [63:0] egress_word(input out_flit_t flit, input int w);
+        if (w == 0)
+            return {$urandom, flit.kind, 2'(flit.count), flit.addr, 20'($urandom)};
+        return flit.payload[w - 1];
+    endfunction
+
+    always @(posedge core_clk) begin
+        bit act_ok;
+        bit psum_ok;
+        bit take_psum;
+
+        // Account for the word that moved at this edge
+        if (egr_valid && egr_ready[egr_class] === 1'b1 && current_active && !reset_request) begin
+            if (!win_live)
+                fail("egress word accepted while win_live is low");
+            if (current_word == 0) begin
+                current_committed = 1'b1;
+                if (current.kind == 2'd1)
+                    void'(act_out.pop_front());
+                else
+                    void'(psum_out.pop_front());
+                if (current.new_entry && current.kind == 2'd1)
+                    slots_started++;
+                if (current.new_entry && current.kind == 2'd2)
+                    groups_started++;
+            end
+            current_word++;
+            if (current_word > current.count) begin
+                if (current.kind == 2'd1)
+                    egr_act_log.push_back(current);
+                else
+                    egr_psum_log.push_back(current);
+                egr_flits++;
+                current_active = 1'b0;
+                current_committed = 1'b0;
+                current_word = 0;
+            end
+        end
+
+        if (reset_request) begin
+            reset_egress();
+        end else if (!current_committed) begin
+            // Offer a flit, switching class while its header has not moved
+            act_ok = egr_enable && act_out.size() > 0 && (!act_out[0].new_entry || slot_credit() > 0);
+            psum_ok = egr_enable && psum_out.size() > 0
+                      && (!psum_out[0].new_entry || group_credit() > 0);
+            if (act_ok && psum_ok) begin
+                if (egr_ready[1] === 1'b1 && egr_ready[0] !== 1'b1)
+                    take_psum = 1'b1;
+                else if (egr_ready[0] === 1'b1 && egr_ready[1] !== 1'b1)
+                    take_psum = 1'b0;
+                else
+                    take_psum = psum_turn;
+                psum_turn = !take_psum;
+            end else begin
+                take_psum = psum_ok;
+            end
+            current_active = act_ok || psum_ok;
+            current_word = 0;
+            if (current_active)
+                current = take_psum ? psum_out[0] : act_out[0];
+        end
+
+        egr_valid <= current_active;
+        egr_first <= current_active && current_word == 0;
+        egr_class <= current_active && current.kind == 2'd2;
+        egr_data <= current_active ? egress_word(current, current_word) : 64'd0;
+    end
+
+    // Ingress side of the top and its windows
+    int          ing_mode [2] = '{1, 1};
+    bit          ing_busy = 1'b0;
+    logic [63:0] ing_flit [4];
+    int          ing_word = 0;
+    int          ing_count = 0;
+    logic        ing_flit_class = 1'b0;
+    longint      ing_act_flits = 0;
+    longint      ing_psum_flits = 0;
+    bit   [3:0]  slot_present [WINDOW];
+    int          slot_ring = 0;
+    bit   [7:0]  group_present [WINDOW];
+    int          group_ring = 0;
+    bit          hold_slot_release = 1'b0;
+    bit   [5:0]  slot_rel = '0;
+    bit   [5:0]  group_rel = '0;
+
+    task automatic reset_windows();
+        for (int s = 0; s < WINDOW; s++) begin
+            slot_present[s] = '0;
+            group_present[s] = '0;
+        end
+        slot_ring = 0;
+        group_ring = 0;
+        slot_rel = '0;
+        group_rel = '0;
+        ing_busy = 1'b0;
+        ing_word = 0;
+    endtask
+
+    task automatic release_windows();
+        while (!hold_slot_release && slot_present[slot_ring] == 4'hF) begin
+            slot_present[slot_ring] = '0;
+            slot_ring = (slot_ring + 1) % WINDOW;
+            slot_rel++;
+        end
+        while (group_present[group_ring] == 8'hFF) begin
+            group_present[group_ring] = '0;
+            group_ring = (group_ring + 1) % WINDOW;
+            group_rel++;
+        end
+    endtask
+
+    // Match a received flit against the peer's log, skipping flits it may have lost
+    task automatic match_ingress(input logic [63:0] words [4], input int count, input bit psum);
+        bit found;
+        found = 1'b0;
+        while (!found) begin
+            if ((psum ? u_peer.psum_log.size() : u_peer.act_log.size()) == 0) begin
+                fail($sformatf("ingress %s flit %016h was never sent", psum ? "PSUM" : "ACT",
+                               words[0]));
+                return;
+            end
+            if (psum)
+                found = u_peer.psum_log[0].words[0] === words[0];
+            else
+                found = u_peer.act_log[0].words[0] === words[0];
+            if (found) begin
+                for (int w = 1; w <= count; w++)
+                    if ((psum ? u_peer.psum_log[0].words[w] : u_peer.act_log[0].words[w])
+                        !== words[w])
+                        fail($sformatf("ingress flit %08h word %0d is %016h, expected %016h",
+                                       words[0][31:0], w, words[w],
+                                       psum ? u_peer.psum_log[0].words[w]
+                                            : u_peer.act_log[0].words[w]));
+                if (psum ? u_peer.psum_log[0].corrupted : u_peer.act_log[0].corrupted)
+                    fail($sformatf("flit %08h, which must be dropped, was delivered",
+                                   words[0][31:0]));
+            end else if (!(psum ? u_peer.psum_log[0].may_drop : u_peer.act_log[0].may_drop)) begin
+                fail($sformatf("ingress flit %016h arrived, expected %016h", words[0],
+                               psum ? u_peer.psum_log[0].words[0] : u_peer.act_log[0].words[0]));
+                return;
+            end
+            if (psum)
+                void'(u_peer.psum_log.pop_front());
+            else
+                void'(u_peer.act_log.pop_front());
+        end
+    endtask
+
+    task automatic take_ingress_flit();
+        int addr;
+        int count;
+        logic [1:0] kind;
+        kind = ing_flit[0][31:30];
+        count = int'(ing_flit[0][29:28]);
+        addr = int'(ing_flit[0][27:20]);
+        if (kind != (ing_flit_class ? 2'd2 : 2'd1))
+            fail($sformatf("ingress flit %08h on class %0d", ing_flit[0][31:0], ing_flit_class));
+        match_ingress(ing_flit, count, ing_flit_class);
+        if (!ing_flit_class) begin
+            ing_act_flits++;
+            for (int w = 0; w < count; w++) begin
+                if (slot_present[((addr + w) / 4) % WINDOW][(addr + w) % 4])
+                    fail($sformatf("ACT word %0d arrived while present", addr + w));
+                slot_present[((addr + w) / 4) % WINDOW][(addr + w) % 4] = 1'b1;
+            end
+        end else begin
+            ing_psum_flits++;
+            for (int w = 0; w < count; w++) begin
+                if (group_present[((addr + w) / 8) % WINDOW][(addr + w) % 8])
+                    fail($sformatf("PSUM word %0d arrived while present", addr + w));
+                group_present[((addr + w) / 8) % WINDOW][(addr + w) % 8] = 1'b1;
+            end
+        end
+        release_windows();
+    endtask
+
+    always @(posedge core_clk) begin
+        if (ing_valid === 1'b1 && ing_ready[ing_class] === 1'b1) begin
+            if (ing_first) begin
+                if (ing_busy)
+                    fail($sformatf("ingress header after %0d of %0d payload words", ing_word - 1,
+                                   ing_count));
+                ing_busy = 1'b1;
+                ing_flit = '{ing_data, 64'd0, 64'd0, 64'd0};
+                ing_word = 1;
+                ing_count = int'(ing_data[29:28]);
+                ing_flit_class = ing_class;
+                if (ing_count == 0) begin
+                    fail($sformatf("ingress header %08h without payload", ing_data[31:0]));
+                    ing_busy = 1'b0;
+                end
+            end else if (!ing_busy) begin
+                fail("ingress payload word without a header");
+            end else begin
+                if (ing_class != ing_flit_class)
+                    fail("ingress class changed inside a flit");
+                ing_flit[ing_word] = ing_data;
+                ing_word++;
+                if (ing_word > ing_count) begin
+                    ing_busy = 1'b0;
+                    take_ingress_flit();
+                end
+            end
+        end
+        if (reset_request)
+            reset_windows();
+        win_slot_rel <= slot_rel;
+        win_group_rel <= group_rel;
+        for (int c = 0; c < 2; c++) begin
+            case (ing_mode[c])
+                0: ing_ready[c] <= 1'b0;
+                1: ing_ready[c] <= !reset_request;
+                default: ing_ready[c] <= !reset_request && ($urandom % 4) != 0;
+            endcase
+        end
+    end
+
+    // Check what the peer received against the egress log
+    bit [5:0]    slot_rel_history [128];
+    bit [5:0]    group_rel_history [128];
+    longint      counts_valid_from = 0;
+    bit          freed_check = 1'b1;
+
+    task automatic match_egress(input logic [63:0] words [4]);
+        logic [1:0] kind;
+        bit         found;
+        out_flit_t  sent;
+        kind = words[0][31:30];
+        found = 1'b0;
+        while (!found) begin
+            if ((kind == 2'd2 ? egr_psum_log.size() : egr_act_log.size()) == 0) begin
+                fail($sformatf("peer received flit %08h that was never sent", words[0][31:0]));
+                return;
+            end
+            sent = kind == 2'd2 ? egr_psum_log[0] : egr_act_log[0];
+            found = words[0][29:20] == {2'(sent.count), sent.addr};
+            for (int w = 0; w < 3; w++)
+                if (words[1 + w] !== sent.payload[w])
+                    found = 1'b0;
+            if (!found && !sent.may_drop) begin
+                fail($sformatf("peer received flit %08h, expected count %0d at %02h",
+                               words[0][31:0], sent.count, sent.addr));
+                return;
+            end
+            if (kind == 2'd2)
+                void'(egr_psum_log.pop_front());
+            else
+                void'(egr_act_log.pop_front());
+        end
+    endtask
+
+    task automatic check_header_counts(input logic [31:0] header);
+        int distance;
+        int allowed;
+        if (cycle >= counts_valid_from) begin
+            distance = int'(6'(slot_rel - header[11:6]));
+            allowed = int'(6'(slot_rel - slot_rel_history[(cycle - 100) % 128]));
+            if (distance > allowed)
+                fail($sformatf("header slot_rel %0d, released %0d", header[11:6], slot_rel));
+            distance = int'(6'(group_rel - header[5:0]));
+            allowed = int'(6'(group_rel - group_rel_history[(cycle - 100) % 128]));
+            if (distance > allowed)
+                fail($sformatf("header group_rel %0d, released %0d", header[5:0], group_rel));
+        end
+        if (freed_check && int'(5'(5'(ing_act_flits) - header[19:15])) > ACT_POOL)
+            fail($sformatf("header act_freed %0d, ACT flits taken %0d", header[19:15],
+                           ing_act_flits));
+        if (freed_check && int'(3'(3'(ing_psum_flits) - header[14:12])) > PSUM_POOL)
+            fail($sformatf("header psum_freed %0d, PSUM flits taken %0d", header[14:12],
+                           ing_psum_flits));
+    endtask
+
+    always @(posedge core_clk) begin
+        logic [63:0] words [4];
+        slot_rel_history[cycle % 128] = slot_rel;
+        group_rel_history[cycle % 128] = group_rel;
+        while (u_peer.rx_log.size() >= 4) begin
+            for (int w = 0; w < 4; w++)
+                words[w] = u_peer.rx_log.pop_front();
+            check_header_counts(words[0][31:0]);
+            if (words[0][31:30] != 2'd3)
+                match_egress(words);
+        end
+    end
+
+    // Check TX valid at the pins
+    int          valid_run [2] = '{0, 0};
+    bit          count_words = 1'b0;
+    longint      lane_words [2] = '{0, 0};
+    longint      counted_cycles = 0;
+
+    always @(posedge core_clk) begin
+        if (rst_n === 1'b1) begin
+            if (tx0_valid !== tx1_valid)
+                fail($sformatf("tx valid differs between lanes (%b, %b)", tx0_valid, tx1_valid));
+            valid_run[0] = tx0_valid === 1'b1 ? valid_run[0] + 1 : 0;
+            valid_run[1] = tx1_valid === 1'b1 ? valid_run[1] + 1 : 0;
+            for (int l = 0; l < 2; l++)
+                if (valid_run[l] == IDLE_LIMIT)
+                    fail($sformatf("lane %0d sent %0d valid words without an idle", l, IDLE_LIMIT));
+        end
+        if (count_words) begin
+            counted_cycles++;
+            lane_words[0] += longint'(tx0_valid === 1'b1);
+            lane_words[1] += longint'(tx1_valid === 1'b1);
+        end
+    end
+
+    // Nothing moves on ing or egr while the port trains
+    bit          quiet = 1'b0;
+    bit          reset_seen = 1'b0;
+
+    logic        rst_n_before = 1'b1;
+
+    always @(posedge core_clk) begin
+        if ((quiet || (reset_seen && !rst_n_before)) && cycle > 2) begin
+            if (egr_ready !== 2'b00)
+                fail($sformatf("egr_ready is %b while the port trains or is in reset", egr_ready));
+            if (ing_valid !== 1'b0)
+                fail("ing_valid is high while the port trains or is in reset");
+        end
+        if (!rst_n)
+            reset_seen = 1'b1;
+        rst_n_before = rst_n;
+    end
+
+    // Check from delay cycles after the request until the peer's aligned ALIGN
+    // words can have reached the port
+    task automatic quiet_window(input int trainings_before, input bit was_training,
+                                input int delay = 1);
+        fork
+            begin
+                repeat (delay) @(posedge core_clk);
+                quiet = 1'b1;
+                while (!(!u_peer.in_link && u_peer.aligned_words_sent > 0
+                         && (was_training || u_peer.trainings > trainings_before)))
+                    @(posedge core_clk);
+                repeat (LATENCY) @(posedge core_clk);
+                quiet = 1'b0;
+            end
+        join_none
+    endtask
+
+    // Register access
+    task automatic cfg_write(input logic [3:0] addr, input logic [31:0] data);
+        @(posedge core_clk);
+        cfg_wr <= 1'b1;
+        cfg_addr <= addr;
+        cfg_wdata <= data;
+        @(posedge core_clk);
+        cfg_wr <= 1'b0;
+    endtask
+
+    task automatic cfg_read(input logic [3:0] addr, output logic [31:0] data);
+        @(posedge core_clk);
+        cfg_addr <= addr;
+        @(posedge core_clk);
+        @(posedge core_clk);
+        data = cfg_rdata;
+    endtask
+
+    task automatic check_register(input logic [3:0] addr, input logic [31:0] expected,
+                                  input logic [31:0] mask, input string name);
+        logic [31:0] value;
+        cfg_read(addr, value);
+        if ((value & mask) !== (expected & mask))
+            fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, value, expected,
+                           mask));
+    endtask
+
+    function automatic logic [31:0] link_status(input bit live, input bit own_flushed,
+                                                input bit far_flushed, input int act_credit,
+                                                input int psum_credit);
+        return {16'd0, 3'(psum_credit), 5'(act_credit), far_flushed, own_flushed, live, 2'b00,
+                1'b1, 2'd2};
+    endfunction
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    // Wait until both ends are out of training
+    task automatic wait_link(input int limit);
+        logic [31:0] value;
+        int          waited;
+        waited = 0;
+        value = '0;
+        while (!(u_peer.in_link && !u_peer.retrain_pending && value[1:0] == 2'd2)) begin
+            cfg_read(PSTATUS, value);
+            waited += 3;
+            if (waited > limit) begin
+                fail($sformatf("link not up after %0d cycles, PSTATUS %08h", limit, value));
+                return;
+            end
+        end
+        $display("cycle %0d: link up (PSTATUS %08h, peer trainings %0d)", cycle, value,
+                 u_peer.trainings);
+    endtask
+
+    // Reset, with a register write and an egress offer in the first cycle after it
+    task automatic start(input int ppm);
+        logic [31:0] value;
+        phase = "reset";
+        u_peer.clock_ppm = ppm;
+        u_peer.clock_enable = 1'b1;
+        u_peer.running = 1'b1;
+        reset_request = 1'b1;
+        wait_cycles(16);
+        check_model_vectors();
+        queue_slots(1);
+        reset_request = 1'b0;
+        @(posedge core_clk);
+        rst_n <= 1'b1;
+        cfg_wr <= 1'b1;
+        cfg_addr <= PCTRL;
+        cfg_wdata <= 32'h3;
+        quiet_window(u_peer.trainings, !u_peer.in_link);
+        @(posedge core_clk);
+        cfg_wr <= 1'b0;
+        check_register(PCTRL, 32'h3, 32'hFFFF_FFFF, "PCTRL written in the first cycle after reset");
+        wait_cycles(24);
+        check_register(PSTATUS, 32'h0, 32'h3, "PSTATUS link state with both lanes in reset");
+        check_register(CRC_ERRORS, 32'h0, 32'hFFFF_FFFF, "CRC_ERRORS after reset");
+        check_register(RETRAINS, 32'h0, 32'hFFFF_FFFF, "RETRAINS after reset");
+        cfg_write(PCTRL, 32'h0);
+        phase = "training";
+        wait_link(1500);
+        wait_cycles(40);
+        if (!win_live)
+            fail("win_live low after both flushed ends trained");
+    endtask
+
+    // Keep the peer fed with ACT slots and PSUM groups
+    int          peer_slot_number = 0;
+    int          peer_group_number = 0;
+
+    task automatic peer_slots(input int count);
+        logic [63:0] words [4];
+        for (int i = 0; i < count; i++) begin
+            for (int w = 0; w < 4; w++)
+                words[w] = data_word(2, peer_slot_number, w);
+            u_peer.send_slot(peer_slot_number, words);
+            peer_slot_number++;
+        end
+    endtask
+
+    task automatic peer_groups(input int count);
+        logic [63:0] words [8];
+        for (int i = 0; i < count; i++) begin
+            for (int w = 0; w < 8; w++)
+                words[w] = data_word(3, peer_group_number, w);
+            u_peer.send_group(peer_group_number, words);
+            peer_group_number++;
+        end
+    endtask
+
+    task automatic flush_both();
+        int trainings;
+        trainings = u_peer.trainings;
+        @(posedge core_clk);
+        win_flush <= 1'b1;
+        u_peer.flush();
+        reset_egress();
+        mark_egress_undelivered();
+        reset_windows();
+        counts_valid_from = cycle + 200;
+        freed_check = 1'b0;
+        peer_slot_number = 0;
+        peer_group_number = 0;
+        @(posedge core_clk);
+        win_flush <= 1'b0;
+        quiet_window(trainings, 1'b0);
+    endtask
+
+    // Wait for every flit that may not be lost, then drop the rest of the logs
+    task automatic drain(input int limit);
+        int waited;
+        int pending;
+        waited = 0;
+        phase = "drain";
+        forever begin
+            pending = act_out.size() + psum_out.size() + u_peer.act_queue.size()
+                      + u_peer.psum_queue.size() + int'(current_active);
+            foreach (u_peer.act_log[i])
+                pending += int'(!u_peer.act_log[i].may_drop);
+            foreach (u_peer.psum_log[i])
+                pending += int'(!u_peer.psum_log[i].may_drop);
+            foreach (egr_act_log[i])
+                pending += int'(!egr_act_log[i].may_drop);
+            foreach (egr_psum_log[i])
+                pending += int'(!egr_psum_log[i].may_drop);
+            if (pending == 0)
+                break;
+            if (waited > limit) begin
+                fail($sformatf("%0d flits or queued entries still pending: bench ACT %0d PSUM %0d, peer ACT %0d PSUM %0d, logs %0d %0d %0d %0d",
+                               pending, act_out.size(), psum_out.size(), u_peer.act_queue.size(),
+                               u_peer.psum_queue.size(), u_peer.act_log.size(),
+                               u_peer.psum_log.size(), egr_act_log.size(), egr_psum_log.size()));
+                break;
+            end
+            wait_cycles(8);
+            waited += 8;
+        end
+        wait_cycles(100);
+        u_peer.act_log.delete();
+        u_peer.psum_log.delete();
+        egr_act_log.delete();
+        egr_psum_log.delete();
+        $display("cycle %0d: drained; ingress ACT %0d PSUM %0d flits, egress %0d flits", cycle,
+                 ing_act_flits, ing_psum_flits, egr_flits);
+    endtask
+
+    // Release counts agree at both ends once traffic stops
+    task automatic check_window_counts();
+        wait_cycles(160);
+        if (win_peer_slot_rel !== u_peer.slot_rel || win_peer_group_rel !== u_peer.group_rel)
+            fail($sformatf("win_peer_slot_rel %0d and win_peer_group_rel %0d, peer released %0d and %0d",
+                           win_peer_slot_rel, win_peer_group_rel, u_peer.slot_rel,
+                           u_peer.group_rel));
+        if (u_peer.far_slot_rel !== slot_rel || u_peer.far_group_rel !== group_rel)
+            fail($sformatf("peer saw slot_rel %0d and group_rel %0d, bench released %0d and %0d",
+                           u_peer.far_slot_rel, u_peer.far_group_rel, slot_rel, group_rel));
+    endtask
+
+    task automatic check_idle_status(input int crc_errors, input int retrains);
+        check_register(PSTATUS, link_status(1'b1, 1'b0, 1'b0, ACT_POOL, PSUM_POOL), 32'hFFE7,
+                       "PSTATUS on an idle link");
+        check_register(CRC_ERRORS, 32'(crc_errors), 32'hFFFF_FFFF, "CRC_ERRORS");
+        if (retrains >= 0)
+            check_register(RETRAINS, 32'(retrains), 32'hFFFF_FFFF, "RETRAINS");
+        if (u_peer.longest_header_gap > HEADER_GAP_LIMIT)
+            fail($sformatf("%0d cycles between headers from the port", u_peer.longest_header_gap));
+    endtask
+
+    // Tests
+    task automatic test_link();
+        u_peer.lane1_skew = 1;
+        u_peer.lane1_phase = 0.81;
+        u_peer.expect_act_free = ACT_POOL;
+        u_peer.expect_psum_free = PSUM_POOL;
+        start(-100);
+        if (u_peer.last_align[18] !== 1'b1)
+            fail("port's ALIGN words do not show win_flushed after reset");
+        if (u_peer.link_ups != 1 || u_peer.trainings != 1)
+            fail($sformatf("peer trained %0d times", u_peer.trainings));
+        phase = "idle link";
+        u_peer.longest_header_gap = 0;
+        wait_cycles(700);
+        if (u_peer.credit_flits_received < 700 / 64)
+            fail($sformatf("%0d CREDIT flits on an idle link in 700 cycles",
+                           u_peer.credit_flits_received));
+        check_idle_status(0, 0);
+        phase = "first flits";
+        peer_slots(2);
+        peer_groups(1);
+        queue_slots(2);
+        queue_groups(1);
+        drain(2000);
+        check_window_counts();
+        check_idle_status(0, 0);
+    endtask
+
+    task automatic test_traffic();
+        ing_mode = '{2, 2};
+        start(100);
+        phase = "traffic";
+        peer_slots(40);
+        peer_groups(12);
+        queue_slots(40);
+        queue_groups(12);
+        wait_cycles(200);
+
+        // Hold this device's slot releases until the peer runs out of window credit
+        phase = "window full";
+        hold_slot_release = 1'b1;
+        peer_slots(40);
+        wait_cycles(1200);
+        if (int'(6'(u_peer.slots_started - u_peer.far_slot_rel)) != WINDOW)
+            fail($sformatf("peer holds %0d reorder slots with releases held",
+                           int'(6'(u_peer.slots_started - u_peer.far_slot_rel))));
+        hold_slot_release = 1'b0;
+        release_windows();
+        drain(8000);
+        ing_mode = '{1, 1};
+        check_window_counts();
+        check_idle_status(0, 0);
+    endtask
+
+    task automatic test_credit();
+        longint act_before;
+        longint psum_before;
+        start(100);
+
+        // Hold ACT at the port's ingress while PSUM flows
+        phase = "ACT pool";
+        ing_mode[0] = 0;
+        peer_slots(12);
+        peer_groups(4);
+        wait_cycles(500);
+        if (u_peer.act_flits_sent != ACT_POOL)
+            fail($sformatf("peer sent %0d ACT flits into a pool of %0d", u_peer.act_flits_sent,
+                           ACT_POOL));
+        if (ing_psum_flits != 12)
+            fail($sformatf("%0d PSUM flits passed while ACT was held", ing_psum_flits));
+        ing_mode[0] = 1;
+        wait_cycles(400);
+
+        // Hold PSUM at the port's ingress while ACT flows
+        phase = "PSUM pool";
+        ing_mode[1] = 0;
+        peer_groups(4);
+        peer_slots(4);
+        wait_cycles(500);
+        if (u_peer.psum_flits_sent != 12 + PSUM_POOL)
+            fail($sformatf("peer sent %0d PSUM flits into a pool of %0d",
+                           u_peer.psum_flits_sent - 12, PSUM_POOL));
+        if (ing_act_flits != 32)
+            fail($sformatf("%0d ACT flits passed while PSUM was held", ing_act_flits));
+        ing_mode[1] = 1;
+        drain(2000);
+
+        // Hold the peer's buffers until the port runs out of credit
+        phase = "port credits";
+        act_before = u_peer.act_flits_received;
+        psum_before = u_peer.psum_flits_received;
+        u_peer.hold_free = 1'b1;
+        queue_slots(12);
+        queue_groups(3);
+        wait_cycles(500);
+        if (u_peer.act_flits_received - act_before != ACT_POOL
+            || u_peer.psum_flits_received - psum_before != PSUM_POOL)
+            fail($sformatf("port sent %0d ACT and %0d PSUM flits into pools of %0d and %0d",
+                           u_peer.act_flits_received - act_before,
+                           u_peer.psum_flits_received - psum_before, ACT_POOL, PSUM_POOL));
+        if (egr_ready !== 2'b00)
+            fail($sformatf("egr_ready %b with no link credit", egr_ready));
+        check_register(PSTATUS, link_status(1'b1, 1'b0, 1'b0, 0, 0), 32'hFFE7,
+                       "PSTATUS with no link credit");
+        u_peer.hold_free = 1'b0;
+        drain(3000);
+        check_window_counts();
+        check_idle_status(0, 0);
+    endtask
+
+    task automatic test_crc_error();
+        start(100);
+        phase = "traffic";
+        u_peer.allow_errors = 1'b0;
+        peer_slots(6);
+        peer_groups(4);
+        queue_slots(6);
+        queue_groups(4);
+        wait_cycles(60);
+
+        // A bad ACT flit
+        phase = "bad ACT flit";
+        u_peer.corrupt_type = 1;
+        wait_cycles(30);
+        wait_link(1500);
+        check_register(CRC_ERRORS, 32'd1, 32'hFFFF_FFFF, "CRC_ERRORS after a bad ACT flit");
+        check_register(RETRAINS, 32'd1, 32'hFFFF_FFFF, "RETRAINS after a bad ACT flit");
+        wait_cycles(100);
+
+        // A bad PSUM flit
+        phase = "bad PSUM flit";
+        peer_groups(4);
+        wait_cycles(20);
+        u_peer.corrupt_type = 2;
+        wait_cycles(60);
+        wait_link(1500);
+        check_register(CRC_ERRORS, 32'd2, 32'hFFFF_FFFF, "CRC_ERRORS after a bad PSUM flit");
+        check_register(RETRAINS, 32'd2, 32'hFFFF_FFFF, "RETRAINS after a bad PSUM flit");
+        drain(3000);
+
+        // A bad CREDIT flit while ACT flits wait at the ingress
+        phase = "bad CREDIT flit";
+        ing_mode[0] = 0;
+        peer_slots(5);
+        wait_cycles(300);
+        u_peer.expect_act_free = ACT_POOL - 10;
+        u_peer.expect_psum_free = PSUM_POOL;
+        u_peer.corrupt_type = 3;
+        wait_cycles(80);
+        wait_link(1500);
+        if (u_peer.expect_act_free >= 0)
+            fail("peer did not retrain after a bad CREDIT flit");
+        check_register(CRC_ERRORS, 32'd3, 32'hFFFF_FFFF, "CRC_ERRORS after a bad CREDIT flit");
+        check_register(RETRAINS, 32'd3, 32'hFFFF_FFFF, "RETRAINS after a bad CREDIT flit");
+        ing_mode[0] = 1;
+        wait_cycles(200);
+
+        // A CREDIT header with a payload count, under a good CRC
+        phase = "illegal header";
+        u_peer.illegal_credit = 1'b1;
+        wait_cycles(80);
+        wait_link(1500);
+        check_register(CRC_ERRORS, 32'd4, 32'hFFFF_FFFF, "CRC_ERRORS after an illegal header");
+        check_register(RETRAINS, 32'd4, 32'hFFFF_FFFF, "RETRAINS after an illegal header");
+
+        // An ACT address beyond the reorder window, under a good CRC
+        phase = "illegal ACT address";
+        u_peer.illegal_act = 1'b1;
+        peer_slots(1);
+        wait_cycles(80);
+        wait_link(1500);
+        check_register(CRC_ERRORS, 32'd5, 32'hFFFF_FFFF, "CRC_ERRORS after an illegal ACT address");
+        check_register(RETRAINS, 32'd5, 32'hFFFF_FFFF, "RETRAINS after an illegal ACT address");
+
+        // Recover the incomplete windows by a flush of both ends
+        phase = "flush";
+        flush_both();
+        wait_link(1500);
+        phase = "traffic after flush";
+        peer_slots(8);
+        peer_groups(4);
+        queue_slots(8);
+        queue_groups(4);
+        drain(3000);
+        check_window_counts();
+        check_idle_status(5, 6);
+    endtask
+
+    task automatic test_valid_slip();
+        logic [31:0] value;
+        logic [31:0] errors_after;
+        start(-100);
+        phase = "traffic";
+        u_peer.allow_errors = 1'b0;
+        peer_slots(10);
+        peer_groups(6);
+        queue_slots(10);
+        queue_groups(6);
+        wait_cycles(80);
+        phase = "lane 1 slip";
+        u_peer.flip_lane = 1;
+        wait_cycles(60);
+        wait_link(2000);
+        cfg_read(CRC_ERRORS, value);
+        if (value == 0)
+            fail("no CRC error counted after a lane slipped");
+        $display("cycle %0d: %0d CRC errors after the slip", cycle, value);
+        drain(3000);
+        phase = "flush";
+        flush_both();
+        wait_link(1500);
+        phase = "traffic after flush";
+        peer_slots(8);
+        peer_groups(4);
+        queue_slots(8);
+        queue_groups(4);
+        drain(3000);
+        check_window_counts();
+        check_idle_status(int'(value), -1);
+
+        // A valid raised on lane 0 in an idle word, then a flush
+        phase = "lane 0 extra word";
+        u_peer.extra_lane = 0;
+        wait_cycles(100);
+        wait_link(2000);
+        cfg_read(CRC_ERRORS, errors_after);
+        if (errors_after == value)
+            fail("no CRC error counted after a word was added to lane 0");
+        flush_both();
+        wait_link(1500);
+        phase = "traffic after the extra word";
+        peer_slots(4);
+        peer_groups(2);
+        queue_slots(4);
+        queue_groups(2);
+        drain(3000);
+        check_window_counts();
+    endtask
+
+    task automatic test_reset_core();
+        logic [31:0] value;
+        start(100);
+        phase = "traffic";
+        peer_slots(20);
+        peer_groups(8);
+        queue_slots(20);
+        queue_groups(8);
+        wait_cycles(150);
+
+        // Reset this device in mid-traffic
+        phase = "rst_n";
+        u_peer.allow_errors = 1'b1;
+        @(posedge core_clk);
+        rst_n <= 1'b0;
+        reset_request = 1'b1;
+        u_peer.mark_recent(1000000);
+        mark_egress_undelivered();
+        freed_check = 1'b0;
+        wait_cycles(10);
+        reset_windows();
+        counts_valid_from = cycle + 300;
+        queue_slots(1);
+        reset_request = 1'b0;
+        @(posedge core_clk);
+        rst_n <= 1'b1;
+        cfg_addr <= PSTATUS;
+        quiet_window(u_peer.trainings, !u_peer.in_link);
+        @(posedge core_clk);
+        @(posedge core_clk);
+        value = cfg_rdata;
+        if (value[1:0] == 2'd2 || value[6] !== 1'b1)
+            fail($sformatf("PSTATUS %08h in the first cycle after reset", value));
+
+        // Hold ACT and PSUM while only this end is flushed
+        phase = "held";
+        wait_link(1500);
+        wait_cycles(40);
+        if (win_live !== 1'b0 || !u_peer.held)
+            fail("ACT and PSUM not held after a device reset of one end");
+        check_register(PSTATUS, 32'h40, 32'hE0, "PSTATUS of a reset port facing a running peer");
+        if (act_out.size() != 2)
+            fail("egress flit moved while the link is held");
+
+        // Flush the peer as well
+        phase = "peer flush";
+        u_peer.flush();
+        peer_slot_number = 0;
+        peer_group_number = 0;
+        wait_cycles(20);
+        wait_link(1500);
+        u_peer.allow_errors = 1'b0;
+        freed_check = 1'b1;
+        ing_act_flits = 0;
+        ing_psum_flits = 0;
+        phase = "traffic after reset";
+        peer_slots(8);
+        peer_groups(4);
+        queue_slots(8);
+        queue_groups(4);
+        drain(3000);
+        check_window_counts();
+        check_idle_status(0, -1);
+    endtask
+
+    task automatic test_reset_lane(input int lane);
+        logic [31:0] value;
+        int          trainings;
+        bit [5:0]    released;
+        start(lane == 0 ? 100 : -100);
+
+        // Fill the port's ACT buffer, and keep PSUM moving both ways
+        phase = "traffic";
+        ing_mode[0] = 0;
+        peer_slots(12);
+        peer_groups(10);
+        queue_slots(10);
+        queue_groups(10);
+        wait_cycles(400);
+        released = win_peer_slot_rel;
+
+        // Stop lane 1's clock through the reset
+        if (lane == 1) begin
+            phase = "lane clock stopped";
+            u_peer.lane_stopped[1] = 1'b1;
+            wait_cycles(5);
+        end
+        phase = $sformatf("lane %0d reset", lane);
+        trainings = u_peer.trainings;
+        u_peer.mark_recent(4 * LATENCY);
+        mark_egress_undelivered();
+        cfg_write(PCTRL, 32'(1 << lane));
+        @(posedge core_clk);
+        quiet_window(trainings, 1'b0, 2);
+        wait_cycles(100);
+        check_register(PSTATUS, 32'h0, 32'h3, "PSTATUS link state during a lane reset");
+        if (lane == 1) begin
+            u_peer.lane_stopped[1] = 1'b0;
+            wait_cycles(40);
+        end
+
+        // End the reset, with a status read and an egress offer in the next cycle
+        @(posedge core_clk);
+        cfg_wr <= 1'b1;
+        cfg_addr <= PCTRL;
+        cfg_wdata <= 32'h0;
+        @(posedge core_clk);
+        cfg_wr <= 1'b0;
+        cfg_addr <= PSTATUS;
+        @(posedge core_clk);
+        @(posedge core_clk);
+        value = cfg_rdata;
+        if (value[1:0] == 2'd2)
+            fail($sformatf("PSTATUS %08h in the first cycle after a lane reset", value));
+        u_peer.expect_act_free = 0;
+        wait_link(2000);
+        if (u_peer.expect_act_free >= 0)
+            fail("peer did not retrain after a lane reset");
+        if (win_peer_slot_rel !== released)
+            fail("win_peer_slot_rel changed across a lane reset");
+
+        // The held ACT flits survive the lane reset
+        phase = "after lane reset";
+        ing_mode[0] = 1;
+        drain(4000);
+        check_register(RETRAINS, 32'd1, 32'hFFFF_FFFF, "RETRAINS after a lane reset");
+        check_register(CRC_ERRORS, 32'd0, 32'hFFFF_FFFF, "CRC_ERRORS after a lane reset");
+    endtask
+
+    task automatic test_retrain();
+        logic [31:0] value;
+        int          trainings;
+        start(-100);
+        phase = "traffic";
+        ing_mode = '{2, 2};
+        peer_slots(24);
+        peer_groups(8);
+        queue_slots(24);
+        queue_groups(8);
+        wait_cycles(250);
+
+        // Request a retrain and read PCTRL in the next cycle
+        phase = "retrain";
+        trainings = u_peer.trainings;
+        u_peer.mark_recent(4 * LATENCY);
+        mark_egress_undelivered();
+        @(posedge core_clk);
+        cfg_wr <= 1'b1;
+        cfg_addr <= PCTRL;
+        cfg_wdata <= 32'h10;
+        @(posedge core_clk);
+        cfg_wr <= 1'b0;
+        quiet_window(trainings, 1'b0, 3);
+        @(posedge core_clk);
+        @(posedge core_clk);
+        value = cfg_rdata;
+        if (value !== 32'h0)
+            fail($sformatf("PCTRL reads %08h after a retrain request", value));
+        wait_link(2000);
+        check_register(RETRAINS, 32'd1, 32'hFFFF_FFFF, "RETRAINS after a retrain request");
+        phase = "after retrain";
+        drain(5000);
+        ing_mode = '{1, 1};
+        check_idle_status(0, 1);
+    endtask
+
+    task automatic test_flush();
+        int trainings;
+        start(100);
+
+        // Flush both ends with ACT flits held in the port's buffer
+        phase = "flush both";
+        ing_mode[0] = 0;
+        peer_slots(6);
+        peer_groups(4);
+        queue_slots(4);
+        queue_groups(2);
+        wait_cycles(400);
+        u_peer.expect_act_free = ACT_POOL;
+        u_peer.expect_psum_free = PSUM_POOL;
+        flush_both();
+        ing_mode[0] = 1;
+        wait_link(1500);
+        wait_cycles(40);
+        if (u_peer.expect_act_free >= 0)
+            fail("peer did not retrain after a flush");
+        if (!win_live || win_peer_slot_rel !== 6'd0 || win_peer_group_rel !== 6'd0)
+            fail("flushed ends did not restart at zero");
+        phase = "traffic after flush";
+        peer_slots(6);
+        peer_groups(4);
+        queue_slots(6);
+        queue_groups(4);
+        drain(3000);
+
+        // Flush only this device
+        phase = "flush port only";
+        @(posedge core_clk);
+        win_flush <= 1'b1;
+        reset_egress();
+        reset_windows();
+        counts_valid_from = cycle + 200;
+        trainings = u_peer.trainings;
+        @(posedge core_clk);
+        win_flush <= 1'b0;
+        quiet_window(trainings, 1'b0);
+        queue_slots(1);
+        wait_link(1500);
+        wait_cycles(100);
+        if (win_live !== 1'b0 || !u_peer.held)
+            fail("ACT and PSUM not held with only this end flushed");
+        check_register(PSTATUS, 32'h40, 32'hE0, "PSTATUS with only this end flushed");
+        if (act_out.size() != 2)
+            fail("egress flit moved while only this end is flushed");
+        begin
+            longint credits;
+            credits = u_peer.credit_flits_received;
+            wait_cycles(200);
+            if (u_peer.credit_flits_received == credits)
+                fail("no CREDIT flits while ACT and PSUM are held");
+        end
+        u_peer.flush();
+        peer_slot_number = 0;
+        peer_group_number = 0;
+        wait_cycles(20);
+        wait_link(1500);
+        wait_cycles(40);
+        if (!win_live)
+            fail("win_live low after the peer was flushed too");
+        drain(2000);
+
+        // Flush only the peer
+        phase = "flush peer only";
+        u_peer.flush();
+        peer_slot_number = 0;
+        peer_group_number = 0;
+        wait_cycles(20);
+        wait_link(1500);
+        wait_cycles(100);
+        if (win_live !== 1'b0 || !u_peer.held)
+            fail("ACT and PSUM not held with only the peer flushed");
+        check_register(PSTATUS, 32'h80, 32'hE0, "PSTATUS with only the peer flushed");
+        flush_both();
+        wait_link(1500);
+        wait_cycles(40);
+        phase = "traffic after flushes";
+        peer_slots(6);
+        peer_groups(4);
+        queue_slots(6);
+        queue_groups(4);
+        drain(3000);
+        check_window_counts();
+        check_idle_status(0, 5);
+    endtask
+
+    task automatic test_psum_starve();
+        longint released_at;
+        longint credits_at;
+        bit [2:0] freed;
+        start(100);
+
+        // Both ends run out of PSUM credit with more PSUM queued
+        phase = "PSUM starved";
+        ing_mode[1] = 0;
+        u_peer.hold_free = 1'b1;
+        peer_groups(4);
+        queue_groups(4);
+        wait_cycles(400);
+        if (u_peer.psum_credit() != 0)
+            fail($sformatf("peer holds %0d PSUM credits", u_peer.psum_credit()));
+        if (egr_ready[1] !== 1'b0)
+            fail("egr_ready[1] high with no PSUM credit");
+        check_register(PSTATUS, link_status(1'b1, 1'b0, 1'b0, ACT_POOL, 0), 32'hFFE7,
+                       "PSTATUS with no PSUM credit");
+
+        // Release both ends at once
+        phase = "PSUM released";
+        ing_mode[1] = 1;
+        u_peer.hold_free = 1'b0;
+        released_at = cycle;
+        freed = u_peer.far_psum_freed;
+        while (u_peer.far_psum_freed == freed && cycle < released_at + 200)
+            @(posedge core_clk);
+        credits_at = cycle - released_at;
+        $display("cycle %0d: peer regained PSUM credit %0d cycles after release", cycle,
+                 credits_at);
+        if (credits_at > 48)
+            fail($sformatf("peer regained PSUM credit only %0d cycles after the port freed its buffer",
+                           credits_at));
+        drain(3000);
+        check_window_counts();
+        check_idle_status(0, 0);
+    endtask
+
+    task automatic test_saturate();
+        real figure;
+        real data_share;
+        longint data_flits;
+        cycle_limit = 40000;
+        u_peer.hold_release = 1'b0;
+        start(100);
+        phase = "saturate";
+        fork
+            begin
+                while (phase == "saturate") begin
+                    if (u_peer.act_queue.size() < 8)
+                        peer_slots(4);
+                    if (u_peer.psum_queue.size() < 6)
+                        peer_groups(2);
+                    if (act_out.size() < 8)
+                        queue_slots(4);
+                    if (psum_out.size() < 6)
+                        queue_groups(2);
+                    @(posedge core_clk);
+                end
+            end
+        join_none
+        wait_cycles(400);
+        data_flits = u_peer.act_flits_received + u_peer.psum_flits_received;
+        count_words = 1'b1;
+        wait_cycles(24576);
+        count_words = 1'b0;
+        data_flits = u_peer.act_flits_received + u_peer.psum_flits_received - data_flits;
+        figure = 32.0 * real'(lane_words[0] + lane_words[1]) / real'(counted_cycles);
+        data_share = 4.0 * real'(data_flits) / real'(counted_cycles);
+        $display("TX words %0d and %0d in %0d cycles; ACT and PSUM flits fill %.4f of the cycles",
+                 lane_words[0], lane_words[1], counted_cycles, data_share);
+        $display("FIGURE link_bits_per_cycle %.3f", figure);
+        if (figure < 63.95)
+            fail($sformatf("link carries %.3f bits per cycle, below 63.95", figure));
+        $display("received ACT %0d and PSUM %0d flits at the ingress", ing_act_flits,
+                 ing_psum_flits);
+        phase = "drain";
+        drain(4000);
+        check_idle_status(0, 0);
+    endtask
+
+    initial begin
+        for (int s = 0; s < WINDOW; s++) begin
+            slot_present[s] = '0;
+            group_present[s] = '0;
+        end
+        for (int i = 0; i < 128; i++) begin
+            slot_rel_history[i] = '0;
+            group_rel_history[i] = '0;
+        end
+        wait_cycles(1);
+        case (test_name)
+            "link":        test_link();
+            "traffic":     test_traffic();
+            "credit":      test_credit();
+            "crc_error":   test_crc_error();
+            "valid_slip":  test_valid_slip();
+            "reset_core":  test_reset_core();
+            "reset_lane0": test_reset_lane(0);
+            "reset_lane1": test_reset_lane(1);
+            "retrain":     test_retrain();
+            "flush":       test_flush();
+            "psum_starve": test_psum_starve();
+            "saturate":    test_saturate();
+            default:       fail($sformatf("unknown test '%s'", test_name));
+        endcase
+        errors += u_peer.errors;
+        $display("test %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,768 @@
+// Port bench link peer
+`timescale 1ns/1fs
+module port_peer (
+    output logic        rx0_lclk,
+    output logic [31:0] rx0_data,
+    output logic        rx0_valid,
+    output logic        rx1_lclk,
+    output logic [31:0] rx1_data,
+    output logic        rx1_valid,
+    input  logic        tx0_fclk,
+    input  logic [31:0] tx0_data,
+    input  logic        tx0_valid,
+    input  logic        tx1_fclk,
+    input  logic [31:0] tx1_data,
+    input  logic        tx1_valid
+);
+
+    // PHY and channel latency in core cycles, each way
+    localparam int LATENCY = 10;
+    localparam logic [5:0] MARKER = 6'h2A;
+    localparam int ACT_POOL = 16;
+    localparam int PSUM_POOL = 4;
+    localparam int WINDOW = 32;
+
+    // Send an idle word after this many link words, inside the 2,048 limit
+    localparam int IDLE_INTERVAL = 2000;
+
+    typedef struct {
+        logic [7:0]  addr;
+        int          count;
+        logic [63:0] payload [3];
+        bit          new_entry;
+        int          number;
+    } flit_entry_t;
+
+    typedef struct {
+        logic [63:0] words [4];
+        bit          may_drop;
+        bit          corrupted;
+        longint      tick;
+    } flit_record_t;
+
+    // Bench controls
+    bit          clock_enable = 1'b0;
+    real         period_ns = 0.888;
+    int          clock_ppm = 100;
+    real         lane1_phase = 0.37;
+    int          lane1_skew = 0;
+    bit          lane_stopped [2] = '{1'b0, 1'b0};
+    bit          running = 1'b0;
+    bit          allow_errors = 1'b0;
+    bit          hold_free = 1'b0;
+    bit          hold_release = 1'b0;
+    int          corrupt_type = 0;
+    bit          illegal_credit = 1'b0;
+    int          flip_lane = -1;
+    int          extra_lane = -1;
+    bit          illegal_act = 1'b0;
+    bit          drop_window = 1'b0;
+    int          expect_act_free = -1;
+    int          expect_psum_free = -1;
+    int          errors = 0;
+
+    // Training and link state
+    bit          in_link = 1'b0;
+    bit          retrain_pending = 1'b1;
+    bit          own_flushed = 1'b1;
+    bit          far_flushed = 1'b0;
+    bit          held = 1'b0;
+    bit [3:0]    tx_seq = '0;
+    int          align_ok_count = 0;
+    int          aligned_words_sent = 0;
+    logic [63:0] last_align = '0;
+    int          trainings = 0;
+    int          link_ups = 0;
+
+    // Receiver state
+    logic [32:0] capture_line0 [LATENCY];
+    logic [32:0] capture_line1 [LATENCY];
+    logic [31:0] lane_queue0 [$];
+    logic [31:0] lane_queue1 [$];
+    bit          rx_aligned = 1'b0;
+    bit          rx_framing = 1'b0;
+    logic [63:0] rx_flit [4];
+    int          rx_word_index = 0;
+    bit          seq_known = 1'b0;
+    bit [3:0]    last_seq = '0;
+    int          crc_errors = 0;
+    longint      act_flits_received = 0;
+    longint      psum_flits_received = 0;
+    longint      credit_flits_received = 0;
+    longint      align_words_received = 0;
+    int          header_gap = 0;
+    int          longest_header_gap = 0;
+    logic [63:0] rx_log [$];
+    int          act_held = 0;
+    int          psum_held = 0;
+
+    // Counts from the far end
+    bit [4:0]    far_act_freed = '0;
+    bit [2:0]    far_psum_freed = '0;
+    bit [5:0]    far_slot_rel = '0;
+    bit [5:0]    far_group_rel = '0;
+
+    // Own sent and freed counts
+    bit [4:0]    act_sent = '0;
+    bit [2:0]    psum_sent = '0;
+    bit [5:0]    slots_started = '0;
+    bit [5:0]    groups_started = '0;
+    bit [4:0]    act_freed = '0;
+    bit [2:0]    psum_freed = '0;
+    bit [5:0]    slot_rel = '0;
+    bit [5:0]    group_rel = '0;
+    logic [19:0] last_header_counts = '0;
+    int          words_since_header = 0;
+    int          words_since_idle = 0;
+
+    // Windows held for the far end's traffic
+    bit   [3:0]  slot_present [WINDOW];
+    int          slot_ring = 0;
+    bit   [7:0]  group_present [WINDOW];
+    int          group_ring = 0;
+
+    // Transmitter state
+    flit_entry_t act_queue [$];
+    flit_entry_t psum_queue [$];
+    flit_record_t act_log [$];
+    flit_record_t psum_log [$];
+    logic [63:0] tx_flit [4];
+    int          tx_word_index = 4;
+    bit          psum_turn = 1'b0;
+    longint      tick = 0;
+    longint      act_flits_sent = 0;
+    longint      psum_flits_sent = 0;
+    logic [32:0] lane_out0 [$];
+    logic [32:0] lane_out1 [$];
+    logic [32:0] launch_line0 [LATENCY];
+    logic [32:0] launch_line1 [LATENCY + 1];
+    logic        peer_clk = 1'b0;
+
+    task automatic fail(input string message);
+        errors++;
+        $display("ERROR at %0.3f ns in %m: %s", $realtime, message);
+    endtask
+
+    // CRC-32 of IEEE 802.3 over the header and three payload words, bit 0 first
+    function automatic logic [31:0] flit_crc(input logic [31:0] header, input logic [63:0] w1,
+                                             input logic [63:0] w2, input logic [63:0] w3);
+        logic [223:0] stream;
+        logic [31:0]  crc;
+        logic         feedback;
+        stream = {w3, w2, w1, header};
+        crc = 32'hFFFFFFFF;
+        for (int i = 0; i < 224; i++) begin
+            feedback = stream[i] ^ crc[0];
+            crc = crc >> 1;
+            if (feedback)
+                crc = crc ^ 32'hEDB88320;
+        end
+        return ~crc;
+    endfunction
+
+    function automatic logic [63:0] pack_align(input bit [3:0] seq, input bit aligned,
+                                               input bit flushed, input int act_free,
+                                               input bit [4:0] act_count, input int psum_free,
+                                               input bit [2:0] psum_count, input bit [5:0] slots,
+                                               input bit [5:0] groups);
+        logic [31:0] lane0;
+        logic [31:0] lane1;
+        lane0 = {2'b00, MARKER, seq, aligned, flushed, 5'(act_free), act_count, 3'(psum_free),
+                 psum_count, 2'b00};
+        lane1 = {2'b00, MARKER, seq, slots, groups, 8'd0};
+        return {lane1, lane0};
+    endfunction
+
+    function automatic bit is_align_lane(input logic [31:0] lane);
+        return lane[31:30] == 2'd0 && lane[29:24] == MARKER;
+    endfunction
+
+    function automatic int act_credit();
+        return ACT_POOL - int'(5'(act_sent - far_act_freed));
+    endfunction
+
+    function automatic int psum_credit();
+        return PSUM_POOL - int'(3'(psum_sent - far_psum_freed));
+    endfunction
+
+    function automatic int slot_credit();
+        return WINDOW - int'(6'(slots_started - far_slot_rel));
+    endfunction
+
+    function automatic int group_credit();
+        return WINDOW - int'(6'(groups_started - far_group_rel));
+    endfunction
+
+    // Queue one token slot as ACT flits of three words and one word
+    task automatic send_slot(input int slot, input logic [63:0] words [4]);
+        flit_entry_t entry;
+        entry.addr = 8'(4 * (slot % WINDOW));
+        entry.count = 3;
+        entry.payload[0] = words[0];
+        entry.payload[1] = words[1];
+        entry.payload[2] = words[2];
+        entry.new_entry = 1'b1;
+        entry.number = slot;
+        act_queue.push_back(entry);
+        entry.addr = 8'(4 * (slot % WINDOW) + 3);
+        entry.count = 1;
+        entry.payload[0] = words[3];
+        entry.payload[1] = '0;
+        entry.payload[2] = '0;
+        entry.new_entry = 1'b0;
+        act_queue.push_back(entry);
+    endtask
+
+    // Queue one reduction group as PSUM flits of three, three and two words
+    task automatic send_group(input int group, input logic [63:0] words [8]);
+        flit_entry_t entry;
+        for (int part = 0; part < 3; part++) begin
+            entry.addr = 8'(8 * (group % WINDOW) + 3 * part);
+            entry.count = part == 2 ? 2 : 3;
+            for (int w = 0; w < 3; w++)
+                entry.payload[w] = w < entry.count ? words[3 * part + w] : 64'd0;
+            entry.new_entry = part == 0;
+            entry.number = group;
+            psum_queue.push_back(entry);
+        end
+    endtask
+
+    // Mark recent and later flits as ones the far end may lose
+    task automatic mark_recent(input int ticks);
+        foreach (act_log[i])
+            if (act_log[i].tick >= tick - ticks)
+                act_log[i].may_drop = 1'b1;
+        foreach (psum_log[i])
+            if (psum_log[i].tick >= tick - ticks)
+                psum_log[i].may_drop = 1'b1;
+        drop_window = 1'b1;
+    endtask
+
+    // Flush this device's windows, as software does on every device
+    task automatic flush();
+        act_queue.delete();
+        psum_queue.delete();
+        for (int s = 0; s < WINDOW; s++) begin
+            slot_present[s] = '0;
+            group_present[s] = '0;
+        end
+        slot_ring = 0;
+        group_ring = 0;
+        act_freed = 5'(act_freed + 5'(act_held));
+        psum_freed = 3'(psum_freed + 3'(psum_held));
+        act_held = 0;
+        psum_held = 0;
+        own_flushed = 1'b1;
+        retrain_pending = 1'b1;
+        mark_recent(1000000);
+    endtask
+
+    function automatic logic [63:0] align_word();
+        return pack_align(tx_seq, rx_aligned, own_flushed, ACT_POOL - act_held, act_freed,
+                          PSUM_POOL - psum_held, psum_freed, slot_rel, group_rel);
+    endfunction
+
+    task automatic enter_training();
+        in_link = 1'b0;
+        retrain_pending = 1'b0;
+        align_ok_count = 0;
+        aligned_words_sent = 0;
+        rx_aligned = 1'b0;
+        rx_framing = 1'b0;
+        rx_word_index = 0;
+        seq_known = 1'b0;
+        drop_window = 1'b0;
+        tx_word_index = 4;
+        trainings++;
+    endtask
+
+    // Load link credits from the last ALIGN word, and window counts by the flush table
+    task automatic leave_training();
+        int act_free;
+        int psum_free;
+        act_free = int'(last_align[17:13]);
+        psum_free = int'(last_align[7:5]);
+        if (act_free > ACT_POOL || psum_free > PSUM_POOL)
+            fail($sformatf("far end advertises %0d ACT and %0d PSUM entries", act_free, psum_free));
+        if (expect_act_free >= 0 && act_free != expect_act_free)
+            fail($sformatf("far end advertises %0d free ACT entries, expected %0d", act_free,
+                           expect_act_free));
+        if (expect_psum_free >= 0 && psum_free != expect_psum_free)
+            fail($sformatf("far end advertises %0d free PSUM entries, expected %0d", psum_free,
+                           expect_psum_free));
+        expect_act_free = -1;
+        expect_psum_free = -1;
+        far_flushed = last_align[18];
+        far_act_freed = last_align[12:8];
+        act_sent = 5'(last_align[12:8] + 5'(ACT_POOL) - 5'(act_free));
+        far_psum_freed = last_align[4:2];
+        psum_sent = 3'(last_align[4:2] + 3'(PSUM_POOL) - 3'(psum_free));
+        if (own_flushed && far_flushed) begin
+            slots_started = '0;
+            groups_started = '0;
+            slot_rel = '0;
+            group_rel = '0;
+            far_slot_rel = '0;
+            far_group_rel = '0;
+            own_flushed = 1'b0;
+            held = 1'b0;
+        end else if (own_flushed || far_flushed) begin
+            held = 1'b1;
+        end else begin
+            far_slot_rel = last_align[32+19:32+14];
+            far_group_rel = last_align[32+13:32+8];
+            held = 1'b0;
+        end
+        in_link = 1'b1;
+        link_ups++;
+        words_since_header = 1000;
+        header_gap = 0;
+    endtask
+
+    function automatic logic [19:0] header_counts();
+        return {act_freed, psum_freed, slot_rel, group_rel};
+    endfunction
+
+    task automatic start_flit(input logic [1:0] flit_type, input flit_entry_t entry,
+                              output logic [63:0] word);
+        logic [31:0]  header;
+        flit_record_t record;
+        record.corrupted = 1'b0;
+        header = {flit_type, 2'(entry.count), entry.addr, header_counts()};
+
+        // Give one CREDIT flit a payload count, with a good CRC, on request
+        if (illegal_credit && flit_type == 2'd3) begin
+            header[29:28] = 2'd1;
+            illegal_credit = 1'b0;
+            record.corrupted = 1'b1;
+            mark_recent(0);
+        end
+        tx_flit[1] = entry.payload[0];
+        tx_flit[2] = entry.payload[1];
+        tx_flit[3] = entry.payload[2];
+        tx_flit[0] = {flit_crc(header, tx_flit[1], tx_flit[2], tx_flit[3]), header};
+
+        // Point one ACT flit past the reorder window, with a good CRC, on request
+        if (illegal_act && flit_type == 2'd1) begin
+            header[27] = 1'b1;
+            illegal_act = 1'b0;
+            record.corrupted = 1'b1;
+            mark_recent(0);
+        end
+
+        // Corrupt one CRC bit on request
+        if (corrupt_type == int'(flit_type)) begin
+            tx_flit[0][32 + 7] = ~tx_flit[0][32 + 7];
+            corrupt_type = 0;
+            record.corrupted = 1'b1;
+            mark_recent(0);
+        end
+        for (int w = 0; w < 4; w++)
+            record.words[w] = tx_flit[w];
+        record.may_drop = drop_window || record.corrupted;
+        record.tick = tick;
+        if (flit_type == 2'd1)
+            act_log.push_back(record);
+        if (flit_type == 2'd2)
+            psum_log.push_back(record);
+        last_header_counts = header_counts();
+        words_since_header = 0;
+        tx_word_index = 1;
+        word = tx_flit[0];
+    endtask
+
+    function automatic bit psum_ready();
+        return !held && psum_queue.size() > 0 && psum_credit() > 0
+               && (!psum_queue[0].new_entry || group_credit() > 0);
+    endfunction
+
+    function automatic bit act_ready();
+        return !held && act_queue.size() > 0 && act_credit() > 0
+               && (!act_queue[0].new_entry || slot_credit() > 0);
+    endfunction
+
+    // Choose the next link word
+    task automatic next_word(output logic [63:0] word, output bit valid);
+        flit_entry_t entry;
+        word = '0;
+        valid = 1'b0;
+        words_since_header++;
+        words_since_idle++;
+        if (tx_word_index < 4) begin
+            word = tx_flit[tx_word_index];
+            valid = 1'b1;
+            tx_word_index++;
+            return;
+        end
+
+        // Idle now and then for a receiver on a slower clock
+        if (words_since_idle >= IDLE_INTERVAL) begin
+            words_since_idle = 0;
+            return;
+        end
+        if (retrain_pending)
+            enter_training();
+        if (!in_link && rx_aligned && align_ok_count >= 8 && aligned_words_sent >= 8)
+            leave_training();
+        if (!in_link) begin
+            word = align_word();
+            valid = 1'b1;
+            if (rx_aligned)
+                aligned_words_sent++;
+            tx_seq++;
+            return;
+        end
+
+        // Alternate the classes while both can go
+        if (psum_ready() && (psum_turn || !act_ready())) begin
+            entry = psum_queue.pop_front();
+            if (entry.new_entry)
+                groups_started++;
+            psum_sent++;
+            psum_flits_sent++;
+            psum_turn = 1'b0;
+            start_flit(2'd2, entry, word);
+            valid = 1'b1;
+            return;
+        end
+        if (act_ready()) begin
+            entry = act_queue.pop_front();
+            if (entry.new_entry)
+                slots_started++;
+            act_sent++;
+            act_flits_sent++;
+            psum_turn = 1'b1;
+            start_flit(2'd1, entry, word);
+            valid = 1'b1;
+            return;
+        end
+        if (header_counts() != last_header_counts || words_since_header >= 32) begin
+            entry.addr = '0;
+            entry.count = 0;
+            entry.payload = '{64'd0, 64'd0, 64'd0};
+            entry.new_entry = 1'b0;
+            entry.number = 0;
+            start_flit(2'd3, entry, word);
+            valid = 1'b1;
+        end
+    endtask
+
+    // Free one RX buffer entry of each class per cycle
+    task automatic free_entries();
+        if (hold_free)
+            return;
+        if (act_held > 0) begin
+            act_held--;
+            act_freed++;
+        end
+        if (psum_held > 0) begin
+            psum_held--;
+            psum_freed++;
+        end
+    endtask
+
+    // Release complete window entries in ring order
+    task automatic release_entries();
+        while (!hold_release && slot_present[slot_ring] == 4'hF) begin
+            slot_present[slot_ring] = '0;
+            slot_ring = (slot_ring + 1) % WINDOW;
+            slot_rel++;
+        end
+        while (!hold_release && group_present[group_ring] == 8'hFF) begin
+            group_present[group_ring] = '0;
+            group_ring = (group_ring + 1) % WINDOW;
+            group_rel++;
+        end
+    endtask
+
+    task automatic link_error(input string what);
+        crc_errors++;
+        if (!allow_errors)
+            fail(what);
+        retrain_pending = 1'b1;
+        rx_framing = 1'b0;
+        rx_aligned = 1'b0;
+    endtask
+
+    // Check and take one received flit
+    task automatic take_flit();
+        logic [31:0] header;
+        logic [1:0]  flit_type;
+        int          count;
+        int          addr;
+        header = rx_flit[0][31:0];
+        flit_type = header[31:30];
+        count = int'(header[29:28]);
+        addr = int'(header[27:20]);
+        if (flit_crc(header, rx_flit[1], rx_flit[2], rx_flit[3]) != rx_flit[0][63:32]) begin
+            link_error($sformatf("bad CRC in flit with header %08h", header));
+            return;
+        end
+        if ((flit_type == 2'd3 && count != 0) || (flit_type != 2'd3 && count == 0)
+            || (flit_type == 2'd1 && addr >= 128)) begin
+            link_error($sformatf("illegal header %08h", header));
+            return;
+        end
+        for (int w = count; w < 3; w++)
+            if (rx_flit[1 + w] != 64'd0)
+                fail($sformatf("unused payload word %0d of flit %08h is not zero", w, header));
+        longest_header_gap = header_gap > longest_header_gap ? header_gap : longest_header_gap;
+        header_gap = 0;
+        far_act_freed = header[19:15];
+        far_psum_freed = header[14:12];
+        far_slot_rel = header[11:6];
+        far_group_rel = header[5:0];
+        if (in_link && act_credit() < 0)
+            fail($sformatf("far end frees %0d ACT entries more than were sent", -act_credit()));
+        if (in_link && psum_credit() < 0)
+            fail($sformatf("far end frees %0d PSUM entries more than were sent", -psum_credit()));
+        for (int w = 0; w < 4; w++)
+            rx_log.push_back(rx_flit[w]);
+
+        // Hold ACT flits in the RX buffer and write the reorder window
+        if (flit_type == 2'd1) begin
+            act_flits_received++;
+            if (act_held >= ACT_POOL)
+                fail("ACT flit beyond the advertised credit");
+            act_held++;
+            if ((addr % 4) + count > 4)
+                fail($sformatf("ACT flit at %0d with %0d words crosses a slot", addr, count));
+            for (int w = 0; w < count; w++) begin
+                if (slot_present[((addr + w) / 4) % WINDOW][(addr + w) % 4])
+                    fail($sformatf("ACT word %0d written while present", addr + w));
+                slot_present[((addr + w) / 4) % WINDOW][(addr + w) % 4] = 1'b1;
+            end
+        end
+
+        // Hold PSUM flits in the RX buffer and write the reduction window
+        if (flit_type == 2'd2) begin
+            psum_flits_received++;
+            if (psum_held >= PSUM_POOL)
+                fail("PSUM flit beyond the advertised credit");
+            psum_held++;
+            if ((addr % 8) + count > 8)
+                fail($sformatf("PSUM flit at %0d with %0d words crosses a group", addr, count));
+            for (int w = 0; w < count; w++) begin
+                if (group_present[((addr + w) / 8) % WINDOW][(addr + w) % 8])
+                    fail($sformatf("PSUM word %0d received twice", addr + w));
+                group_present[((addr + w) / 8) % WINDOW][(addr + w) % 8] = 1'b1;
+            end
+        end
+        if (flit_type == 2'd3)
+            credit_flits_received++;
+        release_entries();
+    endtask
+
+    // Take one aligned link word
+    task automatic take_word(input logic [63:0] word);
+        if (rx_word_index == 0 && is_align_lane(word[31:0])) begin
+            align_words_received++;
+            if (!is_align_lane(word[63:32]) || word[55:52] != word[23:20])
+                link_error($sformatf("ALIGN word %016h differs between the lanes", word));
+            if (seq_known && word[23:20] != 4'(last_seq + 1))
+                link_error($sformatf("ALIGN seq %0d after %0d", word[23:20], last_seq));
+            if (word[1:0] != 2'd0 || word[39:32] != 8'd0)
+                fail($sformatf("ALIGN word %016h has bits set in its zero fields", word));
+            seq_known = 1'b1;
+            last_seq = word[23:20];
+            rx_framing = 1'b0;
+            header_gap = 0;
+            if (in_link && !retrain_pending && !word[19]) begin
+                // The far end has returned to training
+                retrain_pending = 1'b1;
+                return;
+            end
+            if (!in_link && !retrain_pending) begin
+                last_align = word;
+                if (word[19])
+                    align_ok_count++;
+            end
+            return;
+        end
+        rx_framing = 1'b1;
+        seq_known = 1'b0;
+        rx_flit[rx_word_index] = word;
+        rx_word_index++;
+        if (rx_word_index == 4) begin
+            rx_word_index = 0;
+            take_flit();
+        end
+    endtask
+
+    // Align the lanes on ALIGN words of equal seq, then pop both together
+    task automatic receive();
+        logic [31:0] head0;
+        logic [31:0] head1;
+        bit [3:0]    ahead;
+        while (lane_queue0.size() > 0 && lane_queue1.size() > 0) begin
+            head0 = lane_queue0[0];
+            head1 = lane_queue1[0];
+            if (!rx_aligned) begin
+                if (!is_align_lane(head0)) begin
+                    void'(lane_queue0.pop_front());
+                end else if (!is_align_lane(head1)) begin
+                    void'(lane_queue1.pop_front());
+                end else if (head0[23:20] == head1[23:20]) begin
+                    rx_aligned = 1'b1;
+                    rx_framing = 1'b0;
+                    rx_word_index = 0;
+                end else begin
+                    ahead = head1[23:20] - head0[23:20];
+                    if (ahead < 4'd8)
+                        void'(lane_queue0.pop_front());
+                    else
+                        void'(lane_queue1.pop_front());
+                end
+            end else begin
+                void'(lane_queue0.pop_front());
+                void'(lane_queue1.pop_front());
+                take_word({head1, head0});
+            end
+        end
+    endtask
+
+    // Generate the peer clock and its two lane clocks
+    initial begin
+        real half;
+        rx0_lclk = 1'b0;
+        rx1_lclk = 1'b0;
+        rx0_data = '0;
+        rx1_data = '0;
+        rx0_valid = 1'b0;
+        rx1_valid = 1'b0;
+        for (int s = 0; s < WINDOW; s++) begin
+            slot_present[s] = '0;
+            group_present[s] = '0;
+        end
+        for (int i = 0; i < LATENCY; i++) begin
+            capture_line0[i] = '0;
+            capture_line1[i] = '0;
+            launch_line0[i] = '0;
+        end
+        for (int i = 0; i <= LATENCY; i++)
+            launch_line1[i] = '0;
+        wait (clock_enable);
+        half = period_ns * (1.0 - real'(clock_ppm) * 1.0e-6) / 2.0;
+        fork
+            forever begin
+                peer_clk = 1'b1;
+                #(half);
+                peer_clk = 1'b0;
+                #(half);
+            end
+            begin
+                #(0.25 * half);
+                forever begin
+                    rx0_lclk = !lane_stopped[0];
+                    #(half);
+                    rx0_lclk = 1'b0;
+                    #(half);
+                end
+            end
+            begin
+                #(lane1_phase * 2.0 * half);
+                forever begin
+                    rx1_lclk = !lane_stopped[1];
+                    #(half);
+                    rx1_lclk = 1'b0;
+                    #(half);
+                end
+            end
+        join
+    end
+
+    // Make one link word a peer cycle and hand each half to its lane
+    always @(posedge peer_clk) begin
+        logic [63:0] word;
+        bit          valid;
+        bit          lane_valid [2];
+        tick++;
+        word = '0;
+        valid = 1'b0;
+        if (running)
+            next_word(word, valid);
+        lane_valid = '{valid, valid};
+
+        // Drop one word of one lane in mid-flit, which slips that lane
+        if (flip_lane >= 0 && valid && in_link && tx_word_index == 3) begin
+            lane_valid[flip_lane] = 1'b0;
+            flip_lane = -1;
+            foreach (act_log[i])
+                if (act_log[i].tick >= tick - 8)
+                    act_log[i].may_drop = 1'b1;
+            foreach (psum_log[i])
+                if (psum_log[i].tick >= tick - 8)
+                    psum_log[i].may_drop = 1'b1;
+            drop_window = 1'b1;
+        end
+        // Raise valid on one lane in an idle word, which adds a word to that lane
+        if (extra_lane >= 0 && !valid && in_link && tx_word_index == 4) begin
+            lane_valid[extra_lane] = 1'b1;
+            extra_lane = -1;
+            mark_recent(8);
+        end
+        lane_out0.push_back({lane_valid[0], word[31:0]});
+        lane_out1.push_back({lane_valid[1], word[63:32]});
+        free_entries();
+        release_entries();
+    end
+
+    // Send each lane through the channel delay on its own clock
+    always @(posedge rx0_lclk) begin
+        logic [32:0] lane;
+        lane = lane_out0.size() > 0 ? lane_out0.pop_front() : 33'd0;
+        for (int i = LATENCY - 1; i > 0; i--)
+            launch_line0[i] = launch_line0[i - 1];
+        launch_line0[0] = lane;
+        #(period_ns * 0.3);
+        rx0_data = launch_line0[LATENCY - 1][31:0];
+        rx0_valid = launch_line0[LATENCY - 1][32];
+    end
+
+    always @(posedge rx1_lclk) begin
+        logic [32:0] lane;
+        lane = lane_out1.size() > 0 ? lane_out1.pop_front() : 33'd0;
+        for (int i = LATENCY; i > 0; i--)
+            launch_line1[i] = launch_line1[i - 1];
+        launch_line1[0] = lane;
+        #(period_ns * 0.3);
+        rx1_data = launch_line1[LATENCY - 1 + lane1_skew][31:0];
+        rx1_valid = launch_line1[LATENCY - 1 + lane1_skew][32];
+    end
+
+    // Drop the words of a stopped lane clock
+    always @(posedge peer_clk) begin
+        if (lane_stopped[0])
+            lane_out0.delete();
+        if (lane_stopped[1])
+            lane_out1.delete();
+    end
+
+    // Capture the far end's lanes in the middle of the eye, then delay them
+    always @(negedge tx0_fclk) begin
+        logic [32:0] lane;
+        lane = capture_line0[LATENCY - 1];
+        for (int i = LATENCY - 1; i > 0; i--)
+            capture_line0[i] = capture_line0[i - 1];
+        capture_line0[0] = {tx0_valid === 1'b1, tx0_data};
+        if (in_link)
+            header_gap++;
+        if (running && lane[32]) begin
+            lane_queue0.push_back(lane[31:0]);
+            receive();
+        end
+    end
+
+    always @(negedge tx1_fclk) begin
+        logic [32:0] lane;
+        lane = capture_line1[LATENCY - 1];
+        for (int i = LATENCY - 1; i > 0; i--)
+            capture_line1[i] = capture_line1[i - 1];
+        capture_line1[0] = {tx1_valid === 1'b1, tx1_data};
+        if (running && lane[32]) begin
+            lane_queue1.push_back(lane[31:0]);
+            receive();
+        end
+    end
+
+endmodule
