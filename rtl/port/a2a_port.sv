@@ -87,6 +87,7 @@ module a2a_port (
     logic        align_win_flushed;
     logic        load;
     logic        retrain;
+    logic        retrain_own;
     logic [1:0]  link_state;
     logic        link_up;
     logic        link_up_next;
@@ -138,7 +139,8 @@ module a2a_port (
         .clk_out  (lane_clk[1])
     );
 
-    // Register rst_n once, so that the port's reset tree starts from a flop
+    // Register rst_n once, so that the port's reset tree starts from a flop. The flops that
+    // offer transfers on ing_* and egr_*, and the port registers, take rst_n directly.
     always_ff @(posedge clk) begin
         core_rst_n <= rst_n;
     end
@@ -243,6 +245,7 @@ module a2a_port (
         .align_win_flushed(align_win_flushed),
         .load             (load),
         .retrain          (retrain),
+        .retrain_own      (retrain_own),
         .link_state       (link_state),
         .link_up          (link_up),
         .link_up_next     (link_up_next),
@@ -254,6 +257,7 @@ module a2a_port (
     rx_buffer u_rx_buffer (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .offer_rst_n (rst_n),
         .scan_en     (scan_en),
         .write_valid (write_valid),
         .write_class (write_class),
@@ -317,6 +321,7 @@ module a2a_port (
     tx_framer u_tx_framer (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .offer_rst_n  (rst_n),
         .egr_data     (egr_data),
         .egr_valid    (egr_valid),
         .egr_first    (egr_first),
@@ -329,6 +334,7 @@ module a2a_port (
         .link_up_next (link_up_next),
         .in_training  (link_state == 2'd1),
         .retrain      (retrain),
+        .retrain_own  (retrain_own),
         .win_live     (win_live),
         .own_flushed  (own_flushed),
         .rx_aligned   (aligned),
@@ -379,7 +385,7 @@ module a2a_port (
     // Port registers
     port_regs u_port_regs (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (rst_n),
         .cfg_wr         (cfg_wr),
         .cfg_addr       (cfg_addr),
         .cfg_wdata      (cfg_wdata),

@@ -21,6 +21,13 @@ module lane_align (
     logic       lane1_behind;
     logic       heads_match;
     logic       both;
+    logic       candidate;
+    logic [3:0] candidate_seq;
+    logic       confirmed;
+    logic       waiting0;
+    logic       waiting1;
+    logic [2:0] wait_count;
+    logic       stale;
 
     // Recognize ALIGN words at the heads
     assign align0 = (head0[31:24] == 8'h2A);
@@ -33,25 +40,55 @@ module lane_align (
     assign lane0_behind = both && align0 && align1 && (seq_ahead != 4'd0) && !seq_ahead[3];
     assign lane1_behind = both && align0 && align1 && seq_ahead[3] && (seq_ahead != 4'd8);
 
-    // Pop each lane alone until the heads match, then together
+    // A payload word can look like an ALIGN word, so a match counts only when the next pair matches with the next seq
+    assign confirmed = candidate && heads_match && (head0[23:20] == candidate_seq + 4'd1);
+
+    // A lane that has waited four cycles for an ALIGN word on the other lane holds a stale word
+    // (a payload word that looks like an ALIGN word), and is popped before its FIFO overflows
+    assign waiting0 = !aligned && !candidate && not_empty0 && align0 && !(not_empty1 && align1);
+    assign waiting1 = !aligned && !candidate && not_empty1 && align1 && !(not_empty0 && align0);
+    assign stale = (wait_count == 3'd4);
+
+    // Drain both lanes while realigning, so that a lane kept out of reset holds no stale words
     always_comb begin
-        if (aligned) begin
+        if (realign) begin
+            pop0 = not_empty0;
+            pop1 = not_empty1;
+        end else if (aligned) begin
             pop0 = both;
             pop1 = both;
+        end else if (candidate) begin
+            pop0 = both && !confirmed;
+            pop1 = both && !confirmed;
+        end else if (heads_match) begin
+            pop0 = 1'b1;
+            pop1 = 1'b1;
         end else begin
-            pop0 = not_empty0 && (!align0 || lane0_behind || (seq_ahead == 4'd8 && both && align1));
-            pop1 = not_empty1 && (!align1 || lane1_behind);
+            pop0 = not_empty0 && (!align0 || lane0_behind || (seq_ahead == 4'd8 && both && align1) || (waiting0 && stale));
+            pop1 = not_empty1 && (!align1 || lane1_behind || (waiting1 && stale));
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n || realign) begin
-            aligned    <= 1'b0;
-            word_valid <= 1'b0;
-            word       <= '0;
+            aligned       <= 1'b0;
+            candidate     <= 1'b0;
+            wait_count    <= '0;
+            candidate_seq <= '0;
+            word_valid    <= 1'b0;
+            word          <= '0;
         end else begin
-            if (heads_match) begin
-                aligned <= 1'b1;
+            if (candidate && both) begin
+                aligned   <= confirmed;
+                candidate <= 1'b0;
+            end else if (!aligned && !candidate && heads_match) begin
+                candidate     <= 1'b1;
+                candidate_seq <= head0[23:20];
+            end
+            if ((waiting0 || waiting1) && !stale) begin
+                wait_count <= wait_count + 3'd1;
+            end else begin
+                wait_count <= '0;
             end
             word_valid <= aligned && both;
             word       <= {head1, head0};

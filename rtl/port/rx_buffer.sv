@@ -2,6 +2,7 @@
 module rx_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        offer_rst_n,
     input  logic        scan_en,
     input  logic        write_valid,
     input  logic        write_class,
@@ -26,8 +27,8 @@ module rx_buffer (
     input  logic [1:0]  ing_ready
 );
 
-    // Entries 0 to 15 hold ACT flits, 16 to 19 PSUM flits
-    logic [19:0][3:0][63:0] store;
+    // Entries 0 to 15 hold ACT flits, 16 to 19 PSUM flits, four words each
+    logic [80*64-1:0] store;
 
     logic [4:0]  act_speculative;
     logic [4:0]  act_write;
@@ -44,6 +45,10 @@ module rx_buffer (
     logic [4:0]  target;
     logic [4:0]  act_write_next;
     logic [2:0]  psum_write_next;
+    logic [6:0]  act_select;
+    logic [6:0]  psum_select;
+    logic [6:0]  act_header_select;
+    logic [6:0]  psum_header_select;
     logic [63:0] act_word;
     logic [63:0] psum_word;
     logic [1:0]  act_count;
@@ -126,7 +131,7 @@ module rx_buffer (
                 value <= write_data;
             end
 
-            assign store[e][w] = value;
+            assign store[(4 * e + w) * 64 +: 64] = value;
         end
     end
 
@@ -143,10 +148,14 @@ module rx_buffer (
     assign psum_available = (psum_write != psum_load);
     assign act_open = (act_index != 2'd0);
     assign psum_open = (psum_index != 2'd0);
-    assign act_word = store[{1'b0, act_load[3:0]}][act_index];
-    assign psum_word = store[{3'b100, psum_load[1:0]}][psum_index];
-    assign act_count = store[{1'b0, act_load[3:0]}][0][29:28];
-    assign psum_count = store[{3'b100, psum_load[1:0]}][0][29:28];
+    assign act_select = {1'b0, act_load[3:0], act_index};
+    assign psum_select = {3'b100, psum_load[1:0], psum_index};
+    assign act_header_select = {1'b0, act_load[3:0], 2'd0};
+    assign psum_header_select = {3'b100, psum_load[1:0], 2'd0};
+    assign act_word = store[act_select * 64 +: 64];
+    assign psum_word = store[psum_select * 64 +: 64];
+    assign act_count = store[act_header_select * 64 + 28 +: 2];
+    assign psum_count = store[psum_header_select * 64 + 28 +: 2];
 
     // Offer words on ing_* only in the link state; a header that waits may give way to the other class
     assign move = ing_valid && ing_ready[ing_class];
@@ -181,7 +190,6 @@ module rx_buffer (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             out_valid   <= 1'b0;
-            ing_valid   <= 1'b0;
             ing_first   <= 1'b0;
             ing_class   <= 1'b0;
             out_last    <= 1'b0;
@@ -195,7 +203,6 @@ module rx_buffer (
         end else if (flush) begin
             // Drop every flit, so that the freed counts advance by the flits dropped
             out_valid  <= 1'b0;
-            ing_valid  <= 1'b0;
             act_index  <= '0;
             psum_index <= '0;
             act_load   <= act_write_next;
@@ -204,7 +211,6 @@ module rx_buffer (
             psum_read  <= psum_write_next;
         end else begin
             out_valid <= out_valid_next;
-            ing_valid <= out_valid_next && link_up_next;
             if (move && out_last) begin
                 if (ing_class) begin
                     psum_read <= psum_read + 3'd1;
@@ -244,6 +250,15 @@ module rx_buffer (
                     last_served <= load_class;
                 end
             end
+        end
+    end
+
+    // Drop ing_valid at the first edge of rst_n, so that nothing is offered while the top is in reset
+    always_ff @(posedge clk) begin
+        if (!rst_n || !offer_rst_n) begin
+            ing_valid <= 1'b0;
+        end else begin
+            ing_valid <= out_valid_next && link_up_next;
         end
     end
 

@@ -32,6 +32,7 @@ module rx_framer (
     output logic        align_win_flushed,
     output logic        load,
     output logic        retrain,
+    output logic        retrain_own,
     output logic [1:0]  link_state,
     output logic        link_up,
     output logic        link_up_next,
@@ -52,6 +53,7 @@ module rx_framer (
     logic [1:0]  head_count;
     logic        data_flit;
     logic        head_class;
+    logic        address_ok;
     logic        legal;
     logic        class_full;
     logic        header_error;
@@ -90,7 +92,8 @@ module rx_framer (
     assign head_count = lane0[29:28];
     assign data_flit = (head_type == 2'd1) || (head_type == 2'd2);
     assign head_class = (head_type == 2'd2);
-    assign legal = (data_flit && (head_count != 2'd0)) || ((head_type == 2'd3) && (head_count == 2'd0));
+    assign address_ok = head_class || !lane0[27];
+    assign legal = (data_flit && (head_count != 2'd0) && address_ok) || ((head_type == 2'd3) && (head_count == 2'd0));
     assign class_full = head_class ? psum_full : act_full;
 
     // A flit that finds its buffer full has overrun its credit and is dropped like a bad one
@@ -208,6 +211,9 @@ module rx_framer (
     // Drop to training on an error, a request, a flush or a far end in training
     assign retrain = flit_error || far_training || retrain_request || win_flush;
     assign realign = retrain || !lanes_acked;
+
+    // A retrain that this end starts must be reported to the far end by a cleared rx_aligned
+    assign retrain_own = flit_error || retrain_request || win_flush || !lanes_acked;
     assign load = (link_state == Training) && aligned && align_count[3] && align_sent && lanes_acked && !retrain;
 
     always_comb begin

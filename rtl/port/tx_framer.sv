@@ -2,6 +2,7 @@
 module tx_framer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        offer_rst_n,
     input  logic [63:0] egr_data,
     input  logic        egr_valid,
     input  logic        egr_first,
@@ -14,6 +15,7 @@ module tx_framer (
     input  logic        link_up_next,
     input  logic        in_training,
     input  logic        retrain,
+    input  logic        retrain_own,
     input  logic        win_live,
     input  logic        own_flushed,
     input  logic        rx_aligned,
@@ -40,9 +42,9 @@ module tx_framer (
     logic [1:0]       slot_taken;
     logic [1:0]       slot_done;
     logic [1:0]       slot_class;
-    logic [1:0][11:0] slot_header;
-    logic [1:0][31:0] slot_crc;
-    logic [1:0][2:0][63:0] slot_word;
+    logic [11:0]      slot_header [2];
+    logic [31:0]      slot_crc [2];
+    logic [63:0]      slot_word [2][3];
 
     // Fill side
     logic        fill_slot;
@@ -93,6 +95,9 @@ module tx_framer (
     logic [31:0] count_crc;
     logic [31:0] credit_crc;
     logic [31:0] slot_header_word;
+    logic [1:0]  slot_count;
+    logic [1:0]  fill_word;
+    logic [1:0]  send_word;
     logic [63:0] payload_word;
     logic [63:0] align_word;
     logic [3:0]  align_seq;
@@ -145,13 +150,15 @@ module tx_framer (
     end
 
     // Store the header fields and payload words of the flit being filled
+    assign fill_word = fill_step - 2'd1;
+
     always_ff @(posedge clk) begin
         if (header_move) begin
             slot_header[fill_slot] <= egr_data[31:20];
             slot_class[fill_slot]  <= egr_class;
         end
         if (word_move) begin
-            slot_word[fill_slot][fill_step - 2'd1] <= egr_data;
+            slot_word[fill_slot][fill_word] <= egr_data;
         end
     end
 
@@ -172,8 +179,9 @@ module tx_framer (
     assign payload_ready_next = (fill_step_next != 2'd0) && (fill_step_next <= fill_count_next);
     assign offer_next = link_up && link_up_next && win_live && !win_flush;
 
+    // Drop egr_ready at the first edge of rst_n, so that nothing is accepted while the top is in reset
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !offer_rst_n) begin
             egr_ready <= 2'b00;
         end else begin
             egr_ready[0] <= offer_next && (payload_ready_next ? !fill_class_next : (header_ready_next && act_open));
@@ -256,8 +264,10 @@ module tx_framer (
     // Choose the next link word at a flit boundary
     assign idle_due = (idle_age >= IdleLimit);
     assign credit_due = (counts != last_counts) || (header_age >= CreditLimit);
+
     // A flit in assembly has credit and goes ahead of a CREDIT flit, unless the port is held
     assign fill_busy = win_live && ((fill_step != 2'd0) || crc_valid);
+
     assign start_align = !send_active && !idle_due && !link_up;
     assign start_slot = !send_active && !idle_due && link_up && win_live && slot_taken[send_slot] && slot_done[send_slot];
     assign start_credit = !send_active && !idle_due && link_up && !start_slot && credit_due && !fill_busy;
@@ -265,9 +275,11 @@ module tx_framer (
     assign send_psum = start_slot && slot_class[send_slot];
 
     assign slot_header_word = {slot_header[send_slot], counts};
-    assign payload_word = (send_credit || (send_index > send_count)) ? 64'd0 : slot_word[send_from][send_index - 2'd1];
+    assign slot_count = slot_header[send_slot][9:8];
+    assign send_word = send_index - 2'd1;
+    assign payload_word = (send_credit || (send_index > send_count)) ? 64'd0 : slot_word[send_from][send_word];
 
-    // Build the ALIGN word; the first one after each retrain reports the receiver as not aligned
+    // Build the ALIGN word
     assign act_free = 5'd16 - act_held;
     assign psum_free = 3'd4 - psum_held;
     assign align_field = rx_aligned && align_announced;
@@ -302,7 +314,7 @@ module tx_framer (
                 send_active <= 1'b1;
                 send_credit <= 1'b0;
                 send_index  <= 2'd1;
-                send_count  <= slot_header[send_slot][9:8];
+                send_count  <= slot_count;
                 send_from   <= send_slot;
             end else if (start_credit) begin
                 tx_valid    <= 1'b1;
@@ -350,16 +362,21 @@ module tx_framer (
         end
     end
 
+    // Report the receiver as not aligned in the first ALIGN word after a retrain that this end starts
+    always_ff @(posedge clk) begin
+        if (!rst_n || retrain_own) begin
+            align_announced <= 1'b0;
+        end else if (start_align) begin
+            align_announced <= 1'b1;
+        end
+    end
+
     // Count ALIGN words sent with rx_aligned set during this training
     always_ff @(posedge clk) begin
         if (!rst_n || retrain || !in_training) begin
-            align_announced <= 1'b0;
-            align_count     <= '0;
-        end else if (start_align) begin
-            align_announced <= 1'b1;
-            if (align_field && !align_count[3]) begin
-                align_count <= align_count + 4'd1;
-            end
+            align_count <= '0;
+        end else if (start_align && align_field && !align_count[3]) begin
+            align_count <= align_count + 4'd1;
         end
     end
 
