@@ -170,7 +170,38 @@ count              modulo  counts
 =================  ======  ===========================================
 
 The sender's credit is ``pool - ((sent - last_seen) mod M)`` for a pool of
-``pool`` entries and a count modulo ``M``.
+``pool`` entries and a count modulo ``M``. A difference larger than the pool
+gives no credit. It can arise briefly after a device reset, and the retrain
+that follows corrects it.
+
+Egress buses
+~~~~~~~~~~~~
+
+Two 64-bit egress buses run along the row from the centre and reach every
+``port_egress``. They are registered at their source. In each cycle the pair
+of buses carries one or two words of one class for one port, and the port
+writes both words into its DATA or PSUM queue in that order. The DATA queue
+holds 14 words, which is two DATA packets and the cycles that freed space
+takes to return to the decoder. The PSUM queue holds 12 words, one group.
+
+The decoder sends a DATA packet as three pairs: the first ACT header and
+word 0, words 1 and 2, and the second header and word 3. It reserves the six
+words of queue space and the reorder slot when the packet's last beat is
+accepted. A DATA packet of three beats thus takes three bus cycles, so two
+ports can be fed at full link rate at once.
+
+The sequencer sends a remote result as six pairs (header and word 0, words
+1 and 2, header and word 3, words 4 and 5, header and word 6, word 7). It
+has priority, and ``s_axis_tready`` is low in the cycles in which it uses the
+buses. At ``AW`` = 16 this costs at most 6 bus cycles in 256. A local result
+goes to the reduction unit through the crossbar instead.
+
+The sequencer checks and takes the owner's group credit and 11 words of
+PSUM queue space at the first column of the tile's last chunk, not at the
+start of the slot. The earlier result for the same owner has then left the
+queue, so one group of queue space per port is enough for tiles issued back
+to back. When the credit or the space is missing, the sequencer waits before
+that chunk, and the slot is not released.
 
 Link protocol
 -------------
@@ -238,7 +269,10 @@ lane   bits     field                   meaning
 0      1:0      zero
 1      19:14    ``slot_rel``            running count
 1      13:8     ``group_rel``           running count
-1      7:0      zero
+1      7:5      ``session``             the sender's training session
+1      4:2      ``echo``                ``session`` of the last ALIGN word that
+                                        the sender received
+1      1:0      zero
 =====  =======  ======================  =========================================
 
 Training
@@ -249,26 +283,46 @@ alone until both heads are ALIGN words with the same ``seq``; a lane whose
 head is not an ALIGN word, or is behind the other (by ``seq``, mod 16), is
 popped. Once the heads match, the lanes are aligned and pop together.
 
+Each port numbers its trainings. ``rst_n`` sets ``session`` to 0, and every
+entry into training and every exit from it advances it (1 to 7, then 1
+again). A port in training counts an ALIGN word, and keeps it as the last
+one received, only when its ``echo`` equals the port's own ``session``. Such
+a word was sent after the far end had seen this training, so it reflects
+every flit that this port sent before the training began. The receiver
+starts to hunt only after the port has sent its first ALIGN word of the
+training, so the far end always sees ``rx_aligned`` clear first. For 64
+cycles after ``rst_n`` the receiver ignores every word, because words that
+the far end sent before it saw the reset can echo session 0 as well.
+
 A port leaves training when its receiver is aligned, it has received at
-least 8 ALIGN words with ``rx_aligned`` set, it has sent at least 8 ALIGN
-words with ``rx_aligned`` set, and its own lane resets have been
-acknowledged. Both ends therefore leave training, whichever is first. It loads its link credits from the last ALIGN word
-received: ``act_free`` and ``act_freed`` together, and ``psum_free`` and
-``psum_freed`` together. It also loads the last seen ``slot_rel`` and
-``group_rel`` (below). It then sends flits. The first word after the far
-end's last ALIGN word is a flit header, which starts flit framing.
+least 8 counted ALIGN words with ``rx_aligned`` set, it has sent at least 8
+ALIGN words with ``rx_aligned`` set, and its own lane resets have been
+acknowledged. Because each end needs the other's aligned words, both ends
+leave training, in either order. A port loads its link credits from the
+last counted ALIGN word: ``act_free`` and ``act_freed`` together, and
+``psum_free`` and ``psum_freed`` together. It also loads the last seen
+``slot_rel`` and ``group_rel`` (below). It then sends flits. The first word
+after the far end's last ALIGN word is a flit header, which starts flit
+framing.
+
+A receiver in training that finds a flit header where it expects an ALIGN
+word drops the flit and hunts again. Its next ALIGN words then carry
+``rx_aligned`` clear, which returns a far end that has left training to
+training as well.
 
 At a flit boundary, an ALIGN word with ``rx_aligned`` clear means that the
 far end has returned to training, and the receiver drops the port to
-training as well. An ALIGN word with ``rx_aligned`` set is the far end's
-last training words and is skipped.
+training as well. An ALIGN word with ``rx_aligned`` set is one of the far
+end's last training words and is skipped.
 
 Errors
 ~~~~~~
 
-There is no replay. A flit with a bad CRC, or a header with an illegal type
-or count, is dropped and counted in ``CRC_ERRORS``, and no credit is
-returned for it. The port then returns to training, which realigns the
+There is no replay. A flit with a bad CRC, or with an illegal header, is
+dropped and counted in ``CRC_ERRORS``, and no credit is returned for it. A
+header is illegal when its ``count`` is 0 on ACT or PSUM or not 0 on CREDIT,
+when an ACT ``addr`` is 128 or more, or when the flit would cross a token
+slot (ACT) or a reduction group (PSUM). The port then returns to training, which realigns the
 lanes in case a flipped valid bit has slipped one lane by a word. After
 training, each receiver advertises its free space, that is the pool less
 the flits that it still holds.
@@ -315,8 +369,18 @@ own ``win_flushed``  far ``win_flushed``  result
                                          end is flushed
 ===================  ==================  ===========================================
 
-A held port still carries CREDIT flits. A flush retrains every port, so two
-flushed ends meet in training.
+A held port still carries CREDIT flits. It drops any ACT or PSUM flit that
+it receives and advances its freed count for it. While a port is held or in
+training, ``win_live`` is low and the decoder and the sequencer take no
+window credit for that peer, because its counts may be stale. A flush
+retrains every port, so two flushed ends meet in training.
+
+A CRC error or a lane reset can end the training of one end after the other
+end has already left it and cleared its flag. The first end then still
+shows ``win_flushed`` and the second shows ``peer_flushed``, and both are
+held. Software therefore reads ``PSTATUS`` after every flush and flushes
+again each device with a port that shows ``peer_flushed``. The same rule
+recovers a running peer after a device reset.
 
 Window flush
 ~~~~~~~~~~~~
@@ -341,6 +405,13 @@ The hosts keep the windows from deadlocking across devices:
   next sweep's DATA can flow while the current one computes.
 * Each device runs the same sweeps, with the same owner map, in the same
   order.
+
+The owner adds the contributions to a word in the order in which they cross
+its ingress crossbar, which depends on link timing. FP32 addition is not
+associative, so with three or more contributions the last bits of a sum can
+differ between runs. Software may rely only on the sum being one of the
+orders of the contributions, each added once to +0. A testbench takes the
+order from the crossbar.
 
 Numerics
 --------

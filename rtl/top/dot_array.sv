@@ -4,7 +4,6 @@ module dot_array #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
-    input  logic                     scan_en,
     input  logic                     in_valid,
     input  logic [ARRAY_WIDTH*8-1:0] in_act,
     input  logic [ARRAY_WIDTH*8-1:0] in_wgt,

@@ -4,53 +4,115 @@ module flit_queue #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        clear,
-    input  logic        push,
-    input  logic        push_first,
-    input  logic [63:0] push_data,
+    input  logic        push_a,
+    input  logic        first_a,
+    input  logic [63:0] data_a,
+    input  logic        push_b,
+    input  logic        first_b,
+    input  logic [63:0] data_b,
     input  logic        pop,
     output logic [63:0] head_data,
     output logic        has_flit,
     output logic [$clog2(DEPTH):0] count
 );
 
-    logic [64:0] head_word;
-    logic [1:0]  in_left;
-    logic [7:0]  complete;
-    logic        complete_inc;
-    logic        complete_dec;
+    localparam int PW = $clog2(DEPTH);
 
-    flop_fifo #(.WIDTH(65), .DEPTH(DEPTH)) u_fifo (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .clear    (clear),
-        .push     (push),
-        .push_data({push_first, push_data}),
-        .pop      (pop),
-        .head_data(head_word),
-        .count    (count)
-    );
+    logic [64:0]   entry [DEPTH];
+    logic [PW-1:0] write_ptr;
+    logic [PW-1:0] write_next;
+    logic [PW-1:0] read_ptr;
+    logic [1:0]    left_a;
+    logic [1:0]    write_left;
+    logic [1:0]    left_now;
+    logic          ends_a;
+    logic          ends_b;
+    logic [$clog2(DEPTH):0] complete;
 
-    assign head_data = head_word[63:0];
+    // Step the pointers modulo DEPTH, which need not be a power of two
+    function automatic logic [PW-1:0] advance(input logic [PW-1:0] pointer, input logic [1:0] step);
+        logic [PW:0] sum;
+        sum = {1'b0, pointer} + (PW+1)'(step);
+        return (sum >= (PW+1)'(DEPTH)) ? PW'(sum - (PW+1)'(DEPTH)) : PW'(sum);
+    endfunction
 
-    // Count whole flits on the write side
-    assign complete_inc = push && ((push_first && push_data[29:28] == 2'd0) || (!push_first && in_left == 2'd1));
-    assign complete_dec = pop && head_word[64];
+    // Store word a, then word b behind it, each entry behind its own clock gate
+    assign write_next = advance(write_ptr, 2'd1);
 
-    always_ff @(posedge clk) begin
-        if (!rst_n || clear) begin
-            in_left <= '0;
-            complete <= '0;
-        end else begin
-            if (push && push_first) begin
-                in_left <= push_data[29:28];
-            end else if (push && in_left != 2'd0) begin
-                in_left <= in_left - 1'b1;
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        logic        take_a;
+        logic        take_b;
+        logic        gated_clk;
+        logic [64:0] value;
+
+        assign take_a = push_a && write_ptr == PW'(e);
+        assign take_b = push_b && write_next == PW'(e);
+
+        clock_gate u_gate (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .enable     (take_a || take_b),
+            .test_enable(scan_en),
+            .gated_clk  (gated_clk)
+        );
+
+        // Entries need no reset because the pointers guard them
+        always_ff @(posedge gated_clk) begin
+            value <= take_a ? {first_a, data_a} : {first_b, data_b};
+        end
+
+        assign entry[e] = value;
+    end
+
+    // Follow flit boundaries on the write side
+    always_comb begin
+        ends_a = 1'b0;
+        left_a = write_left;
+        if (push_a) begin
+            if (first_a) begin
+                left_a = data_a[29:28];
+                ends_a = data_a[29:28] == 2'd0;
+            end else if (write_left != 2'd0) begin
+                left_a = write_left - 1'b1;
+                ends_a = write_left == 2'd1;
             end
-            complete <= complete + 8'(complete_inc) - 8'(complete_dec);
         end
     end
 
-    assign has_flit = complete != 8'd0;
+    always_comb begin
+        ends_b = 1'b0;
+        left_now = left_a;
+        if (push_b) begin
+            if (first_b) begin
+                left_now = data_b[29:28];
+                ends_b = data_b[29:28] == 2'd0;
+            end else if (left_a != 2'd0) begin
+                left_now = left_a - 1'b1;
+                ends_b = left_a == 2'd1;
+            end
+        end
+    end
+
+    // Pop words in order, and drop a flit from the count when its header is popped
+    assign has_flit = complete != '0;
+    assign head_data = entry[read_ptr][63:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+            write_ptr <= '0;
+            read_ptr <= '0;
+            count <= '0;
+            write_left <= '0;
+            complete <= '0;
+        end else begin
+            write_ptr <= advance(write_ptr, {1'b0, push_a} + {1'b0, push_b});
+            read_ptr <= advance(read_ptr, {1'b0, pop});
+            count <= count + (PW+1)'(push_a) + (PW+1)'(push_b) - (PW+1)'(pop);
+            write_left <= left_now;
+            complete <= complete + (PW+1)'(ends_a) + (PW+1)'(ends_b) - (PW+1)'(pop && entry[read_ptr][64]);
+        end
+    end
 
 endmodule

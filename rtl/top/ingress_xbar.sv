@@ -19,7 +19,7 @@ module ingress_xbar #(
     input  logic        psum_ready
 );
 
-    localparam int SKID_DEPTH = 16;
+    localparam int SKID_DEPTH = 8;
     localparam int CW = $clog2(SKID_DEPTH) + 1;
 
     logic [INPUTS-1:0] request;

@@ -1,28 +1,22 @@
 // Port egress
 module port_egress #(
-    parameter logic [2:0] PORT = 3'd0
+    parameter logic [2:0] PORT = 3'd0,
+    parameter int DATA_WORDS = 12,
+    parameter int PSUM_WORDS = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        flush,
 
-    input  logic        data_bus_in_valid,
-    input  logic [2:0]  data_bus_in_port,
-    input  logic        data_bus_in_first,
-    input  logic [63:0] data_bus_in_data,
-    output logic        data_bus_out_valid,
-    output logic [2:0]  data_bus_out_port,
-    output logic        data_bus_out_first,
-    output logic [63:0] data_bus_out_data,
-
-    input  logic        psum_bus_in_valid,
-    input  logic [2:0]  psum_bus_in_port,
-    input  logic        psum_bus_in_first,
-    input  logic [63:0] psum_bus_in_data,
-    output logic        psum_bus_out_valid,
-    output logic [2:0]  psum_bus_out_port,
-    output logic        psum_bus_out_first,
-    output logic [63:0] psum_bus_out_data,
+    input  logic        bus_valid,
+    input  logic [2:0]  bus_port,
+    input  logic        bus_class,
+    input  logic        bus_two,
+    input  logic        bus_first_a,
+    input  logic        bus_first_b,
+    input  logic [63:0] bus_data_a,
+    input  logic [63:0] bus_data_b,
 
     output logic [63:0] egr_data,
     output logic        egr_valid,
@@ -34,63 +28,38 @@ module port_egress #(
     output logic        psum_pop_pulse
 );
 
-    localparam int DEPTH = 16;
-
+    logic [1:0]  push;
     logic [63:0] head_data [2];
     logic [1:0]  has_flit;
     logic [1:0]  pop;
-    logic [$clog2(DEPTH):0] count [2];
     logic        in_flit;
     logic [1:0]  left;
     logic        moved;
     logic        other;
 
-    // Register both buses at this column
-    always_ff @(posedge clk) begin
-        if (!rst_n || flush) begin
-            data_bus_out_valid <= 1'b0;
-            psum_bus_out_valid <= 1'b0;
-        end else begin
-            data_bus_out_valid <= data_bus_in_valid;
-            psum_bus_out_valid <= psum_bus_in_valid;
-        end
+    // Take both bus words when they are for this port
+    assign push[0] = bus_valid && bus_port == PORT && !bus_class;
+    assign push[1] = bus_valid && bus_port == PORT && bus_class;
+
+    // Queue DATA (class 0) and PSUM (class 1) flits
+    for (genvar c = 0; c < 2; c++) begin : g_queue
+        flit_queue #(.DEPTH(c == 0 ? DATA_WORDS : PSUM_WORDS)) u_queue (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .scan_en   (scan_en),
+            .clear     (flush),
+            .push_a    (push[c]),
+            .first_a   (bus_first_a),
+            .data_a    (bus_data_a),
+            .push_b    (push[c] && bus_two),
+            .first_b   (bus_first_b),
+            .data_b    (bus_data_b),
+            .pop       (pop[c]),
+            .head_data (head_data[c]),
+            .has_flit  (has_flit[c]),
+            .count     ()
+        );
     end
-
-    always_ff @(posedge clk) begin
-        data_bus_out_port <= data_bus_in_port;
-        data_bus_out_first <= data_bus_in_first;
-        data_bus_out_data <= data_bus_in_data;
-        psum_bus_out_port <= psum_bus_in_port;
-        psum_bus_out_first <= psum_bus_in_first;
-        psum_bus_out_data <= psum_bus_in_data;
-    end
-
-    // Queue DATA (class 0) and PSUM (class 1) flits for this port
-    flit_queue #(.DEPTH(DEPTH)) u_data_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .clear     (flush),
-        .push      (data_bus_out_valid && data_bus_out_port == PORT),
-        .push_first(data_bus_out_first),
-        .push_data (data_bus_out_data),
-        .pop       (pop[0]),
-        .head_data (head_data[0]),
-        .has_flit  (has_flit[0]),
-        .count     (count[0])
-    );
-
-    flit_queue #(.DEPTH(DEPTH)) u_psum_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .clear     (flush),
-        .push      (psum_bus_out_valid && psum_bus_out_port == PORT),
-        .push_first(psum_bus_out_first),
-        .push_data (psum_bus_out_data),
-        .pop       (pop[1]),
-        .head_data (head_data[1]),
-        .has_flit  (has_flit[1]),
-        .count     (count[1])
-    );
 
     // Offer whole flits, one class at a time
     assign egr_valid = in_flit || has_flit[egr_class];

@@ -2,6 +2,7 @@
 module port_ingress (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        flush,
 
     input  logic [63:0] ing_data,
@@ -22,7 +23,9 @@ module port_ingress (
     output logic [63:0] out_data
 );
 
-    localparam int PSUM_DEPTH = 16;
+    // Hold one PSUM flit for the crossbar. The partition's RX buffer holds the next ones, and a peer
+    // sends at most one group (three flits) per 256 cycles at ARRAY_WIDTH = 16.
+    localparam int PSUM_DEPTH = 4;
 
     logic       act_move;
     logic       psum_move;
@@ -57,6 +60,7 @@ module port_ingress (
     psum_queue #(.DEPTH(PSUM_DEPTH)) u_psum_queue (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .flush     (flush),
         .push      (psum_move),
         .push_first(ing_first),

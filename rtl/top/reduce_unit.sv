@@ -2,7 +2,6 @@
 module reduce_unit (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
     input  logic        flush,
     input  logic [3:0]  contrib,
     input  logic        psum_valid,

@@ -14,7 +14,6 @@ module reorder_bank (
 
     input  logic [4:0]  want_slot,
     output logic        want_full,
-    output logic        want_any,
 
     input  logic        release_slot,
     output logic [5:0]  slot_rel
@@ -82,10 +81,8 @@ module reorder_bank (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             want_full <= 1'b0;
-            want_any <= 1'b0;
         end else begin
             want_full <= &want_bits;
-            want_any <= |want_bits;
         end
     end
 
