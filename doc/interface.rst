@@ -121,7 +121,14 @@ port. The decoder takes the next slot of its ring for that peer, so it waits
 port's DATA queue has room for the slot's two flits. A WEIGHT packet waits
 while its bank's pair is used by a running or queued sweep. A packet of
 another type, or one whose ``tlast`` does not fall where its type puts it,
-is dropped up to its ``tlast`` and counted in ``DISCARDED``.
+is dropped up to its ``tlast`` and counted in ``DISCARDED``. A DATA
+packet whose third beat lacks ``tlast`` takes no reorder slot. A WEIGHT
+packet of more than 256 rows writes the first 256 and is counted in
+``DISCARDED``.
+
+The decoder holds up to four register reads whose responses have not left
+on ``m_axis``. With four outstanding, ``s_axis_tready`` stays low for every
+header beat, so a held ``m_axis`` can stop a ``FLUSH`` behind a read.
 
 Egress (``m_axis``)
 ~~~~~~~~~~~~~~~~~~~
@@ -136,7 +143,8 @@ SUM              4     bits 100:96: group                    4: words ``2b`` (bi
 ===============  ====  ====================================  ====================================
 
 Packets never interleave. A read response leaves in request order, behind
-any SUM packet that has started.
+any SUM packet that has started. When a response and a SUM packet wait at
+the same packet boundary, they take turns.
 
 Registers
 ---------
@@ -171,8 +179,18 @@ address  name              access  reset        fields
 =======  ================  ======  ===========  =========================================================
 
 Counters wrap at 2^32. A ``SWEEP`` write while two sweeps are queued or
-running is dropped and sets ``STATUS`` bit 4. A ``CONTRIB`` value outside 1
-to 9 is taken as 9 when larger and 1 when zero.
+running is dropped and sets ``STATUS`` bit 4. A ``SWEEP`` slot count of 0 is
+taken as 1, and one above 16 as 16. A ``CONTRIB`` value outside 1 to 9 is
+taken as 9 when larger and 1 when zero. An ``OWNER_MAP`` field of 9 to 15
+means this device, as 8 does.
+
+``STATUS.stalled`` is not sticky. It is set while a token slot or a
+reduction group has waited longer than ``WATCHDOG`` cycles, each with its
+own counter, and a flush clears it. ``WAIT_LIMIT`` counts only the cycles in
+which the packet at the head of ``s_axis`` waits for window credit, queue
+space or a free weight pair. ``RESULTS`` counts a slot-and-tile result when
+its group credit and queue space are taken, at the first column of its last
+chunk.
 
 Port registers
 ~~~~~~~~~~~~~~
