@@ -193,7 +193,7 @@ module a2a_port_tb;
             fields = model_aligns[2 * a + 1];
             word = u_peer.pack_align(fields[33:30], fields[29], fields[28], int'(fields[27:23]),
                                      fields[22:18], int'(fields[17:15]), fields[14:12],
-                                     fields[11:6], fields[5:0]);
+                                     fields[11:6], fields[5:0], 3'd0, 3'd0);
             if (word !== model_aligns[2 * a])
                 fail($sformatf("bench ALIGN word %016h differs from the model's %016h", word,
                                model_aligns[2 * a]));
@@ -606,6 +606,8 @@ module a2a_port_tb;
                 fail($sformatf("egr_ready is %b while the port trains or is in reset", egr_ready));
             if (ing_valid !== 1'b0)
                 fail("ing_valid is high while the port trains or is in reset");
+            if (win_live !== 1'b0)
+                fail("win_live is high while the port trains or is in reset");
         end
         if (!rst_n)
             reset_seen = 1'b1;
@@ -760,6 +762,22 @@ module a2a_port_tb;
         quiet_window(trainings, 1'b0);
     endtask
 
+    // Flush this device only
+    task automatic flush_port();
+        int trainings;
+        @(posedge core_clk);
+        win_flush <= 1'b1;
+        reset_egress();
+        mark_egress_undelivered();
+        reset_windows();
+        counts_valid_from = cycle + 200;
+        freed_check = 1'b0;
+        trainings = u_peer.trainings;
+        @(posedge core_clk);
+        win_flush <= 1'b0;
+        quiet_window(trainings, 1'b0);
+    endtask
+
     // Wait for every flit that may not be lost, then drop the rest of the logs
     task automatic drain(input int limit);
         int waited;
@@ -813,11 +831,37 @@ module a2a_port_tb;
     task automatic check_idle_status(input int crc_errors, input int retrains);
         check_register(PSTATUS, link_status(1'b1, 1'b0, 1'b0, ACT_POOL, PSUM_POOL), 32'hFFE7,
                        "PSTATUS on an idle link");
-        check_register(CRC_ERRORS, 32'(crc_errors), 32'hFFFF_FFFF, "CRC_ERRORS");
+        if (crc_errors >= 0)
+            check_register(CRC_ERRORS, 32'(crc_errors), 32'hFFFF_FFFF, "CRC_ERRORS");
         if (retrains >= 0)
             check_register(RETRAINS, 32'(retrains), 32'hFFFF_FFFF, "RETRAINS");
         if (u_peer.longest_header_gap > HEADER_GAP_LIMIT)
             fail($sformatf("%0d cycles between headers from the port", u_peer.longest_header_gap));
+    endtask
+
+    // Freed counts from the port match the flits that its ingress took
+    task automatic check_freed_counts(input string name);
+        wait_cycles(100);
+        if (u_peer.far_act_freed !== 5'(ing_act_flits)
+            || u_peer.far_psum_freed !== 3'(ing_psum_flits))
+            fail($sformatf("%s: port reports act_freed %0d and psum_freed %0d after %0d ACT and %0d PSUM flits",
+                           name, u_peer.far_act_freed, u_peer.far_psum_freed, ing_act_flits,
+                           ing_psum_flits));
+    endtask
+
+    // Send one illegal header under a good CRC and expect a drop, a count and a retrain
+    task automatic illegal_header(input int kind, input string name, input int errors_before);
+        phase = name;
+        u_peer.illegal_kind = kind;
+        wait_cycles(80);
+        wait_link(1500);
+        if (u_peer.illegal_kind != 0)
+            fail($sformatf("%s was never sent", name));
+        check_register(CRC_ERRORS, 32'(errors_before + 1), 32'hFFFF_FFFF,
+                       $sformatf("CRC_ERRORS after %s", name));
+        check_register(RETRAINS, 32'(errors_before + 1), 32'hFFFF_FFFF,
+                       $sformatf("RETRAINS after %s", name));
+        check_freed_counts(name);
     endtask
 
     // Tests
@@ -993,6 +1037,13 @@ module a2a_port_tb;
         wait_link(1500);
         check_register(CRC_ERRORS, 32'd5, 32'hFFFF_FFFF, "CRC_ERRORS after an illegal ACT address");
         check_register(RETRAINS, 32'd5, 32'hFFFF_FFFF, "RETRAINS after an illegal ACT address");
+        check_freed_counts("illegal ACT address");
+
+        // The other illegal headers, each under a good CRC
+        illegal_header(1, "ACT header with count 0", 5);
+        illegal_header(2, "PSUM header with count 0", 6);
+        illegal_header(3, "ACT flit across a token slot", 7);
+        illegal_header(4, "PSUM flit across a reduction group", 8);
 
         // Recover the incomplete windows by a flush of both ends
         phase = "flush";
@@ -1005,7 +1056,7 @@ module a2a_port_tb;
         queue_groups(4);
         drain(3000);
         check_window_counts();
-        check_idle_status(5, 6);
+        check_idle_status(9, 10);
     endtask
 
     task automatic test_valid_slip();
@@ -1122,6 +1173,55 @@ module a2a_port_tb;
         drain(3000);
         check_window_counts();
         check_idle_status(0, -1);
+
+        // Reset the peer device in its first handshake after a flush, briefly and then long
+        phase = "peer reset in its first handshake";
+        flush_both();
+        freed_check = 1'b0;
+        peer_slots(1);
+        wait_link(1500);
+        begin
+            longint deadline;
+            deadline = cycle + 2000;
+            while (!(win_live && u_peer.in_link && u_peer.act_queue.size() < 2) && cycle < deadline)
+                @(posedge core_clk);
+            if (cycle >= deadline)
+                fail("peer did not send slot 0 after the flush");
+        end
+        u_peer.allow_errors = 1'b1;
+        u_peer.device_reset(5);
+        wait_cycles(2 * LATENCY - 8);
+        u_peer.device_reset(80);
+        mark_egress_undelivered();
+        counts_valid_from = cycle + 400;
+        peer_slot_number = 0;
+        peer_group_number = 0;
+
+        // The running port must hold its windows and show peer_flushed
+        phase = "running port facing a reset peer";
+        wait_cycles(200);
+        wait_link(2000);
+        wait_cycles(60);
+        if (win_live !== 1'b0 || !u_peer.held)
+            fail("ACT and PSUM not held after a device reset of the peer");
+        check_register(PSTATUS, 32'h80, 32'hE0, "PSTATUS of a running port facing a reset peer");
+
+        // Flush this device, as software does for a port that shows peer_flushed
+        phase = "flush of the running device";
+        flush_port();
+        wait_link(1500);
+        wait_cycles(40);
+        if (!win_live)
+            fail("win_live low after the running device was flushed");
+        u_peer.allow_errors = 1'b0;
+        phase = "traffic after the peer reset";
+        peer_slots(6);
+        peer_groups(3);
+        queue_slots(6);
+        queue_groups(3);
+        drain(3000);
+        check_window_counts();
+        check_idle_status(-1, -1);
     endtask
 
     task automatic test_reset_lane(input int lane);
@@ -1186,6 +1286,52 @@ module a2a_port_tb;
         drain(4000);
         check_register(RETRAINS, 32'd1, 32'hFFFF_FFFF, "RETRAINS after a lane reset");
         check_register(CRC_ERRORS, 32'd0, 32'hFFFF_FFFF, "CRC_ERRORS after a lane reset");
+        if (lane == 0)
+            lane_reset_after_exit();
+    endtask
+
+    // Reset lane 0 after the port has left training and before the peer has, so that the
+    // peer's last ALIGN words do not yet show the ACT flit that the port sent
+    task automatic lane_reset_after_exit();
+        logic [31:0] value;
+        int          held;
+        phase = "lane reset between the two exits";
+        u_peer.hold_free = 1'b1;
+        u_peer.exit_delay = 40;
+        egr_enable = 1'b0;
+        queue_slots(1);
+        cfg_write(PCTRL, 32'h10);
+        wait_cycles(4);
+        egr_enable = 1'b1;
+        begin
+            longint deadline;
+            deadline = cycle + 2000;
+            while (!current_committed && cycle < deadline)
+                @(posedge core_clk);
+            if (!current_committed)
+                fail("port did not send its ACT flit after the retrain");
+        end
+        egr_enable = 1'b0;
+        cfg_write(PCTRL, 32'h1);
+        if (u_peer.in_link)
+            fail("peer left training before the port's lane reset");
+        u_peer.mark_recent(4 * LATENCY);
+        cfg_write(PCTRL, 32'h0);
+        u_peer.exit_delay = 0;
+        wait_cycles(20);
+        wait_link(2000);
+        wait_cycles(40);
+        held = u_peer.act_held;
+        cfg_read(PSTATUS, value);
+        $display("cycle %0d: peer holds %0d ACT flits, port shows %0d ACT credits", cycle, held,
+                 value[12:8]);
+        if (int'(value[12:8]) != ACT_POOL - held)
+            fail($sformatf("port holds %0d ACT credits after the lane reset, peer holds %0d flits",
+                           value[12:8], held));
+        u_peer.hold_free = 1'b0;
+        egr_enable = 1'b1;
+        drain(3000);
+        check_register(RETRAINS, 32'd3, 32'hFFFF_FFFF, "RETRAINS after the second lane reset");
     endtask
 
     task automatic test_retrain();
@@ -1223,6 +1369,34 @@ module a2a_port_tb;
         drain(5000);
         ing_mode = '{1, 1};
         check_idle_status(0, 1);
+
+        // The peer leaves training too early and sends a CREDIT flit into the training port
+        phase = "flit header in training";
+        trainings = u_peer.trainings;
+        u_peer.early_exit = 1'b1;
+        cfg_write(PCTRL, 32'h10);
+        quiet_window(trainings, 1'b0, 3);
+        begin
+            longint deadline;
+            deadline = cycle + 3000;
+            while (u_peer.trainings < trainings + 2 && cycle < deadline)
+                @(posedge core_clk);
+        end
+        $display("cycle %0d: peer trained %0d times after its early exit", cycle,
+                 u_peer.trainings - trainings);
+        wait_link(2000);
+        if (u_peer.early_exit)
+            fail("peer never left training early");
+        if (u_peer.trainings < trainings + 2)
+            fail("port did not return the peer to training after the early flit");
+        phase = "traffic after the early exit";
+        peer_slots(6);
+        peer_groups(3);
+        queue_slots(6);
+        queue_groups(3);
+        drain(3000);
+        check_window_counts();
+        check_idle_status(0, 2);
     endtask
 
     task automatic test_flush();
@@ -1280,6 +1454,32 @@ module a2a_port_tb;
             if (u_peer.credit_flits_received == credits)
                 fail("no CREDIT flits while ACT and PSUM are held");
         end
+
+        // The held port drops ACT and PSUM flits and frees their entries
+        phase = "flits into a held port";
+        begin
+            logic [31:0] errors_before;
+            logic [31:0] retrains_before;
+            longint      act_before;
+            longint      psum_before;
+            cfg_read(CRC_ERRORS, errors_before);
+            cfg_read(RETRAINS, retrains_before);
+            act_before = ing_act_flits;
+            psum_before = ing_psum_flits;
+            u_peer.send_while_held = 1'b1;
+            wait_cycles(150);
+            if (u_peer.send_while_held || u_peer.psum_follows)
+                fail("peer did not send its flits into the held link");
+            if (u_peer.act_credit() != ACT_POOL || u_peer.psum_credit() != PSUM_POOL)
+                fail($sformatf("held port left the peer %0d ACT and %0d PSUM credits",
+                               u_peer.act_credit(), u_peer.psum_credit()));
+            if (ing_act_flits != act_before || ing_psum_flits != psum_before)
+                fail("held port passed a flit to its ingress");
+            check_register(CRC_ERRORS, errors_before, 32'hFFFF_FFFF,
+                           "CRC_ERRORS after flits into a held port");
+            check_register(RETRAINS, retrains_before, 32'hFFFF_FFFF,
+                           "RETRAINS after flits into a held port");
+        end
         u_peer.flush();
         peer_slot_number = 0;
         peer_group_number = 0;
@@ -1312,6 +1512,53 @@ module a2a_port_tb;
         drain(3000);
         check_window_counts();
         check_idle_status(0, 5);
+
+        // Flush both ends and corrupt the peer's first CREDIT flit after its exit
+        phase = "flush with a bad first CREDIT flit";
+        u_peer.allow_errors = 1'b1;
+        u_peer.corrupt_first_credit = 1'b1;
+        flush_both();
+        wait_link(1500);
+        wait_cycles(100);
+        if (u_peer.corrupt_first_credit || u_peer.credit_after_exit)
+            fail("peer never sent its corrupted CREDIT flit");
+        begin
+            logic [31:0] value;
+            cfg_read(PSTATUS, value);
+            $display("cycle %0d: after the bad CREDIT flit, PSTATUS %08h, peer own %0b far %0b held %0b",
+                     cycle, value, u_peer.own_flushed, u_peer.far_flushed, u_peer.held);
+
+            // Flush again the device that shows peer_flushed
+            if (value[6]) begin
+                if (u_peer.own_flushed || !u_peer.far_flushed || value[5])
+                    fail("port shows win_flushed but the peer does not show peer_flushed");
+                phase = "reflush of the peer";
+                u_peer.flush();
+                peer_slot_number = 0;
+                peer_group_number = 0;
+            end else if (value[7]) begin
+                if (!u_peer.own_flushed || value[5])
+                    fail("port shows peer_flushed but the peer is not flushed");
+                phase = "reflush of the port";
+                flush_port();
+            end else if (u_peer.held || !value[5]) begin
+                fail("link held with neither end flushed");
+            end
+        end
+        wait_cycles(20);
+        wait_link(1500);
+        wait_cycles(40);
+        if (!win_live || u_peer.held)
+            fail("link still held after the reflush");
+        u_peer.allow_errors = 1'b0;
+        phase = "traffic after the reflush";
+        peer_slots(6);
+        peer_groups(4);
+        queue_slots(6);
+        queue_groups(4);
+        drain(3000);
+        check_window_counts();
+        check_idle_status(-1, -1);
     endtask
 
     task automatic test_psum_starve();

@@ -189,6 +189,8 @@ module echinus_a2a_tb;
     bit            peer_flush_request [8];
     int            peer_corrupt [8];
     int            peer_trainings [8];
+    bit            peer_held [8];
+    bit            peer_shows_flushed [8];
     bit            peer_link [8];
     bit            peer_busy [8];
     int            peer_psum_credit [8];
@@ -266,6 +268,8 @@ module echinus_a2a_tb;
             peer_far_slot_rel[n] = int'(u_peer.far_slot_rel);
             peer_crc_errors[n] = u_peer.crc_errors;
             peer_trainings[n] = u_peer.trainings;
+            peer_held[n] = u_peer.in_link && u_peer.held && !u_peer.retrain_pending;
+            peer_shows_flushed[n] = u_peer.far_flushed && !u_peer.own_flushed;
             peer_data_flits[n] = longint'(u_peer.act_flits_received + u_peer.psum_flits_received);
         end
     end
@@ -975,18 +979,24 @@ module echinus_a2a_tb;
     task automatic test_reset();
         logic [43:0] value;
         start_traffic(0, 3);
-        phase = "rst_n";
+
+        // Pulse rst_n for less than a lane round trip, then hold it for longer than 64 cycles
+        phase = "short rst_n";
         allow_link_errors(1'b1);
         reset_request = 1'b1;
         @(posedge core_clk);
         ingress_queue.delete();
         ignore_sums = 1'b1;
         ignore_peer_traffic = 1'b1;
-        flush_peers();
         clear_host_state();
         owner_map = 16'h8888;
         contrib = 1;
-        wait_cycles(20);
+        wait_cycles(2);
+        reset_request = 1'b0;
+        wait_cycles(6);
+        phase = "rst_n";
+        reset_request = 1'b1;
+        wait_cycles(80);
         ignore_sums = 1'b0;
         push_beat(config_beat('h001, 1'b0, 32'd0), 1'b1);
         reset_request = 1'b0;
@@ -1000,6 +1010,27 @@ module echinus_a2a_tb;
         if (value != {12'h001, 32'h0000_8888})
             fail($sformatf("read in the first cycle after reset returned %011h", value));
         check_read('h00A, 32'd0, "RESULTS after reset");
+
+        // Every running peer must end held and show peer_flushed
+        phase = "peers facing a reset device";
+        for (int n = 0; n < 8; n++) begin
+            longint deadline;
+            deadline = cycle + 3000;
+            while (!(peer_held[n] && peer_shows_flushed[n]) && cycle < deadline)
+                @(posedge core_clk);
+            if (!(peer_held[n] && peer_shows_flushed[n]))
+                fail($sformatf("peer %0d is not held with peer_flushed after the device reset", n));
+        end
+        for (int n = 0; n < 8; n++) begin
+            logic [31:0] status;
+            cfg_read(port_reg(n, 1), status);
+            if (status[1:0] != 2'd2 || status[7:5] != 3'b010)
+                fail($sformatf("PSTATUS %0d reads %08h facing a running peer", n, status));
+        end
+
+        // Flush the peers, as software does for every device that shows peer_flushed
+        phase = "peer flush";
+        flush_peers();
         wait_links();
         ignore_peer_traffic = 1'b0;
         allow_link_errors(1'b0);

@@ -25,6 +25,9 @@ module port_peer (
     // Send an idle word after this many link words, inside the 2,048 limit
     localparam int IDLE_INTERVAL = 2000;
 
+    // Ignore received words for this many cycles after the peer's reset
+    localparam int RESET_IGNORE = 64;
+
     typedef struct {
         logic [7:0]  addr;
         int          count;
@@ -59,6 +62,14 @@ module port_peer (
     bit          drop_window = 1'b0;
     int          expect_act_free = -1;
     int          expect_psum_free = -1;
+    int          exit_delay = 0;
+    bit          early_exit = 1'b0;
+    // Illegal header to send: 1 ACT count 0, 2 PSUM count 0, 3 ACT across a slot,
+    // 4 PSUM across a group
+    int          illegal_kind = 0;
+    bit          send_while_held = 1'b0;
+    bit          psum_follows = 1'b0;
+    bit          corrupt_first_credit = 1'b0;
     int          errors = 0;
 
     // Training and link state
@@ -73,6 +84,15 @@ module port_peer (
     logic [63:0] last_align = '0;
     int          trainings = 0;
     int          link_ups = 0;
+    bit [2:0]    session = '0;
+    bit [2:0]    echo = '0;
+    bit          first_training = 1'b1;
+    bit          hunt_enabled = 1'b0;
+    int          exit_wait = 0;
+    int          ignore_left = RESET_IGNORE;
+    int          reset_left = 0;
+    bit          credit_after_exit = 1'b0;
+    bit          far_aligned = 1'b0;
 
     // Receiver state
     logic [32:0] capture_line0 [LATENCY];
@@ -164,12 +184,13 @@ module port_peer (
                                                input bit flushed, input int act_free,
                                                input bit [4:0] act_count, input int psum_free,
                                                input bit [2:0] psum_count, input bit [5:0] slots,
-                                               input bit [5:0] groups);
+                                               input bit [5:0] groups, input bit [2:0] own_session,
+                                               input bit [2:0] far_session);
         logic [31:0] lane0;
         logic [31:0] lane1;
         lane0 = {2'b00, MARKER, seq, aligned, flushed, 5'(act_free), act_count, 3'(psum_free),
                  psum_count, 2'b00};
-        lane1 = {2'b00, MARKER, seq, slots, groups, 8'd0};
+        lane1 = {2'b00, MARKER, seq, slots, groups, own_session, far_session, 2'b00};
         return {lane1, lane0};
     endfunction
 
@@ -257,24 +278,71 @@ module port_peer (
         mark_recent(1000000);
     endtask
 
+    // Reset the peer device for a number of cycles; its windows and counts restart at zero
+    task automatic device_reset(input int cycles);
+        flush();
+        act_freed = '0;
+        psum_freed = '0;
+        act_sent = '0;
+        psum_sent = '0;
+        far_act_freed = '0;
+        far_psum_freed = '0;
+        slots_started = '0;
+        groups_started = '0;
+        slot_rel = '0;
+        group_rel = '0;
+        far_slot_rel = '0;
+        far_group_rel = '0;
+        last_header_counts = '0;
+        far_flushed = 1'b0;
+        held = 1'b0;
+        in_link = 1'b0;
+        first_training = 1'b1;
+        session = '0;
+        echo = '0;
+        tx_seq = '0;
+        tx_word_index = 4;
+        rx_aligned = 1'b0;
+        hunt_enabled = 1'b0;
+        lane_queue0.delete();
+        lane_queue1.delete();
+        reset_left = cycles;
+        ignore_left = cycles + RESET_IGNORE;
+    endtask
+
     function automatic logic [63:0] align_word();
-        return pack_align(tx_seq, rx_aligned, own_flushed, ACT_POOL - act_held, act_freed,
-                          PSUM_POOL - psum_held, psum_freed, slot_rel, group_rel);
+        return pack_align(tx_seq, rx_aligned && !early_exit, own_flushed, ACT_POOL - act_held,
+                          act_freed, PSUM_POOL - psum_held, psum_freed, slot_rel, group_rel,
+                          session, echo);
     endfunction
+
+    // Step the training session: 0 only after reset, then 1 to 7
+    task automatic next_session();
+        session = session == 3'd7 ? 3'd1 : 3'(session + 1);
+    endtask
 
     task automatic enter_training();
         in_link = 1'b0;
         retrain_pending = 1'b0;
         align_ok_count = 0;
         aligned_words_sent = 0;
+        exit_wait = 0;
         rx_aligned = 1'b0;
         rx_framing = 1'b0;
         rx_word_index = 0;
         seq_known = 1'b0;
+        hunt_enabled = 1'b0;
         drop_window = 1'b0;
         tx_word_index = 4;
+        if (!first_training)
+            next_session();
+        first_training = 1'b0;
         trainings++;
     endtask
+
+    function automatic bit exit_ready();
+        return rx_aligned && align_ok_count >= 8 && aligned_words_sent >= 8;
+    endfunction
 
     // Load link credits from the last ALIGN word, and window counts by the flush table
     task automatic leave_training();
@@ -313,10 +381,14 @@ module port_peer (
             far_group_rel = last_align[32+13:32+8];
             held = 1'b0;
         end
+        next_session();
+        first_training = 1'b0;
         in_link = 1'b1;
         link_ups++;
         words_since_header = 1000;
         header_gap = 0;
+        credit_after_exit = corrupt_first_credit;
+        corrupt_first_credit = 1'b0;
     endtask
 
     function automatic logic [19:0] header_counts();
@@ -337,10 +409,6 @@ module port_peer (
             record.corrupted = 1'b1;
             mark_recent(0);
         end
-        tx_flit[1] = entry.payload[0];
-        tx_flit[2] = entry.payload[1];
-        tx_flit[3] = entry.payload[2];
-        tx_flit[0] = {flit_crc(header, tx_flit[1], tx_flit[2], tx_flit[3]), header};
 
         // Point one ACT flit past the reorder window, with a good CRC, on request
         if (illegal_act && flit_type == 2'd1) begin
@@ -349,14 +417,21 @@ module port_peer (
             record.corrupted = 1'b1;
             mark_recent(0);
         end
+        tx_flit[1] = entry.payload[0];
+        tx_flit[2] = entry.payload[1];
+        tx_flit[3] = entry.payload[2];
+        tx_flit[0] = {flit_crc(header, tx_flit[1], tx_flit[2], tx_flit[3]), header};
 
-        // Corrupt one CRC bit on request
-        if (corrupt_type == int'(flit_type)) begin
+        // Corrupt one CRC bit on request, or of the first CREDIT flit after training
+        if (corrupt_type == int'(flit_type) || (credit_after_exit && flit_type == 2'd3)) begin
             tx_flit[0][32 + 7] = ~tx_flit[0][32 + 7];
             corrupt_type = 0;
+            credit_after_exit = 1'b0;
             record.corrupted = 1'b1;
             mark_recent(0);
         end
+        if (flit_type != 2'd3)
+            credit_after_exit = 1'b0;
         for (int w = 0; w < 4; w++)
             record.words[w] = tx_flit[w];
         record.may_drop = drop_window || record.corrupted;
@@ -369,6 +444,60 @@ module port_peer (
         words_since_header = 0;
         tx_word_index = 1;
         word = tx_flit[0];
+    endtask
+
+    // Send one flit with an illegal header under a good CRC
+    task automatic send_illegal(output logic [63:0] word);
+        flit_entry_t entry;
+        logic [1:0]  flit_type;
+        entry.payload = '{64'h0123_4567_89AB_CDEF, 64'h0F1E_2D3C_4B5A_6978, 64'd0};
+        entry.new_entry = 1'b0;
+        entry.number = 0;
+        flit_type = illegal_kind == 1 || illegal_kind == 3 ? 2'd1 : 2'd2;
+        entry.count = illegal_kind <= 2 ? 0 : 2;
+        entry.addr = '0;
+
+        // Let two words start at the last word of a slot or group
+        if (illegal_kind == 3)
+            entry.addr = 8'd3;
+        if (illegal_kind == 4)
+            entry.addr = 8'd7;
+        for (int w = entry.count; w < 3; w++)
+            entry.payload[w] = 64'd0;
+        illegal_kind = 0;
+        if (flit_type == 2'd1)
+            act_sent++;
+        if (flit_type == 2'd2)
+            psum_sent++;
+        start_flit(flit_type, entry, word);
+        if (flit_type == 2'd1)
+            act_log[$].corrupted = 1'b1;
+        if (flit_type == 2'd2)
+            psum_log[$].corrupted = 1'b1;
+        mark_recent(0);
+    endtask
+
+    // Send one ACT and one PSUM flit into a held link, which the far end must drop
+    task automatic send_held(input logic [1:0] flit_type, output logic [63:0] word);
+        flit_entry_t entry;
+        entry.addr = 8'd0;
+        entry.count = flit_type == 2'd1 ? 3 : 2;
+        entry.payload = '{64'hA5A5_0000_0000_0001, 64'hA5A5_0000_0000_0002,
+                          flit_type == 2'd1 ? 64'hA5A5_0000_0000_0003 : 64'd0};
+        entry.new_entry = 1'b0;
+        entry.number = 0;
+        if (flit_type == 2'd1)
+            act_sent++;
+        else
+            psum_sent++;
+        start_flit(flit_type, entry, word);
+        if (flit_type == 2'd1) begin
+            act_log[$].corrupted = 1'b1;
+            act_log[$].may_drop = 1'b1;
+        end else begin
+            psum_log[$].corrupted = 1'b1;
+            psum_log[$].may_drop = 1'b1;
+        end
     endtask
 
     function automatic bit psum_ready();
@@ -402,14 +531,48 @@ module port_peer (
         end
         if (retrain_pending)
             enter_training();
-        if (!in_link && rx_aligned && align_ok_count >= 8 && aligned_words_sent >= 8)
+
+        // Leave training, after exit_delay more ALIGN words when the bench asks for them
+        if (!in_link && exit_ready()) begin
+            if (exit_wait >= exit_delay)
+                leave_training();
+            else
+                exit_wait++;
+        end
+
+        // Leave as soon as both receivers are aligned, which breaks the rule on request. The
+        // ALIGN words show rx_aligned clear until then, so the far end cannot leave as well.
+        if (!in_link && early_exit && rx_aligned && far_aligned) begin
+            early_exit = 1'b0;
             leave_training();
+        end
         if (!in_link) begin
             word = align_word();
             valid = 1'b1;
             if (rx_aligned)
                 aligned_words_sent++;
+            hunt_enabled = 1'b1;
             tx_seq++;
+            return;
+        end
+
+        // Inject a flit that the far end must drop
+        if (illegal_kind != 0 && !held) begin
+            send_illegal(word);
+            valid = 1'b1;
+            return;
+        end
+        if (send_while_held && held) begin
+            send_while_held = 1'b0;
+            psum_follows = 1'b1;
+            send_held(2'd1, word);
+            valid = 1'b1;
+            return;
+        end
+        if (held && psum_follows) begin
+            psum_follows = 1'b0;
+            send_held(2'd2, word);
+            valid = 1'b1;
             return;
         end
 
@@ -482,6 +645,7 @@ module port_peer (
         retrain_pending = 1'b1;
         rx_framing = 1'b0;
         rx_aligned = 1'b0;
+        hunt_enabled = 1'b0;
     endtask
 
     // Check and take one received flit
@@ -499,7 +663,8 @@ module port_peer (
             return;
         end
         if ((flit_type == 2'd3 && count != 0) || (flit_type != 2'd3 && count == 0)
-            || (flit_type == 2'd1 && addr >= 128)) begin
+            || (flit_type == 2'd1 && addr >= 128) || (flit_type == 2'd1 && (addr % 4) + count > 4)
+            || (flit_type == 2'd2 && (addr % 8) + count > 8)) begin
             link_error($sformatf("illegal header %08h", header));
             return;
         end
@@ -519,14 +684,22 @@ module port_peer (
         for (int w = 0; w < 4; w++)
             rx_log.push_back(rx_flit[w]);
 
+        // Drop ACT and PSUM flits while held, and free their entries at once
+        if (held && flit_type != 2'd3) begin
+            $display("%0.3f ns: peer drops flit %08h while held", $realtime, header);
+            if (flit_type == 2'd1)
+                act_freed++;
+            else
+                psum_freed++;
+            return;
+        end
+
         // Hold ACT flits in the RX buffer and write the reorder window
         if (flit_type == 2'd1) begin
             act_flits_received++;
             if (act_held >= ACT_POOL)
                 fail("ACT flit beyond the advertised credit");
             act_held++;
-            if ((addr % 4) + count > 4)
-                fail($sformatf("ACT flit at %0d with %0d words crosses a slot", addr, count));
             for (int w = 0; w < count; w++) begin
                 if (slot_present[((addr + w) / 4) % WINDOW][(addr + w) % 4])
                     fail($sformatf("ACT word %0d written while present", addr + w));
@@ -540,8 +713,6 @@ module port_peer (
             if (psum_held >= PSUM_POOL)
                 fail("PSUM flit beyond the advertised credit");
             psum_held++;
-            if ((addr % 8) + count > 8)
-                fail($sformatf("PSUM flit at %0d with %0d words crosses a group", addr, count));
             for (int w = 0; w < count; w++) begin
                 if (group_present[((addr + w) / 8) % WINDOW][(addr + w) % 8])
                     fail($sformatf("PSUM word %0d received twice", addr + w));
@@ -561,23 +732,42 @@ module port_peer (
                 link_error($sformatf("ALIGN word %016h differs between the lanes", word));
             if (seq_known && word[23:20] != 4'(last_seq + 1))
                 link_error($sformatf("ALIGN seq %0d after %0d", word[23:20], last_seq));
-            if (word[1:0] != 2'd0 || word[39:32] != 8'd0)
+            if (word[1:0] != 2'd0 || word[33:32] != 2'd0)
                 fail($sformatf("ALIGN word %016h has bits set in its zero fields", word));
             seq_known = 1'b1;
             last_seq = word[23:20];
             rx_framing = 1'b0;
             header_gap = 0;
+            echo = word[32 + 7:32 + 5];
+            far_aligned = word[19];
             if (in_link && !retrain_pending && !word[19]) begin
                 // The far end has returned to training
                 retrain_pending = 1'b1;
                 return;
             end
-            if (!in_link && !retrain_pending) begin
+
+            // Count only words sent after the far end saw this training
+            if (!in_link && !retrain_pending && word[32 + 4:32 + 2] == session) begin
                 last_align = word;
                 if (word[19])
                     align_ok_count++;
             end
             return;
+        end
+
+        // Meet a flit header in training: leave if the rules allow, else drop it and hunt
+        if (rx_word_index == 0 && !in_link) begin
+            if (!retrain_pending && exit_ready()) begin
+                leave_training();
+            end else begin
+                $display("%0.3f ns: peer drops flit header %08h in training", $realtime,
+                         word[31:0]);
+                rx_aligned = 1'b0;
+                align_ok_count = 0;
+                aligned_words_sent = 0;
+                seq_known = 1'b0;
+                return;
+            end
         end
         rx_framing = 1'b1;
         seq_known = 1'b0;
@@ -597,7 +787,12 @@ module port_peer (
         while (lane_queue0.size() > 0 && lane_queue1.size() > 0) begin
             head0 = lane_queue0[0];
             head1 = lane_queue1[0];
-            if (!rx_aligned) begin
+
+            // Hunt only after the first ALIGN word of this training has gone out
+            if (!rx_aligned && (!hunt_enabled || in_link)) begin
+                void'(lane_queue0.pop_front());
+                void'(lane_queue1.pop_front());
+            end else if (!rx_aligned) begin
                 if (!is_align_lane(head0)) begin
                     void'(lane_queue0.pop_front());
                 end else if (!is_align_lane(head1)) begin
@@ -679,7 +874,11 @@ module port_peer (
         tick++;
         word = '0;
         valid = 1'b0;
-        if (running)
+        if (running && ignore_left > 0)
+            ignore_left--;
+        if (running && reset_left > 0)
+            reset_left--;
+        else if (running)
             next_word(word, valid);
         lane_valid = '{valid, valid};
 
@@ -747,7 +946,7 @@ module port_peer (
         capture_line0[0] = {tx0_valid === 1'b1, tx0_data};
         if (in_link)
             header_gap++;
-        if (running && lane[32]) begin
+        if (running && ignore_left == 0 && lane[32]) begin
             lane_queue0.push_back(lane[31:0]);
             receive();
         end
@@ -759,7 +958,7 @@ module port_peer (
         for (int i = LATENCY - 1; i > 0; i--)
             capture_line1[i] = capture_line1[i - 1];
         capture_line1[0] = {tx1_valid === 1'b1, tx1_data};
-        if (running && lane[32]) begin
+        if (running && ignore_left == 0 && lane[32]) begin
             lane_queue1.push_back(lane[31:0]);
             receive();
         end

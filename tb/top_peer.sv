@@ -22,6 +22,9 @@ module top_peer #(
     localparam int PSUM_POOL = 4;
     localparam int WINDOW = 32;
 
+    // Ignore received words for this many cycles after the peer's reset
+    localparam int RESET_IGNORE = 64;
+
     typedef struct {
         logic [7:0]  addr;
         int          count;
@@ -57,6 +60,12 @@ module top_peer #(
     logic [63:0] last_align;
     int          trainings = 0;
     int          link_ups = 0;
+    bit [2:0]    session = '0;
+    bit [2:0]    echo = '0;
+    bit          first_training = 1'b1;
+    bit          hunt_enabled = 1'b0;
+    int          ignore_left = RESET_IGNORE;
+    int          reset_left = 0;
 
     // Receiver state
     logic [31:0] lane_queue0 [$];
@@ -207,14 +216,54 @@ module top_peer #(
         retrain_pending = 1'b1;
     endtask
 
+    // Reset the peer device for a number of cycles; its windows and counts restart at zero
+    task automatic device_reset(input int cycles);
+        flush();
+        act_sent = '0;
+        psum_sent = '0;
+        act_freed = '0;
+        psum_freed = '0;
+        far_act_freed = '0;
+        far_psum_freed = '0;
+        slots_started = '0;
+        groups_started = '0;
+        slot_rel = '0;
+        group_rel = '0;
+        far_slot_rel = '0;
+        far_group_rel = '0;
+        last_header_counts = '0;
+        far_flushed = 1'b0;
+        held = 1'b0;
+        in_link = 1'b0;
+        first_training = 1'b1;
+        session = '0;
+        echo = '0;
+        tx_seq = '0;
+        tx_word_index = 4;
+        gap_left = 0;
+        rx_aligned = 1'b0;
+        rx_framing = 1'b0;
+        rx_word_index = 0;
+        hunt_enabled = 1'b0;
+        lane_queue0.delete();
+        lane_queue1.delete();
+        reset_left = cycles;
+        ignore_left = cycles + RESET_IGNORE;
+    endtask
+
     function automatic logic [63:0] align_word();
         logic [31:0] lane0;
         logic [31:0] lane1;
         lane0 = {2'b00, MARKER, tx_seq, rx_aligned, own_flushed, 5'(ACT_POOL), act_freed,
                  3'(PSUM_POOL), psum_freed, 2'b00};
-        lane1 = {2'b00, MARKER, tx_seq, slot_rel, group_rel, 8'd0};
+        lane1 = {2'b00, MARKER, tx_seq, slot_rel, group_rel, session, echo, 2'b00};
         return {lane1, lane0};
     endfunction
+
+    // Step the training session: 0 only after reset, then 1 to 7
+    task automatic next_session();
+        session = session == 3'd7 ? 3'd1 : 3'(session + 1);
+    endtask
 
     task automatic enter_training();
         in_link = 1'b0;
@@ -224,8 +273,16 @@ module top_peer #(
         rx_aligned = 1'b0;
         rx_framing = 1'b0;
         rx_word_index = 0;
+        hunt_enabled = 1'b0;
+        if (!first_training)
+            next_session();
+        first_training = 1'b0;
         trainings++;
     endtask
+
+    function automatic bit exit_ready();
+        return rx_aligned && align_ok_count >= 8 && aligned_words_sent >= 8;
+    endfunction
 
     // Leave training: load link credits, and window counts by the flush table
     task automatic leave_training();
@@ -250,6 +307,8 @@ module top_peer #(
             far_group_rel = last_align[32+13:32+8];
             held = 1'b0;
         end
+        next_session();
+        first_training = 1'b0;
         in_link = 1'b1;
         link_ups++;
         words_since_header = 1000;
@@ -292,13 +351,14 @@ module top_peer #(
             enter_training();
         // Leave only after sending 8 aligned ALIGN words too, so that the far end
         // can meet the same rule whichever end aligned first
-        if (!in_link && rx_aligned && align_ok_count >= 8 && aligned_words_sent >= 8)
+        if (!in_link && exit_ready())
             leave_training();
         if (!in_link) begin
             word = align_word();
             valid = 1'b1;
             if (rx_aligned)
                 aligned_words_sent++;
+            hunt_enabled = 1'b1;
             tx_seq++;
             return;
         end
@@ -388,6 +448,8 @@ module top_peer #(
         retrain_pending = 1'b1;
         rx_framing = 1'b0;
         rx_aligned = 1'b0;
+        rx_word_index = 0;
+        hunt_enabled = 1'b0;
     endtask
 
     // Check and take one received flit
@@ -405,7 +467,8 @@ module top_peer #(
             return;
         end
         if ((ftype == 2'd3 && count != 0) || (ftype != 2'd3 && count == 0)
-            || (ftype == 2'd1 && addr >= 128)) begin
+            || (ftype == 2'd1 && addr >= 128) || (ftype == 2'd1 && (addr % 4) + count > 4)
+            || (ftype == 2'd2 && (addr % 8) + count > 8)) begin
             link_error($sformatf("illegal header %08h", header));
             return;
         end
@@ -415,14 +478,22 @@ module top_peer #(
         far_slot_rel = header[11:6];
         far_group_rel = header[5:0];
 
+        // Drop ACT and PSUM flits while held, and free their entries at once
+        if (held && ftype != 2'd3) begin
+            $display("%0.3f ns: peer %0d drops flit %08h while held", $realtime, PORT, header);
+            if (ftype == 2'd1)
+                act_freed++;
+            else
+                psum_freed++;
+            return;
+        end
+
         // Write ACT words into this peer's reorder window
         if (ftype == 2'd1) begin
             act_flits_received++;
             act_freed++;
-            if ((addr % 4) + count > 4)
-                $error("peer %0d: ACT flit at %0d with %0d words crosses a slot", PORT, addr, count);
             for (int w = 0; w < count; w++) begin
-                if (slot_present[(addr + w) / 4][(addr + w) % 4])
+                if (slot_present[((addr + w) / 4) % WINDOW][(addr + w) % 4])
                     $error("peer %0d: ACT word %0d written while present", PORT, addr + w);
                 slot_words[((addr + w) / 4) % WINDOW][(addr + w) % 4] = rx_flit[1 + w];
                 slot_present[((addr + w) / 4) % WINDOW][(addr + w) % 4] = 1'b1;
@@ -433,8 +504,6 @@ module top_peer #(
         if (ftype == 2'd2) begin
             psum_flits_received++;
             psum_freed++;
-            if ((addr % 8) + count > 8)
-                $error("peer %0d: PSUM flit at %0d with %0d words crosses a group", PORT, addr, count);
             for (int w = 0; w < count; w++) begin
                 if (group_present[((addr + w) / 8) % WINDOW][(addr + w) % 8])
                     $error("peer %0d: PSUM word %0d received twice", PORT, addr + w);
@@ -449,23 +518,38 @@ module top_peer #(
 
     // Take one aligned link word
     task automatic take_word(input logic [63:0] word);
-        bit align;
-        align = is_align_lane(word[31:0]);
-        if (!rx_framing || rx_word_index == 0) begin
-            if (align) begin
-                if (rx_framing && in_link && !retrain_pending) begin
-                    // The far end has returned to training
-                    retrain_pending = 1'b1;
-                end
-                rx_framing = 1'b0;
-                align_words_received++;
+        if (rx_word_index == 0 && is_align_lane(word[31:0])) begin
+            rx_framing = 1'b0;
+            align_words_received++;
+            echo = word[32 + 7:32 + 5];
+
+            // An ALIGN word with rx_aligned clear returns a running link to training
+            if (in_link && !retrain_pending && !word[19])
+                retrain_pending = 1'b1;
+
+            // Count only words sent after the far end saw this training
+            if (!in_link && !retrain_pending && word[32 + 4:32 + 2] == session) begin
                 last_align = word;
-                if (word[19] && !retrain_pending)
+                if (word[19])
                     align_ok_count++;
+            end
+            return;
+        end
+
+        // Meet a flit header in training: leave if the rules allow, else drop it and hunt
+        if (rx_word_index == 0 && !in_link) begin
+            if (!retrain_pending && exit_ready()) begin
+                leave_training();
+            end else begin
+                $display("%0.3f ns: peer %0d drops flit header %08h in training", $realtime, PORT,
+                         word[31:0]);
+                rx_aligned = 1'b0;
+                align_ok_count = 0;
+                aligned_words_sent = 0;
                 return;
             end
-            rx_framing = 1'b1;
         end
+        rx_framing = 1'b1;
         rx_flit[rx_word_index] = word;
         rx_word_index++;
         if (rx_word_index == 4) begin
@@ -482,7 +566,12 @@ module top_peer #(
         while (lane_queue0.size() > 0 && lane_queue1.size() > 0) begin
             head0 = lane_queue0[0];
             head1 = lane_queue1[0];
-            if (!rx_aligned) begin
+
+            // Hunt only after the first ALIGN word of this training has gone out
+            if (!rx_aligned && (!hunt_enabled || in_link)) begin
+                void'(lane_queue0.pop_front());
+                void'(lane_queue1.pop_front());
+            end else if (!rx_aligned) begin
                 if (!is_align_lane(head0)) begin
                     void'(lane_queue0.pop_front());
                 end else if (!is_align_lane(head1)) begin
@@ -546,12 +635,14 @@ module top_peer #(
         logic [63:0] word;
         bit          valid;
         word_clock++;
-        if (running) begin
+        word = '0;
+        valid = 1'b0;
+        if (running && ignore_left > 0)
+            ignore_left--;
+        if (running && reset_left > 0)
+            reset_left--;
+        else if (running)
             next_word(word, valid);
-        end else begin
-            word = '0;
-            valid = 1'b0;
-        end
         lane1_next.push_back({valid, word[63:32]});
         #(period_ns * 0.3);
         rx0_data = word[31:0];
@@ -570,14 +661,14 @@ module top_peer #(
 
     // Capture the far end's lanes in the middle of the eye
     always @(negedge tx0_fclk) begin
-        if (running && tx0_valid === 1'b1) begin
+        if (running && ignore_left == 0 && tx0_valid === 1'b1) begin
             lane_queue0.push_back(tx0_data);
             receive();
         end
     end
 
     always @(negedge tx1_fclk) begin
-        if (running && tx1_valid === 1'b1) begin
+        if (running && ignore_left == 0 && tx1_valid === 1'b1) begin
             lane_queue1.push_back(tx1_data);
             receive();
         end

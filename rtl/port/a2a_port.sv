@@ -67,12 +67,14 @@ module a2a_port (
 
     // RX framing
     logic        realign;
+    logic        lane_hold;
     logic        write_valid;
     logic        write_class;
     logic [1:0]  write_word;
     logic [63:0] write_data;
     logic        commit;
     logic        commit_class;
+    logic        drop;
     logic        header_valid;
     logic [4:0]  peer_act_freed;
     logic [2:0]  peer_psum_freed;
@@ -86,8 +88,9 @@ module a2a_port (
     logic [5:0]  align_group_rel;
     logic        align_win_flushed;
     logic        load;
-    logic        retrain;
-    logic        retrain_own;
+    logic        restart;
+    logic [2:0]  session;
+    logic [2:0]  echo;
     logic [1:0]  link_state;
     logic        link_up;
     logic        link_up_next;
@@ -114,6 +117,7 @@ module a2a_port (
     logic        send_act;
     logic        send_psum;
     logic        align_sent;
+    logic        align_opened;
     logic [63:0] tx_word;
     logic        tx_valid;
 
@@ -140,7 +144,7 @@ module a2a_port (
     );
 
     // Register rst_n once, so that the port's reset tree starts from a flop. The flops that
-    // offer transfers on ing_* and egr_*, and the port registers, take rst_n directly.
+    // offer transfers on ing_* and egr_*, win_live and the port registers take rst_n directly.
     always_ff @(posedge clk) begin
         core_rst_n <= rst_n;
     end
@@ -199,7 +203,7 @@ module a2a_port (
     lane_align u_lane_align (
         .clk       (clk),
         .rst_n     (core_rst_n),
-        .realign   (realign),
+        .realign   (lane_hold),
         .head0     (fifo_head[0]),
         .not_empty0(fifo_not_empty[0]),
         .head1     (fifo_head[1]),
@@ -222,15 +226,20 @@ module a2a_port (
         .retrain_request  (retrain_request),
         .win_flush        (win_flush),
         .align_sent       (align_sent),
+        .align_opened     (align_opened),
+        .own_flushed      (own_flushed),
+        .win_live         (win_live),
         .act_full         (act_full),
         .psum_full        (psum_full),
         .realign          (realign),
+        .lane_hold        (lane_hold),
         .write_valid      (write_valid),
         .write_class      (write_class),
         .write_word       (write_word),
         .write_data       (write_data),
         .commit           (commit),
         .commit_class     (commit_class),
+        .drop             (drop),
         .header_valid     (header_valid),
         .peer_act_freed   (peer_act_freed),
         .peer_psum_freed  (peer_psum_freed),
@@ -244,8 +253,9 @@ module a2a_port (
         .align_group_rel  (align_group_rel),
         .align_win_flushed(align_win_flushed),
         .load             (load),
-        .retrain          (retrain),
-        .retrain_own      (retrain_own),
+        .restart          (restart),
+        .session          (session),
+        .echo             (echo),
         .link_state       (link_state),
         .link_up          (link_up),
         .link_up_next     (link_up_next),
@@ -265,6 +275,7 @@ module a2a_port (
         .write_data  (write_data),
         .commit      (commit),
         .commit_class(commit_class),
+        .drop        (drop),
         .abort       (realign),
         .flush       (win_flush),
         .link_up     (link_up),
@@ -286,6 +297,7 @@ module a2a_port (
     tx_credit u_tx_credit (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .offer_rst_n       (rst_n),
         .load              (load),
         .align_act_free    (align_act_free),
         .align_act_freed   (align_act_freed),
@@ -296,6 +308,7 @@ module a2a_port (
         .align_win_flushed (align_win_flushed),
         .header_valid      (header_valid),
         .link_up           (link_up),
+        .link_up_next      (link_up_next),
         .peer_act_freed    (peer_act_freed),
         .peer_psum_freed   (peer_psum_freed),
         .peer_slot_rel     (peer_slot_rel),
@@ -304,7 +317,6 @@ module a2a_port (
         .accept_psum       (accept_psum),
         .send_act          (send_act),
         .send_psum         (send_psum),
-        .retrain           (retrain),
         .win_flush         (win_flush),
         .act_open          (act_open),
         .psum_open         (psum_open),
@@ -333,8 +345,10 @@ module a2a_port (
         .link_up      (link_up),
         .link_up_next (link_up_next),
         .in_training  (link_state == 2'd1),
-        .retrain      (retrain),
-        .retrain_own  (retrain_own),
+        .realign      (realign),
+        .restart      (restart),
+        .session      (session),
+        .echo         (echo),
         .win_live     (win_live),
         .own_flushed  (own_flushed),
         .rx_aligned   (aligned),
@@ -349,6 +363,7 @@ module a2a_port (
         .send_act     (send_act),
         .send_psum    (send_psum),
         .align_sent   (align_sent),
+        .align_opened (align_opened),
         .tx_word      (tx_word),
         .tx_valid     (tx_valid)
     );

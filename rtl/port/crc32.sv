@@ -23,7 +23,7 @@ module crc32 #(
     endfunction
 
     // Find the state bits that feed output bit
-    function automatic logic [31:0] state_mask(input int bit_index);
+    function automatic logic [31:0] state_mask(input logic [4:0] bit_index);
         logic [31:0] mask;
         for (int i = 0; i < 32; i++) begin
             logic [31:0] result;
@@ -34,7 +34,7 @@ module crc32 #(
     endfunction
 
     // Find the data bits that feed output bit
-    function automatic logic [WIDTH-1:0] data_mask(input int bit_index);
+    function automatic logic [WIDTH-1:0] data_mask(input logic [4:0] bit_index);
         logic [WIDTH-1:0] mask;
         for (int i = 0; i < WIDTH; i++) begin
             logic [WIDTH-1:0] one_hot;
@@ -49,8 +49,8 @@ module crc32 #(
 
     // Each output bit is one balanced XOR of the bits that feed it
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
-        localparam logic [31:0] StateMask = state_mask(bit_index);
-        localparam logic [WIDTH-1:0] DataMask = data_mask(bit_index);
+        localparam logic [31:0] StateMask = state_mask(5'(bit_index));
+        localparam logic [WIDTH-1:0] DataMask = data_mask(5'(bit_index));
         assign crc_out[bit_index] = (^(crc_in & StateMask)) ^ (^(data & DataMask));
     end
 

@@ -32,6 +32,8 @@ module port_regs (
     logic [31:0] retrains;
     logic [31:0] status;
     logic        control_write;
+    logic        error_seen;
+    logic        entry_seen;
 
     // Lane resets and the retrain pulse
     assign control_write = cfg_wr && (cfg_addr == AddrControl);
@@ -48,16 +50,20 @@ module port_regs (
         end
     end
 
-    // Error and retrain counters
+    // Count errors and retrains one cycle late, so that the framer's decode does not reach the counters' carry chains
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            error_seen <= 1'b0;
+            entry_seen <= 1'b0;
             crc_errors <= '0;
             retrains   <= '0;
         end else begin
-            if (flit_error) begin
+            error_seen <= flit_error;
+            entry_seen <= training_entry;
+            if (error_seen) begin
                 crc_errors <= crc_errors + 32'd1;
             end
-            if (training_entry) begin
+            if (entry_seen) begin
                 retrains <= retrains + 32'd1;
             end
         end

@@ -10,6 +10,7 @@ module rx_buffer (
     input  logic [63:0] write_data,
     input  logic        commit,
     input  logic        commit_class,
+    input  logic        drop,
     input  logic        abort,
     input  logic        flush,
     input  logic        link_up,
@@ -65,6 +66,10 @@ module rx_buffer (
     logic        load_out;
     logic        load_class;
     logic        last_served;
+    logic        act_done;
+    logic        psum_done;
+    logic [4:0]  act_dropped;
+    logic [2:0]  psum_dropped;
 
     // Count committed flits, including the one committed in this cycle
     assign act_write_next = act_write + {4'd0, commit && !commit_class};
@@ -138,8 +143,6 @@ module rx_buffer (
     // Report occupancy for the ALIGN words and the framer
     assign act_full = ((act_speculative - act_read) == 5'd16);
     assign psum_full = ((psum_speculative - psum_read) == 3'd4);
-    assign act_freed = act_read;
-    assign psum_freed = psum_read;
     assign act_held = act_write - act_read;
     assign psum_held = psum_write - psum_read;
 
@@ -160,6 +163,8 @@ module rx_buffer (
     // Offer words on ing_* only in the link state; a header that waits may give way to the other class
     assign move = ing_valid && ing_ready[ing_class];
     assign swap = ing_valid && !move && ing_first && (ing_class ? act_available : psum_available);
+    assign act_done = move && out_last && !ing_class;
+    assign psum_done = move && out_last && ing_class;
 
     always_comb begin
         load_out = 1'b0;
@@ -211,12 +216,11 @@ module rx_buffer (
             psum_read  <= psum_write_next;
         end else begin
             out_valid <= out_valid_next;
-            if (move && out_last) begin
-                if (ing_class) begin
-                    psum_read <= psum_read + 3'd1;
-                end else begin
-                    act_read <= act_read + 5'd1;
-                end
+            if (psum_done) begin
+                psum_read <= psum_read + 3'd1;
+            end
+            if (act_done) begin
+                act_read <= act_read + 5'd1;
             end
             if (swap) begin
                 if (ing_class) begin
@@ -252,6 +256,24 @@ module rx_buffer (
             end
         end
     end
+
+    // Count the flits that a held port drops on arrival. They count as freed but never take an entry.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            act_dropped  <= '0;
+            psum_dropped <= '0;
+        end else if (drop) begin
+            if (commit_class) begin
+                psum_dropped <= psum_dropped + 3'd1;
+            end else begin
+                act_dropped <= act_dropped + 5'd1;
+            end
+        end
+    end
+
+    // Report entries read and flits dropped as freed
+    assign act_freed = act_read + act_dropped;
+    assign psum_freed = psum_read + psum_dropped;
 
     // Drop ing_valid at the first edge of rst_n, so that nothing is offered while the top is in reset
     always_ff @(posedge clk) begin

@@ -9,15 +9,20 @@ module rx_framer (
     input  logic        retrain_request,
     input  logic        win_flush,
     input  logic        align_sent,
+    input  logic        align_opened,
+    input  logic        own_flushed,
+    input  logic        win_live,
     input  logic        act_full,
     input  logic        psum_full,
     output logic        realign,
+    output logic        lane_hold,
     output logic        write_valid,
     output logic        write_class,
     output logic [1:0]  write_word,
     output logic [63:0] write_data,
     output logic        commit,
     output logic        commit_class,
+    output logic        drop,
     output logic        header_valid,
     output logic [4:0]  peer_act_freed,
     output logic [2:0]  peer_psum_freed,
@@ -31,8 +36,9 @@ module rx_framer (
     output logic [5:0]  align_group_rel,
     output logic        align_win_flushed,
     output logic        load,
-    output logic        retrain,
-    output logic        retrain_own,
+    output logic        restart,
+    output logic [2:0]  session,
+    output logic [2:0]  echo,
     output logic [1:0]  link_state,
     output logic        link_up,
     output logic        link_up_next,
@@ -49,15 +55,28 @@ module rx_framer (
     logic        boundary;
     logic        is_align;
     logic        align_ok;
+    logic        counted;
     logic [1:0]  head_type;
     logic [1:0]  head_count;
+    logic        act_flit;
+    logic        psum_flit;
     logic        data_flit;
     logic        head_class;
-    logic        address_ok;
+    logic [2:0]  slot_end;
+    logic [3:0]  group_end;
+    logic        act_legal;
+    logic        psum_legal;
     logic        legal;
+    logic        held;
+    logic        keep_flit;
     logic        class_full;
+    logic        exit_ready;
+    logic        header_word;
+    logic        stray;
+    logic        framing;
     logic        header_error;
     logic        far_training;
+    logic        retrain;
     logic [1:0]  position;
     logic [31:0] crc_run;
     logic [31:0] crc_header;
@@ -70,16 +89,20 @@ module rx_framer (
     logic [3:0]  align_count;
     logic [1:0]  state_next;
     logic        trained_once;
+    logic [6:0]  ignore_count;
 
     // Type and counts of the flit, held through the CRC pipeline
     logic [21:0] flit_header;
     logic [31:0] flit_crc;
     logic        flit_data;
+    logic        flit_drop;
     logic [21:0] check_header;
     logic [31:0] check_crc;
     logic        check_data;
+    logic        check_drop;
     logic [21:0] verdict_header;
     logic        verdict_data;
+    logic        verdict_drop;
 
     assign lane0 = word[31:0];
     assign lane1 = word[63:32];
@@ -90,14 +113,32 @@ module rx_framer (
     assign align_ok = lane0[19];
     assign head_type = lane0[31:30];
     assign head_count = lane0[29:28];
-    assign data_flit = (head_type == 2'd1) || (head_type == 2'd2);
-    assign head_class = (head_type == 2'd2);
-    assign address_ok = head_class || !lane0[27];
-    assign legal = (data_flit && (head_count != 2'd0) && address_ok) || ((head_type == 2'd3) && (head_count == 2'd0));
+    assign act_flit = (head_type == 2'd1);
+    assign psum_flit = (head_type == 2'd2);
+    assign data_flit = act_flit || psum_flit;
+    assign head_class = psum_flit;
+
+    // Check the header against its token slot or reduction group
+    assign slot_end = {1'b0, lane0[21:20]} + {1'b0, head_count};
+    assign group_end = {1'b0, lane0[22:20]} + {2'd0, head_count};
+    assign act_legal = act_flit && (head_count != 2'd0) && !lane0[27] && (slot_end <= 3'd4);
+    assign psum_legal = psum_flit && (head_count != 2'd0) && (group_end <= 4'd8);
+    assign legal = act_legal || psum_legal || ((head_type == 2'd3) && (head_count == 2'd0));
+
+    // Drop ACT and PSUM flits while held. In the cycle of the training exit win_live is not yet set, so the
+    // flags of the last counted ALIGN word decide.
+    assign held = link_up ? !win_live : (own_flushed != align_win_flushed);
+    assign keep_flit = data_flit && !held;
     assign class_full = head_class ? psum_full : act_full;
 
+    // Frame a header in training only if this end leaves training in the same cycle, else drop it and hunt again
+    assign exit_ready = (link_state == Training) && aligned && align_count[3] && align_sent && lanes_acked;
+    assign header_word = boundary && !is_align;
+    assign stray = header_word && (link_state != LinkUp) && !exit_ready;
+    assign framing = header_word && !stray;
+
     // A flit that finds its buffer full has overrun its credit and is dropped like a bad one
-    assign header_error = boundary && !is_align && (!legal || (data_flit && class_full));
+    assign header_error = framing && (!legal || (keep_flit && class_full));
     assign far_training = boundary && is_align && !align_ok && (link_state == LinkUp);
 
     crc32 #(.WIDTH(32)) u_crc_header (
@@ -122,9 +163,9 @@ module rx_framer (
             write_valid   <= 1'b0;
             check_pending <= 1'b0;
             if (boundary) begin
-                if (!is_align && !header_error) begin
+                if (framing && !header_error) begin
                     position    <= 2'd1;
-                    write_valid <= data_flit;
+                    write_valid <= keep_flit;
                 end
             end else if (word_valid) begin
                 position    <= position + 2'd1;
@@ -141,7 +182,8 @@ module rx_framer (
             crc_run     <= crc_header;
             flit_header <= {lane0[31:30], lane0[19:0]};
             flit_crc    <= lane1;
-            flit_data   <= data_flit;
+            flit_data   <= keep_flit;
+            flit_drop   <= data_flit && held;
             write_class <= head_class;
         end else if (word_valid) begin
             crc_run <= crc_word;
@@ -151,6 +193,7 @@ module rx_framer (
             check_header <= flit_header;
             check_crc    <= flit_crc;
             check_data   <= flit_data;
+            check_drop   <= flit_drop;
         end
         write_word <= position;
         write_data <= word;
@@ -166,11 +209,13 @@ module rx_framer (
         verdict_ok     <= (~crc_done == check_crc);
         verdict_header <= check_header;
         verdict_data   <= check_data;
+        verdict_drop   <= check_drop;
     end
 
-    // Commit a checked flit
+    // Commit a checked flit, or drop it in a held port
     assign crc_error = verdict_valid && !verdict_ok;
     assign commit = verdict_valid && verdict_ok && verdict_data;
+    assign drop = verdict_valid && verdict_ok && verdict_drop;
     assign commit_class = (verdict_header[21:20] == 2'd2);
     assign header_valid = verdict_valid && verdict_ok;
     assign peer_act_freed = verdict_header[19:15];
@@ -179,7 +224,9 @@ module rx_framer (
     assign peer_group_rel = verdict_header[5:0];
     assign flit_error = header_error || crc_error;
 
-    // Record the last ALIGN word and count those from an aligned far end
+    // Count only ALIGN words that echo this training's session
+    assign counted = boundary && is_align && (link_state == Training) && (lane1[4:2] == session);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             align_act_free    <= '0;
@@ -189,7 +236,7 @@ module rx_framer (
             align_slot_rel    <= '0;
             align_group_rel   <= '0;
             align_win_flushed <= 1'b0;
-        end else if (boundary && is_align) begin
+        end else if (counted) begin
             align_act_free    <= lane0[17:13];
             align_act_freed   <= lane0[12:8];
             align_psum_free   <= lane0[7:5];
@@ -201,20 +248,28 @@ module rx_framer (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || retrain || (link_state != Training)) begin
+        if (!rst_n || realign || (link_state != Training)) begin
             align_count <= '0;
-        end else if (boundary && is_align && align_ok && !align_count[3]) begin
+        end else if (counted && align_ok && !align_count[3]) begin
             align_count <= align_count + 4'd1;
+        end
+    end
+
+    // Keep the far end's session from every ALIGN word
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            echo <= '0;
+        end else if (boundary && is_align) begin
+            echo <= lane1[7:5];
         end
     end
 
     // Drop to training on an error, a request, a flush or a far end in training
     assign retrain = flit_error || far_training || retrain_request || win_flush;
-    assign realign = retrain || !lanes_acked;
+    assign realign = retrain || stray || !lanes_acked;
 
-    // A retrain that this end starts must be reported to the far end by a cleared rx_aligned
-    assign retrain_own = flit_error || retrain_request || win_flush || !lanes_acked;
-    assign load = (link_state == Training) && aligned && align_count[3] && align_sent && lanes_acked && !retrain;
+    // Leave win_flush out of load, because a flush in the exit cycle already wins in the state and in tx_credit
+    assign load = exit_ready && !flit_error && !retrain_request;
 
     always_comb begin
         state_next = link_state;
@@ -240,6 +295,29 @@ module rx_framer (
             link_up    <= (state_next == LinkUp);
         end
     end
+
+    // Advance the session on every entry into training and every exit
+    assign restart = (link_state == LinkUp) ? (state_next != LinkUp) : (retrain || ((link_state == Training) && !lanes_acked));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            session <= '0;
+        end else if (restart || load) begin
+            session <= (session == 3'd7) ? 3'd1 : session + 3'd1;
+        end
+    end
+
+    // Words that the far end sent before it saw rst_n can echo session 0 as well, so the receiver ignores
+    // them for 64 cycles. It also waits for this training's first ALIGN word, which thus shows rx_aligned clear.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ignore_count <= '0;
+        end else if (!ignore_count[6]) begin
+            ignore_count <= ignore_count + 7'd1;
+        end
+    end
+
+    assign lane_hold = realign || !ignore_count[6] || !align_opened;
 
     // Count entries into training after the first one that follows rst_n
     assign training_entry = trained_once && (link_state != Training) && (state_next == Training);

@@ -2,6 +2,7 @@
 module tx_credit (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       offer_rst_n,
     input  logic       load,
     input  logic [4:0] align_act_free,
     input  logic [4:0] align_act_freed,
@@ -12,6 +13,7 @@ module tx_credit (
     input  logic       align_win_flushed,
     input  logic       header_valid,
     input  logic       link_up,
+    input  logic       link_up_next,
     input  logic [4:0] peer_act_freed,
     input  logic [2:0] peer_psum_freed,
     input  logic [5:0] peer_slot_rel,
@@ -20,7 +22,6 @@ module tx_credit (
     input  logic       accept_psum,
     input  logic       send_act,
     input  logic       send_psum,
-    input  logic       retrain,
     input  logic       win_flush,
     output logic       act_open,
     output logic       psum_open,
@@ -93,8 +94,10 @@ module tx_credit (
     assign psum_used = {1'b0, psum_outstanding} + {2'd0, psum_reserved};
     assign act_open = (act_used < {1'b0, ActPool});
     assign psum_open = (psum_used < {1'b0, PsumPool});
-    assign act_credit = ActPool - act_outstanding;
-    assign psum_credit = PsumPool - psum_outstanding;
+
+    // A difference larger than the pool gives no credit
+    assign act_credit = (act_outstanding > ActPool) ? 5'd0 : ActPool - act_outstanding;
+    assign psum_credit = (psum_outstanding > PsumPool) ? 3'd0 : PsumPool - psum_outstanding;
 
     // Window flush flags and the peer's release counts
     assign both_flushed = own_flushed && align_win_flushed;
@@ -104,18 +107,13 @@ module tx_credit (
         if (!rst_n) begin
             own_flushed        <= 1'b1;
             far_flushed        <= 1'b0;
-            win_live           <= 1'b0;
             win_peer_slot_rel  <= '0;
             win_peer_group_rel <= '0;
         end else if (win_flush) begin
             own_flushed <= 1'b1;
-            win_live    <= 1'b0;
-        end else if (retrain) begin
-            win_live <= 1'b0;
         end else if (load) begin
             own_flushed <= own_flushed && !align_win_flushed;
             far_flushed <= align_win_flushed && !own_flushed;
-            win_live    <= both_flushed || neither_flushed;
             if (both_flushed) begin
                 win_peer_slot_rel  <= '0;
                 win_peer_group_rel <= '0;
@@ -126,6 +124,17 @@ module tx_credit (
         end else if (header_valid && link_up && win_live) begin
             win_peer_slot_rel  <= peer_slot_rel;
             win_peer_group_rel <= peer_group_rel;
+        end
+    end
+
+    // Drop win_live at the first edge of rst_n, like ing_valid and egr_ready
+    always_ff @(posedge clk) begin
+        if (!rst_n || !offer_rst_n || win_flush) begin
+            win_live <= 1'b0;
+        end else if (load) begin
+            win_live <= both_flushed || neither_flushed;
+        end else if (!link_up_next) begin
+            win_live <= 1'b0;
         end
     end
 

@@ -14,8 +14,10 @@ module tx_framer (
     input  logic        link_up,
     input  logic        link_up_next,
     input  logic        in_training,
-    input  logic        retrain,
-    input  logic        retrain_own,
+    input  logic        realign,
+    input  logic        restart,
+    input  logic [2:0]  session,
+    input  logic [2:0]  echo,
     input  logic        win_live,
     input  logic        own_flushed,
     input  logic        rx_aligned,
@@ -30,6 +32,7 @@ module tx_framer (
     output logic        send_act,
     output logic        send_psum,
     output logic        align_sent,
+    output logic        align_opened,
     output logic [63:0] tx_word,
     output logic        tx_valid
 );
@@ -101,7 +104,6 @@ module tx_framer (
     logic [63:0] payload_word;
     logic [63:0] align_word;
     logic [3:0]  align_seq;
-    logic        align_announced;
     logic        align_field;
     logic [3:0]  align_count;
     logic [4:0]  act_free;
@@ -282,8 +284,8 @@ module tx_framer (
     // Build the ALIGN word
     assign act_free = 5'd16 - act_held;
     assign psum_free = 3'd4 - psum_held;
-    assign align_field = rx_aligned && align_announced;
-    assign align_word = {2'b00, 6'h2A, align_seq, slot_rel, group_rel, 8'd0,
+    assign align_field = rx_aligned && align_opened;
+    assign align_word = {2'b00, 6'h2A, align_seq, slot_rel, group_rel, session, echo, 2'b00,
                          2'b00, 6'h2A, align_seq, align_field, own_flushed, act_free, act_freed,
                          psum_free, psum_freed, 2'b00};
 
@@ -362,18 +364,18 @@ module tx_framer (
         end
     end
 
-    // Report the receiver as not aligned in the first ALIGN word after a retrain that this end starts
+    // Mark the first ALIGN word of each training, after which the receiver may hunt
     always_ff @(posedge clk) begin
-        if (!rst_n || retrain_own) begin
-            align_announced <= 1'b0;
+        if (!rst_n || restart) begin
+            align_opened <= 1'b0;
         end else if (start_align) begin
-            align_announced <= 1'b1;
+            align_opened <= 1'b1;
         end
     end
 
     // Count ALIGN words sent with rx_aligned set during this training
     always_ff @(posedge clk) begin
-        if (!rst_n || retrain || !in_training) begin
+        if (!rst_n || realign || !in_training) begin
             align_count <= '0;
         end else if (start_align && align_field && !align_count[3]) begin
             align_count <= align_count + 4'd1;
