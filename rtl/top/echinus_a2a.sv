@@ -1,6 +1,6 @@
 // Echinus-A2A top
 module echinus_a2a #(
-    parameter int ARRAY_WIDTH = 16
+    parameter int ARRAY_WIDTH = 8
 ) (
     input  logic         core_clk,
     input  logic         rst_n,

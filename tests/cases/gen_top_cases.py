@@ -22,6 +22,9 @@ SETS = RANDOM_SETS + EXACT_SETS
 REDUCE_GROUPS = 5
 REDUCE_CONTRIB = 3
 
+# The array width of echinus_a2a, which sets where the chunk sums round
+ARRAY_WIDTH = 8
+
 EXACT_FP8 = [0x00, 0x30, 0xB0, 0x38, 0xB8, 0x40, 0xC0, 0x28, 0xA8, 0x20, 0x48, 0xC8, 0x50, 0x3C]
 EXACT_WEIGHTS = [0x00, 0x30, 0xB0, 0x38, 0xB8, 0x40, 0xC0]
 
@@ -85,7 +88,7 @@ def main():
     for pair in range(2):
         for t in range(2):
             for index in range(SETS):
-                sums = model.column_sums(sets[index], tiles[(pair, t)])
+                sums = model.column_sums(sets[index], tiles[(pair, t)], ARRAY_WIDTH)
                 words = model.group_words(sums)
                 results[(pair, t, index)] = words
                 expect_lines.extend(f"{word:016x}" for word in words)
@@ -120,7 +123,8 @@ def main():
     # Check that the first sweep's model traffic agrees with the per-set results
     owner_map = 0x8882
     activations = {port: [model.slot_words(sets[n])[port] for n in range(4)] for port in range(8)}
-    sweep = model.run_sweep([tiles[(0, 0)], tiles[(0, 1)]], activations, owner_map, tiles=2)
+    sweep = model.run_sweep([tiles[(0, 0)], tiles[(0, 1)]], activations, owner_map, tiles=2,
+                            array_width=ARRAY_WIDTH)
     psum_to_two = sweep["psum"][2]
     assert len(psum_to_two) == 12
     for n in range(4):
