@@ -150,6 +150,31 @@ Link credits, one pool for each traffic class, are sized by the receiving
 partition's RX buffer: 16 ACT flits and 4 PSUM flits. The classes never share
 buffer space.
 
+The ACT pool is set by the credit loop at full rate. The PHY and the channel
+are taken as 10 core cycles each way, pin to pin. A flit's credit returns
+through these steps:
+
+==========================================================  ======
+step                                                        cycles
+==========================================================  ======
+TX framer to the launch flops and the pins                  2
+PHY and channel                                             10
+capture, lane FIFO and its Gray-pointer synchronizer        5
+lane alignment, framing and CRC check of four words         6
+RX buffer to the top, at full rate                          4
+freed count into the next outgoing header (one flit)        6
+return: launch, PHY and channel, capture, framing           23
+credit update in ``tx_credit``                              1
+total                                                       57
+==========================================================  ======
+
+At one word a cycle the sender needs 57 / 4, so about 15 flits in flight,
+and the pool is rounded up to 16. PSUM words arrive at most 8 a group from
+each contributor, a few percent of the link, so 4 PSUM flits cover the same
+loop with room to spare. Each lane FIFO holds 8 words, which covers the
+synchronizer's latency and the idle word that the far end sends once in
+2,048 cycles against a 100 ppm faster lane clock.
+
 Window credits: the sender of DATA holds, for each peer, the count of free
 reorder slots at that peer for this device's source port. The sequencer
 holds, for each owner, the count of free reduction groups at the owner. A
@@ -296,9 +321,13 @@ the far end sent before it saw the reset can echo session 0 as well.
 
 A port leaves training when its receiver is aligned, it has received at
 least 8 counted ALIGN words with ``rx_aligned`` set, it has sent at least 8
-ALIGN words with ``rx_aligned`` set, and its own lane resets have been
-acknowledged. Because each end needs the other's aligned words, both ends
-leave training, in either order. A port loads its link credits from the
+ALIGN words with ``rx_aligned`` set since the ``echo`` that it sends last
+changed, and its own lane resets have been acknowledged. The sent count
+starts again at each change of ``echo``, because the far end counts only
+words that echo its own session. A port that leaves has
+therefore sent the far end 8 words that it counts, and it has counted 8 of
+the far end's, so the far end meets the same condition before the first flit
+arrives. Both ends leave training, in either order. A port loads its link credits from the
 last counted ALIGN word: ``act_free`` and ``act_freed`` together, and
 ``psum_free`` and ``psum_freed`` together. It also loads the last seen
 ``slot_rel`` and ``group_rel`` (below). It then sends flits. The first word
