@@ -13,7 +13,7 @@ check() {
     source=$2
     expect=$3
     echo "model: $name: generating"
-    rumur --threads "$threads" --output "$build/$name.c" "$source"
+    rumur --threads "$threads" ${RUMUR_OPTIONS:-} --output "$build/$name.c" "$source"
     echo "model: $name: compiling"
     cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
     echo "model: $name: checking"
@@ -53,6 +53,36 @@ if [ ! -f "$here/link.m" ]; then
     echo "model: link: model/link.m is missing"
     exit 1
 fi
-check link "$here/link.m" pass
+
+# Write one run of the link model: name, fault kind, fault count, sweeps, drain check
+link_run() {
+    sed -e "s/FAULT: 0;/FAULT: $2;/" -e "s/FAULTS: 1;/FAULTS: $3;/" \
+        -e "s/SWEEPS: 2;/SWEEPS: $4;/" -e "s/DRAIN_CHECK: 1;/DRAIN_CHECK: $5;/" \
+        "$here/link.m" > "$build/link_$1.m"
+}
+
+# The finished state has no rule to fire but an idle one, so only a stuck
+# state counts as a deadlock.
+RUMUR_OPTIONS="--deadlock-detection stuck"
+
+link_run clean 0 1 3 1
+link_run crc 1 1 2 1
+link_run lane 2 1 2 1
+link_run device 3 1 2 1
+link_run flush 4 1 2 1
+link_run lane_device 5 2 2 0
+for run in clean crc lane device flush lane_device; do
+    check "link_$run" "$build/link_$run.m" pass
+done
+
+# Show that each link rule is needed, each with the run that exposes it
+for pair in CREDIT_WHEN_BLOCKED:clean LOAD_FREED_WITH_FREE:crc USE_WIN_FLUSHED:device \
+            FLUSH_EMPTIES_RX:flush REFLUSH_PEER_FLUSHED:flush HELD_DROPS:lane_device ECHO_CHECK:lane; do
+    rule=${pair%%:*}
+    run=${pair#*:}
+    name=link_no_$(echo "$rule" | tr 'A-Z' 'a-z')
+    sed "s/$rule: 1;/$rule: 0;/" "$build/link_$run.m" > "$build/$name.m"
+    check "$name" "$build/$name.m" fail
+done
 
 echo "model: all checks passed"
