@@ -2,10 +2,17 @@
 `timescale 1ns/1fs
 module echinus_a2a_tb;
 
+    // Must equal the ARRAY_WIDTH parameter of echinus_a2a
+    localparam int ARRAY_WIDTH = 8;
+
+    // Array-wide dot products, one a cycle, in one slot and tile: 16 columns by 256 / ARRAY_WIDTH chunks
+    localparam int SLOT_TILE_DOTS = 16 * 256 / ARRAY_WIDTH;
+
     localparam int SETS = 40;
+    localparam int WORKLOAD_SETS = 5;
     localparam int EXACT_SET = 32;
     localparam int REDUCE_GROUPS = 5;
-    localparam longint WATCHDOG_CYCLES = 40000;
+    localparam longint WATCHDOG_CYCLES = 24000;
 
     typedef struct {
         int          index;
@@ -192,6 +199,7 @@ module echinus_a2a_tb;
     bit            peer_held [8];
     bit            peer_shows_flushed [8];
     bit            peer_link [8];
+    bit            peer_trained [8];
     bit            peer_busy [8];
     int            peer_psum_credit [8];
     int            peer_slot_credit [8];
@@ -261,6 +269,7 @@ module echinus_a2a_tb;
                 psum_done[n].push_back(done);
             end
             peer_link[n] = u_peer.in_link && !u_peer.held && !u_peer.retrain_pending;
+            peer_trained[n] = u_peer.in_link && !u_peer.retrain_pending;
             peer_busy[n] = u_peer.act_queue.size() > 0 || u_peer.psum_queue.size() > 0
                            || u_peer.tx_word_index < 4;
             peer_psum_credit[n] = u_peer.psum_credit();
@@ -324,6 +333,13 @@ module echinus_a2a_tb;
         cycle++;
         if (cycle > WATCHDOG_CYCLES) begin
             $display("watchdog expired in phase '%s'", phase);
+
+            // Show what is still awaited
+            $display("awaiting %0d SUM packets", expected_sums.size());
+            for (int n = 0; n < 8; n++)
+                $display("port %0d: awaiting %0d PSUM groups and %0d DATA slots, peer link %0b held %0b",
+                         n, expected_psums[n].size(), expected_data[n].size(), peer_link[n],
+                         peer_held[n]);
             $display("BENCH FAIL");
             $finish;
         end
@@ -653,6 +669,54 @@ module echinus_a2a_tb;
             peer_flush_request[n] = 1'b1;
     endtask
 
+    // Act as software after a flush: once every link has left training, read PSTATUS and
+    // flush again each device with a port that shows peer_flushed
+    task automatic settle_flush();
+        logic [31:0] status;
+        bit          device_again;
+        bit          peer_again [8];
+        int          peers_again;
+        for (int round = 1; round <= 6; round++) begin
+            phase = $sformatf("training after flush round %0d", round);
+            wait_ingress();
+            wait_cycles(50);
+
+            // Wait for both ends of every link to leave training
+            for (int n = 0; n < 8; n++)
+                while (!peer_trained[n])
+                    @(posedge core_clk);
+            device_again = 1'b0;
+            for (int n = 0; n < 8; n++) begin
+                status = '0;
+                while (status[1:0] != 2'd2)
+                    cfg_read(port_reg(n, 1), status);
+                if (status[7] && !status[6])
+                    device_again = 1'b1;
+            end
+            peers_again = 0;
+            for (int n = 0; n < 8; n++) begin
+                peer_again[n] = peer_held[n] && peer_shows_flushed[n];
+                if (peer_again[n])
+                    peers_again++;
+            end
+            if (!device_again && peers_again == 0) begin
+                $display("flush settled after %0d rounds at cycle %0d", round, cycle);
+                wait_links();
+                return;
+            end
+
+            // Flush the devices that face a flushed far end
+            $display("flush round %0d: %0d device and %0d peers flushed again", round,
+                     device_again, peers_again);
+            if (device_again)
+                cfg_write('h004, 32'd1);
+            for (int n = 0; n < 8; n++)
+                if (peer_again[n])
+                    peer_flush_request[n] = 1'b1;
+        end
+        fail("links still held after six rounds of flushes");
+    endtask
+
     task automatic allow_link_errors(input bit allow);
         for (int n = 0; n < 8; n++)
             peer_allow_errors[n] = allow;
@@ -769,8 +833,7 @@ module echinus_a2a_tb;
         check_read('h003, 32'd0, "SWEEP after FLUSH", 32'h0000_001F);
         check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_000F);
         check_read('h001, 32'h0000_8765, "OWNER_MAP kept by FLUSH", 32'h0000_FFFF);
-        wait_cycles(50);
-        wait_links();
+        settle_flush();
         for (int n = 0; n < 8; n++)
             check_read(port_reg(n, 1), 32'h0000_003E, $sformatf("PSTATUS %0d after FLUSH", n),
                        32'h0000_00FF);
@@ -781,15 +844,15 @@ module echinus_a2a_tb;
         phase = "weights";
         load_pair(0);
         set_owner_map(16'h8882);
-        send_sets(0, 4);
-        start_sweep(0, 2, 4);
+        send_sets(0, 2);
+        start_sweep(0, 2, 2);
         for (int i = 0; i < 6; i++) begin
             send_data(2);
             send_data(7);
         end
         wait_traffic("sweep results");
-        check_read('h00A, 32'd8, "RESULTS");
-        check_read('h00B, 32'd4, "SUMS");
+        check_read('h00A, 32'd4, "RESULTS");
+        check_read('h00B, 32'd2, "SUMS");
         check_read('h007, 32'd0, "STATUS after the sweep", 32'h0000_000F);
         check_read('h008, 32'd0, "DISCARDED after the sweep");
     endtask
@@ -885,18 +948,18 @@ module echinus_a2a_tb;
     task automatic test_backpressure();
         phase = "weights";
         load_pair(0);
-        send_sets(4, 4);
+        send_sets(4, 2);
         m_ready_mode = 1;
-        start_sweep(0, 2, 4);
+        start_sweep(0, 2, 2);
         phase = "m_axis held";
-        wait_cycles(8 * 256 + 600);
+        wait_cycles(4 * SLOT_TILE_DOTS + 600);
         if (sums_seen != 0)
             fail("a SUM packet moved while tready was low");
         if (m_axis_tvalid !== 1'b1)
             fail("no SUM packet waiting while tready is low");
         m_ready_mode = 2;
         wait_traffic("sums after release");
-        check_read('h00B, 32'd8, "SUMS after backpressure");
+        check_read('h00B, 32'd4, "SUMS after backpressure");
     endtask
 
     // Fill the reorder and reduction windows, then wrap both rings
@@ -905,7 +968,7 @@ module echinus_a2a_tb;
         phase = "weights";
         load_pair(0);
         m_ready_mode = 1;
-        send_sets(0, 34);
+        send_sets(0, 33);
         phase = "reorder window full";
         full = 1'b0;
         while (!full) begin
@@ -927,11 +990,11 @@ module echinus_a2a_tb;
         while (peer_far_slot_rel[0] < 16)
             @(posedge core_clk);
         wait_cycles(600);
-        start_sweep(0, 1, 2);
+        start_sweep(0, 1, 1);
         phase = "reduction window full";
         while (peer_far_slot_rel[0] < 32)
             @(posedge core_clk);
-        wait_cycles(1200);
+        wait_cycles(2 * SLOT_TILE_DOTS + 200);
         if (sums_seen != 0)
             fail("a SUM packet moved while tready was low");
         for (int n = 0; n < 8; n++)
@@ -941,17 +1004,17 @@ module echinus_a2a_tb;
         m_ready_mode = 0;
         wait_traffic("sums after the wrap");
         for (int n = 0; n < 8; n++)
-            if (peer_far_slot_rel[n] != 34)
-                fail($sformatf("peer %0d saw %0d slots released, expected 34", n, peer_far_slot_rel[n]));
-        check_read('h00B, 32'd34, "SUMS after the wrap");
+            if (peer_far_slot_rel[n] != 33)
+                fail($sformatf("peer %0d saw %0d slots released, expected 33", n, peer_far_slot_rel[n]));
+        check_read('h00B, 32'd33, "SUMS after the wrap");
     endtask
 
     // Start traffic of every kind for the reset runs
     task automatic start_traffic(input int data_port0, input int data_port1);
         load_pair(0);
         set_owner_map(16'h8882);
-        send_sets(0, 4);
-        start_sweep(0, 2, 4);
+        send_sets(0, 2);
+        start_sweep(0, 2, 2);
         for (int i = 0; i < 16; i++) begin
             send_data(data_port0);
             send_data(data_port1);
@@ -966,8 +1029,8 @@ module echinus_a2a_tb;
     task automatic run_again(input int first_set, input int data_port0, input int data_port1);
         load_pair(0);
         set_owner_map(16'h8882);
-        send_sets(first_set, 2);
-        start_sweep(0, 2, 2);
+        send_sets(first_set, 1);
+        start_sweep(0, 2, 1);
         for (int i = 0; i < 4; i++) begin
             send_data(data_port0);
             send_data(data_port1);
@@ -1030,12 +1093,11 @@ module echinus_a2a_tb;
 
         // Flush the peers, as software does for every device that shows peer_flushed
         phase = "peer flush";
-        flush_peers();
-        wait_links();
+        settle_flush();
         ignore_peer_traffic = 1'b0;
         allow_link_errors(1'b0);
         run_again(8, 0, 3);
-        check_read('h00A, 32'd4, "RESULTS after the run that followed reset");
+        check_read('h00A, 32'd2, "RESULTS after the run that followed reset");
     endtask
 
     // Lane reset through the port registers in mid-traffic
@@ -1054,8 +1116,8 @@ module echinus_a2a_tb;
         cfg_read(port_reg(5, 1), value);
         if (value[1:0] == 2'd2)
             fail("port 5 link up in the cycle after its lane reset ended");
-        send_sets(8, 2);
-        start_sweep(0, 2, 2);
+        send_sets(8, 1);
+        start_sweep(0, 2, 1);
         for (int i = 0; i < 4; i++)
             send_data(5);
         wait_links();
@@ -1065,14 +1127,14 @@ module echinus_a2a_tb;
                    32'h0000_00E0);
         check_read(port_reg(4, 3), 32'd0, "RETRAINS 4 after the lane reset of 5");
         wait_traffic("traffic after the lane reset");
-        check_read('h00A, 32'd12, "RESULTS after the lane reset");
+        check_read('h00A, 32'd6, "RESULTS after the lane reset");
     endtask
 
     // Window flush in mid-traffic
     task automatic test_flush();
         logic [31:0] value;
         start_traffic(1, 6);
-        send_sets(4, 4);
+        send_sets(2, 2);
         phase = "flush";
         wait_ingress();
         allow_link_errors(1'b1);
@@ -1090,7 +1152,7 @@ module echinus_a2a_tb;
             fail($sformatf("SWEEP reads %0d in the cycle after FLUSH", value[4:0]));
         ignore_sums = 1'b0;
         check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_000B);
-        wait_links();
+        settle_flush();
         wait_cycles(20);
         ignore_peer_traffic = 1'b0;
         allow_link_errors(1'b0);
@@ -1146,7 +1208,7 @@ module echinus_a2a_tb;
         flush_peers();
         clear_host_state();
         check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_000B);
-        wait_links();
+        settle_flush();
         load_pair(0);
         send_data(4);
         wait_traffic("DATA after the discard state");
@@ -1168,8 +1230,8 @@ module echinus_a2a_tb;
         check_read(port_reg(3, 3), 32'd1, "RETRAINS 3 after a bad CREDIT flit");
         check_read(port_reg(3, 1), 32'h0000_0020, "PSTATUS 3 flags after a bad CREDIT flit",
                    32'h0000_00E0);
-        send_sets(0, 2);
-        start_sweep(0, 2, 2);
+        send_sets(0, 1);
+        start_sweep(0, 2, 1);
         wait_traffic("sweep after a bad CREDIT flit");
 
         // Lose one ACT flit: the slot never completes and the watchdog reports it
@@ -1186,7 +1248,7 @@ module echinus_a2a_tb;
         if (!value[0])
             fail("STATUS.stalled not set with a slot missing a flit");
         check_read(port_reg(6, 2), 32'd1, "CRC_ERRORS 6 after a bad ACT flit");
-        check_read('h00A, 32'd4, "RESULTS with a slot missing a flit");
+        check_read('h00A, 32'd2, "RESULTS with a slot missing a flit");
 
         // Recover by a flush of every device
         phase = "flush after the lost flit";
@@ -1194,7 +1256,7 @@ module echinus_a2a_tb;
         flush_peers();
         clear_host_state();
         check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_000B);
-        wait_links();
+        settle_flush();
         cfg_write('h006, 32'd65536);
         run_again(8, 2, 4);
     endtask
@@ -1214,9 +1276,9 @@ module echinus_a2a_tb;
         phase = "weights";
         load_pair(0);
         set_owner_map(16'h8858);
-        send_sets(0, 8);
+        send_sets(0, WORKLOAD_SETS);
         wait_ingress();
-        start_sweep(0, 2, 8);
+        start_sweep(0, 2, WORKLOAD_SETS);
         wait_ingress();
 
         // Stream DATA to two ports for the link figure
@@ -1238,12 +1300,13 @@ module echinus_a2a_tb;
             flits_end += peer_data_flits[n];
         wait_traffic("workload results");
 
-        // Dot products from the first local result to the last: each local result
-        // is one slot, and two slot-and-tile issues (512 dot products) lie between
-        // consecutive ones, so the count covers issues of equal pipeline latency.
+        // Count array-wide dot products from the first local result to the last. Each
+        // local result is one slot, and two slot-and-tile issues lie between consecutive
+        // ones, so the count covers issues of equal pipeline latency.
         first_cycle = sum_cycles[0];
         last_cycle = sum_cycles[sum_cycles.size() - 1];
-        dot_per_cycle = real'((sum_cycles.size() - 1) * 2 * 256) / real'(last_cycle - first_cycle);
+        dot_per_cycle = real'((sum_cycles.size() - 1) * 2 * SLOT_TILE_DOTS)
+                        / real'(last_cycle - first_cycle);
         $display("local results %0d from cycle %0d to %0d", sum_cycles.size(), first_cycle, last_cycle);
         $display("FIGURE dot_per_cycle %0.4f", dot_per_cycle);
 

@@ -738,6 +738,10 @@ module port_peer (
             last_seq = word[23:20];
             rx_framing = 1'b0;
             header_gap = 0;
+
+            // Count sent aligned words again from each change of echo
+            if (word[32 + 7:32 + 5] != echo)
+                aligned_words_sent = 0;
             echo = word[32 + 7:32 + 5];
             far_aligned = word[19];
             if (in_link && !retrain_pending && !word[19]) begin

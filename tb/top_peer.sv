@@ -118,6 +118,7 @@ module top_peer #(
     logic [63:0] tx_flit [4];
     int          tx_word_index = 4;
     int          gap_left = 0;
+    logic [32:0] lane0_next = '0;
     logic [32:0] lane1_next [$];
     longint      act_flits_sent = 0;
     longint      psum_flits_sent = 0;
@@ -349,8 +350,8 @@ module top_peer #(
         end
         if (retrain_pending)
             enter_training();
-        // Leave only after sending 8 aligned ALIGN words too, so that the far end
-        // can meet the same rule whichever end aligned first
+        // Leave only after sending 8 aligned ALIGN words with the current echo too, so
+        // that the far end can meet the same rule whichever end aligned first
         if (!in_link && exit_ready())
             leave_training();
         if (!in_link) begin
@@ -521,6 +522,10 @@ module top_peer #(
         if (rx_word_index == 0 && is_align_lane(word[31:0])) begin
             rx_framing = 1'b0;
             align_words_received++;
+
+            // Count sent aligned words again from each change of echo
+            if (word[32 + 7:32 + 5] != echo)
+                aligned_words_sent = 0;
             echo = word[32 + 7:32 + 5];
 
             // An ALIGN word with rx_aligned clear returns a running link to training
@@ -643,17 +648,21 @@ module top_peer #(
             reset_left--;
         else if (running)
             next_word(word, valid);
+        lane0_next = {valid, word[31:0]};
         lane1_next.push_back({valid, word[63:32]});
-        #(period_ns * 0.3);
-        rx0_data = word[31:0];
-        rx0_valid = valid;
     end
 
-    always @(posedge rx1_lclk) begin
+    // Change lane data on the falling edge of its lane clock. This adds no simulation
+    // time step of its own, which keeps the sixteen lanes cheap to simulate.
+    always @(negedge rx0_lclk) begin
+        rx0_data = lane0_next[31:0];
+        rx0_valid = lane0_next[32];
+    end
+
+    always @(negedge rx1_lclk) begin
         logic [32:0] lane;
         if (lane1_next.size() > 0) begin
             lane = lane1_next.pop_front();
-            #(period_ns * 0.3);
             rx1_data = lane[31:0];
             rx1_valid = lane[32];
         end
