@@ -28,6 +28,22 @@ module lane_align (
     logic       waiting1;
     logic [2:0] wait_count;
     logic       stale;
+    logic       hold;
+    logic       aligned_state;
+    logic       word_ready;
+
+    // Register the realign request, because it arrives late from the framer and the win_flush port.
+    // Mask the outputs while it is held, so that the framer sees the words of an immediate realign.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold <= 1'b1;
+        end else begin
+            hold <= realign;
+        end
+    end
+
+    assign aligned = aligned_state && !hold;
+    assign word_valid = word_ready && !hold;
 
     // Recognize ALIGN words at the heads
     assign align0 = (head0[31:24] == 8'h2A);
@@ -45,16 +61,19 @@ module lane_align (
 
     // A lane that has waited four cycles for an ALIGN word on the other lane holds a stale word
     // (a payload word that looks like an ALIGN word), and is popped before its FIFO overflows
-    assign waiting0 = !aligned && !candidate && not_empty0 && align0 && !(not_empty1 && align1);
-    assign waiting1 = !aligned && !candidate && not_empty1 && align1 && !(not_empty0 && align0);
+    assign waiting0 = !aligned_state && !candidate && both && align0 && !align1;
+    assign waiting1 = !aligned_state && !candidate && both && align1 && !align0;
     assign stale = (wait_count == 3'd4);
 
-    // Drain both lanes while realigning, so that a lane kept out of reset holds no stale words
+    // Drain both lanes while realigning, so that a lane kept out of reset holds no stale words.
+    // While hunting, pop a lane whenever the other is empty. A lane that waited there would keep the
+    // added delay until the far end sends an idle, and at full rate its FIFO has only one or two
+    // words to spare, so it would overflow.
     always_comb begin
-        if (realign) begin
+        if (hold) begin
             pop0 = not_empty0;
             pop1 = not_empty1;
-        end else if (aligned) begin
+        end else if (aligned_state) begin
             pop0 = both;
             pop1 = both;
         end else if (candidate) begin
@@ -64,24 +83,23 @@ module lane_align (
             pop0 = 1'b1;
             pop1 = 1'b1;
         end else begin
-            pop0 = not_empty0 && (!align0 || lane0_behind || (seq_ahead == 4'd8 && both && align1) || (waiting0 && stale));
-            pop1 = not_empty1 && (!align1 || lane1_behind || (waiting1 && stale));
+            pop0 = not_empty0 && (!align0 || !not_empty1 || lane0_behind || (seq_ahead == 4'd8 && both && align1) || (waiting0 && stale));
+            pop1 = not_empty1 && (!align1 || !not_empty0 || lane1_behind || (waiting1 && stale));
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || realign) begin
-            aligned       <= 1'b0;
+        if (!rst_n || hold) begin
+            aligned_state <= 1'b0;
             candidate     <= 1'b0;
             wait_count    <= '0;
             candidate_seq <= '0;
-            word_valid    <= 1'b0;
-            word          <= '0;
+            word_ready    <= 1'b0;
         end else begin
             if (candidate && both) begin
-                aligned   <= confirmed;
-                candidate <= 1'b0;
-            end else if (!aligned && !candidate && heads_match) begin
+                aligned_state <= confirmed;
+                candidate     <= 1'b0;
+            end else if (!aligned_state && !candidate && heads_match) begin
                 candidate     <= 1'b1;
                 candidate_seq <= head0[23:20];
             end
@@ -90,9 +108,13 @@ module lane_align (
             end else begin
                 wait_count <= '0;
             end
-            word_valid <= aligned && both;
-            word       <= {head1, head0};
+            word_ready <= aligned_state && both;
         end
+    end
+
+    // Words need no reset because word_valid qualifies them
+    always_ff @(posedge clk) begin
+        word <= {head1, head0};
     end
 
 endmodule

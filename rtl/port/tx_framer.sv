@@ -106,6 +106,8 @@ module tx_framer (
     logic [3:0]  align_seq;
     logic        align_field;
     logic [3:0]  align_count;
+    logic [2:0]  last_echo;
+    logic        echo_changed;
     logic [4:0]  act_free;
     logic [2:0]  psum_free;
 
@@ -151,7 +153,9 @@ module tx_framer (
         end
     end
 
-    // Store the header fields and payload words of the flit being filled
+    // Store the header fields and payload words of the flit being filled. A payload word is written
+    // in every cycle that it is awaited, so that the late egr_* handshake does not reach 192 enables.
+    // The word that moves is the last one written there.
     assign fill_word = fill_step - 2'd1;
 
     always_ff @(posedge clk) begin
@@ -159,7 +163,7 @@ module tx_framer (
             slot_header[fill_slot] <= egr_data[31:20];
             slot_class[fill_slot]  <= egr_class;
         end
-        if (word_move) begin
+        if (fill_need) begin
             slot_word[fill_slot][fill_word] <= egr_data;
         end
     end
@@ -373,10 +377,23 @@ module tx_framer (
         end
     end
 
-    // Count ALIGN words sent with rx_aligned set during this training
+    // Track the echo in the ALIGN words being built
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            last_echo <= '0;
+        end else begin
+            last_echo <= echo;
+        end
+    end
+
+    assign echo_changed = (echo != last_echo);
+
+    // Count ALIGN words sent with rx_aligned set since the echo last changed
     always_ff @(posedge clk) begin
         if (!rst_n || realign || !in_training) begin
             align_count <= '0;
+        end else if (echo_changed) begin
+            align_count <= {3'd0, start_align && align_field};
         end else if (start_align && align_field && !align_count[3]) begin
             align_count <= align_count + 4'd1;
         end
