@@ -54,6 +54,7 @@ module a2a_port (
     logic [1:0]  lane_reset_bit;
     logic        lanes_acked;
     logic        retrain_request;
+    logic        flush;
 
     // RX lanes
     logic [31:0] capture_data [2];
@@ -149,6 +150,17 @@ module a2a_port (
         core_rst_n <= rst_n;
     end
 
+    // Register win_flush at the boundary, so that the pulse reaches no deep logic. The port discards
+    // its state one cycle after the pulse, and the pulse itself clears only the flops that offer
+    // transfers on ing_* and egr_* and win_live, so that nothing moves in the cycle between.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            flush <= 1'b0;
+        end else begin
+            flush <= win_flush;
+        end
+    end
+
     // Scan chains are stitched by the flow
     assign scan_out = scan_in;
 
@@ -224,7 +236,7 @@ module a2a_port (
         .aligned          (aligned),
         .lanes_acked      (lanes_acked),
         .retrain_request  (retrain_request),
-        .win_flush        (win_flush),
+        .win_flush        (flush),
         .align_sent       (align_sent),
         .align_opened     (align_opened),
         .own_flushed      (own_flushed),
@@ -277,7 +289,8 @@ module a2a_port (
         .commit_class(commit_class),
         .drop        (drop),
         .abort       (realign),
-        .flush       (win_flush),
+        .flush       (flush),
+        .offer_hold  (win_flush),
         .link_up     (link_up),
         .link_up_next(link_up_next),
         .act_full    (act_full),
@@ -317,7 +330,8 @@ module a2a_port (
         .accept_psum       (accept_psum),
         .send_act          (send_act),
         .send_psum         (send_psum),
-        .win_flush         (win_flush),
+        .win_flush         (flush),
+        .offer_hold        (win_flush),
         .act_open          (act_open),
         .psum_open         (psum_open),
         .act_credit        (act_credit),
@@ -339,7 +353,8 @@ module a2a_port (
         .egr_first    (egr_first),
         .egr_class    (egr_class),
         .egr_ready    (egr_ready),
-        .win_flush    (win_flush),
+        .win_flush    (flush),
+        .offer_hold   (win_flush),
         .win_slot_rel (win_slot_rel),
         .win_group_rel(win_group_rel),
         .link_up      (link_up),

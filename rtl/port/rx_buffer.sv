@@ -13,6 +13,7 @@ module rx_buffer (
     input  logic        drop,
     input  logic        abort,
     input  logic        flush,
+    input  logic        offer_hold,
     input  logic        link_up,
     input  logic        link_up_next,
     output logic        act_full,
@@ -58,18 +59,52 @@ module rx_buffer (
     logic        psum_available;
     logic        act_open;
     logic        psum_open;
+    logic        act_staged;
+    logic        psum_staged;
+    logic [63:0] act_staged_data;
+    logic [63:0] psum_staged_data;
+    logic        act_staged_first;
+    logic        psum_staged_first;
+    logic        act_staged_last;
+    logic        psum_staged_last;
+    logic        act_stage_clk;
+    logic        psum_stage_clk;
+    logic        output_clk;
+    logic        advance_load;
+    logic        advance_class;
     logic        out_valid;
     logic        out_last;
-    logic        out_valid_next;
-    logic        move;
-    logic        swap;
-    logic        load_out;
-    logic        load_class;
     logic        last_served;
-    logic        act_done;
-    logic        psum_done;
     logic [4:0]  act_dropped;
     logic [2:0]  psum_dropped;
+
+    typedef struct packed {
+        logic       out_valid;
+        logic       load;
+        logic       first;
+        logic       word_class;
+        logic       last;
+        logic       last_served;
+        logic       act_open;
+        logic       psum_open;
+        logic [4:0] act_read;
+        logic [2:0] psum_read;
+        logic [4:0] act_load;
+        logic [1:0] act_index;
+        logic       act_staged;
+        logic       act_fetch;
+        logic [2:0] psum_load;
+        logic [1:0] psum_index;
+        logic       psum_staged;
+        logic       psum_fetch;
+    } read_state_t;
+
+    read_state_t read_offered;
+    read_state_t read_held;
+    read_state_t read;
+    logic [63:0] data_offered;
+    logic [63:0] data_held;
+    logic [63:0] data_next;
 
     // Count committed flits, including the one committed in this cycle
     assign act_write_next = act_write + {4'd0, commit && !commit_class};
@@ -146,11 +181,9 @@ module rx_buffer (
     assign act_held = act_write - act_read;
     assign psum_held = psum_write - psum_read;
 
-    // Read the next word of each class
+    // Address the next word of each class
     assign act_available = (act_write != act_load);
     assign psum_available = (psum_write != psum_load);
-    assign act_open = (act_index != 2'd0);
-    assign psum_open = (psum_index != 2'd0);
     assign act_select = {1'b0, act_load[3:0], act_index};
     assign psum_select = {3'b100, psum_load[1:0], psum_index};
     assign act_header_select = {1'b0, act_load[3:0], 2'd0};
@@ -160,38 +193,165 @@ module rx_buffer (
     assign act_count = store[act_header_select * 64 + 28 +: 2];
     assign psum_count = store[psum_header_select * 64 + 28 +: 2];
 
-    // Offer words on ing_* only in the link state; a header that waits may give way to the other class
-    assign move = ing_valid && ing_ready[ing_class];
-    assign swap = ing_valid && !move && ing_first && (ing_class ? act_available : psum_available);
-    assign act_done = move && out_last && !ing_class;
-    assign psum_done = move && out_last && ing_class;
-
+    // Choose the word for an empty or moving output
     always_comb begin
-        load_out = 1'b0;
-        load_class = 1'b0;
-        if (swap) begin
-            load_out = 1'b1;
-            load_class = !ing_class;
-        end else if ((!out_valid || move) && link_up) begin
-            if (act_open) begin
-                load_out = 1'b1;
-                load_class = 1'b0;
-            end else if (psum_open) begin
-                load_out = 1'b1;
-                load_class = 1'b1;
-            end else if (act_available && psum_available) begin
-                load_out = 1'b1;
-                load_class = !last_served;
-            end else if (act_available || psum_available) begin
-                load_out = 1'b1;
-                load_class = psum_available;
-            end
+        advance_load = 1'b0;
+        advance_class = 1'b0;
+        if (act_open) begin
+            advance_load = act_staged;
+            advance_class = 1'b0;
+        end else if (psum_open) begin
+            advance_load = psum_staged;
+            advance_class = 1'b1;
+        end else if (act_staged && psum_staged) begin
+            advance_load = 1'b1;
+            advance_class = !last_served;
+        end else if (act_staged || psum_staged) begin
+            advance_load = 1'b1;
+            advance_class = psum_staged;
         end
     end
 
-    assign out_valid_next = !flush && (load_out || (out_valid && !move));
+    // Next read state for one outcome of the handshake. A header that waits may give way to the
+    // other class, and then it is fetched again from its entry.
+    function automatic read_state_t read_next(input logic moved);
+        read_state_t next;
+        logic        swap;
+        logic        load;
+        logic        load_class;
+        logic        act_take;
+        logic        psum_take;
 
-    // Pointers and the output register
+        swap = ing_valid && !moved && ing_first && (ing_class ? act_staged : psum_staged);
+        load = swap || ((!out_valid || moved) && link_up && advance_load);
+        load_class = (out_valid && !moved) ? !ing_class : advance_class;
+        act_take = load && !load_class;
+        psum_take = load && load_class;
+
+        next.out_valid = !flush && (load || (out_valid && !moved));
+        next.load = load && !flush;
+        next.first = ing_first;
+        next.word_class = ing_class;
+        next.last = out_last;
+        next.last_served = last_served;
+        next.act_open = act_open;
+        next.psum_open = psum_open;
+        next.act_read = act_read;
+        next.psum_read = psum_read;
+        next.act_load = act_load;
+        next.act_index = act_index;
+        next.act_staged = act_staged;
+        next.act_fetch = 1'b0;
+        next.psum_load = psum_load;
+        next.psum_index = psum_index;
+        next.psum_staged = psum_staged;
+        next.psum_fetch = 1'b0;
+
+        if (flush) begin
+            // Drop every flit, so that the freed counts advance by the flits dropped
+            next.act_open = 1'b0;
+            next.psum_open = 1'b0;
+            next.act_read = act_write_next;
+            next.psum_read = psum_write_next;
+            next.act_load = act_write_next;
+            next.psum_load = psum_write_next;
+            next.act_index = '0;
+            next.psum_index = '0;
+            next.act_staged = 1'b0;
+            next.psum_staged = 1'b0;
+        end else begin
+            if (moved && out_last) begin
+                if (ing_class) begin
+                    next.psum_read = psum_read + 3'd1;
+                end else begin
+                    next.act_read = act_read + 5'd1;
+                end
+            end
+
+            if (swap) begin
+                if (ing_class) begin
+                    next.psum_open = 1'b0;
+                end else begin
+                    next.act_open = 1'b0;
+                end
+            end
+            if (load) begin
+                next.word_class = load_class;
+                if (load_class) begin
+                    next.first = psum_staged_first;
+                    next.last = psum_staged_last;
+                    next.psum_open = !psum_staged_last;
+                end else begin
+                    next.first = act_staged_first;
+                    next.last = act_staged_last;
+                    next.act_open = !act_staged_last;
+                end
+                if (!(act_open || psum_open) || swap) begin
+                    next.last_served = load_class;
+                end
+            end
+
+            if (swap && !ing_class) begin
+                next.act_load = act_read;
+                next.act_index = '0;
+                next.act_staged = 1'b0;
+            end else begin
+                next.act_fetch = act_available && (!act_staged || act_take);
+                next.act_staged = next.act_fetch || (act_staged && !act_take);
+                if (next.act_fetch) begin
+                    if (act_index == act_count) begin
+                        next.act_index = '0;
+                        next.act_load = act_load + 5'd1;
+                    end else begin
+                        next.act_index = act_index + 2'd1;
+                    end
+                end
+            end
+
+            if (swap && ing_class) begin
+                next.psum_load = psum_read;
+                next.psum_index = '0;
+                next.psum_staged = 1'b0;
+            end else begin
+                next.psum_fetch = psum_available && (!psum_staged || psum_take);
+                next.psum_staged = next.psum_fetch || (psum_staged && !psum_take);
+                if (next.psum_fetch) begin
+                    if (psum_index == psum_count) begin
+                        next.psum_index = '0;
+                        next.psum_load = psum_load + 3'd1;
+                    end else begin
+                        next.psum_index = psum_index + 2'd1;
+                    end
+                end
+            end
+        end
+        return next;
+    endfunction
+
+    // Build both outcomes from registers and let the ready bits select last, because ing_ready
+    // arrives late in the cycle. Without ing_valid no word can move, so both inputs are the held one.
+    assign read_held = read_next(1'b0);
+    assign read_offered = ing_valid ? read_next(1'b1) : read_held;
+    assign data_held = (out_valid ? !ing_class : advance_class) ? psum_staged_data : act_staged_data;
+    assign data_offered = ing_valid ? (advance_class ? psum_staged_data : act_staged_data) : data_held;
+
+    late_select #(.WIDTH($bits(read_state_t))) u_read_select (
+        .ready      (ing_ready),
+        .ready_class(ing_class),
+        .moved      (read_offered),
+        .held       (read_held),
+        .value      (read)
+    );
+
+    late_select #(.WIDTH(64)) u_data_select (
+        .ready      (ing_ready),
+        .ready_class(ing_class),
+        .moved      (data_offered),
+        .held       (data_held),
+        .value      (data_next)
+    );
+
+    // Read pointers and the output flags
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             out_valid   <= 1'b0;
@@ -199,62 +359,74 @@ module rx_buffer (
             ing_class   <= 1'b0;
             out_last    <= 1'b0;
             last_served <= 1'b1;
-            act_index   <= '0;
-            psum_index  <= '0;
-            act_load    <= '0;
-            psum_load   <= '0;
+            act_open    <= 1'b0;
+            psum_open   <= 1'b0;
             act_read    <= '0;
             psum_read   <= '0;
-        end else if (flush) begin
-            // Drop every flit, so that the freed counts advance by the flits dropped
-            out_valid  <= 1'b0;
-            act_index  <= '0;
-            psum_index <= '0;
-            act_load   <= act_write_next;
-            psum_load  <= psum_write_next;
-            act_read   <= act_write_next;
-            psum_read  <= psum_write_next;
+            act_load    <= '0;
+            psum_load   <= '0;
+            act_index   <= '0;
+            psum_index  <= '0;
+            act_staged  <= 1'b0;
+            psum_staged <= 1'b0;
         end else begin
-            out_valid <= out_valid_next;
-            if (psum_done) begin
-                psum_read <= psum_read + 3'd1;
-            end
-            if (act_done) begin
-                act_read <= act_read + 5'd1;
-            end
-            if (swap) begin
-                if (ing_class) begin
-                    psum_index <= 2'd0;
-                end else begin
-                    act_index <= 2'd0;
-                end
-            end
-            if (load_out) begin
-                ing_class <= load_class;
-                if (load_class) begin
-                    ing_first <= (psum_index == 2'd0);
-                    out_last  <= (psum_index == psum_count);
-                    if (psum_index == psum_count) begin
-                        psum_index <= 2'd0;
-                        psum_load  <= psum_load + 3'd1;
-                    end else begin
-                        psum_index <= psum_index + 2'd1;
-                    end
-                end else begin
-                    ing_first <= (act_index == 2'd0);
-                    out_last  <= (act_index == act_count);
-                    if (act_index == act_count) begin
-                        act_index <= 2'd0;
-                        act_load  <= act_load + 5'd1;
-                    end else begin
-                        act_index <= act_index + 2'd1;
-                    end
-                end
-                if (!(act_open || psum_open) || swap) begin
-                    last_served <= load_class;
-                end
-            end
+            out_valid   <= read.out_valid;
+            ing_first   <= read.first;
+            ing_class   <= read.word_class;
+            out_last    <= read.last;
+            last_served <= read.last_served;
+            act_open    <= read.act_open;
+            psum_open   <= read.psum_open;
+            act_read    <= read.act_read;
+            psum_read   <= read.psum_read;
+            act_load    <= read.act_load;
+            psum_load   <= read.psum_load;
+            act_index   <= read.act_index;
+            psum_index  <= read.psum_index;
+            act_staged  <= read.act_staged;
+            psum_staged <= read.psum_staged;
         end
+    end
+
+    // Staging and output words behind clock gates, so that the handshake drives one enable each
+    clock_gate u_act_stage_gate (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .enable     (read.act_fetch),
+        .test_enable(scan_en),
+        .gated_clk  (act_stage_clk)
+    );
+
+    clock_gate u_psum_stage_gate (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .enable     (read.psum_fetch),
+        .test_enable(scan_en),
+        .gated_clk  (psum_stage_clk)
+    );
+
+    clock_gate u_output_gate (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .enable     (read.load),
+        .test_enable(scan_en),
+        .gated_clk  (output_clk)
+    );
+
+    always_ff @(posedge act_stage_clk) begin
+        act_staged_data  <= act_word;
+        act_staged_first <= (act_index == 2'd0);
+        act_staged_last  <= (act_index == act_count);
+    end
+
+    always_ff @(posedge psum_stage_clk) begin
+        psum_staged_data  <= psum_word;
+        psum_staged_first <= (psum_index == 2'd0);
+        psum_staged_last  <= (psum_index == psum_count);
+    end
+
+    always_ff @(posedge output_clk) begin
+        ing_data <= data_next;
     end
 
     // Count the flits that a held port drops on arrival. They count as freed but never take an entry.
@@ -275,18 +447,13 @@ module rx_buffer (
     assign act_freed = act_read + act_dropped;
     assign psum_freed = psum_read + psum_dropped;
 
-    // Drop ing_valid at the first edge of rst_n, so that nothing is offered while the top is in reset
+    // Drop ing_valid at the first edge of rst_n, so that nothing is offered while the top is in reset.
+    // Drop it also in the cycle after win_flush, before the registered flush discards the words.
     always_ff @(posedge clk) begin
-        if (!rst_n || !offer_rst_n) begin
+        if (!rst_n || !offer_rst_n || offer_hold) begin
             ing_valid <= 1'b0;
         end else begin
-            ing_valid <= out_valid_next && link_up_next;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (load_out) begin
-            ing_data <= load_class ? psum_word : act_word;
+            ing_valid <= read.out_valid && link_up_next;
         end
     end
 

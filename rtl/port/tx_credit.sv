@@ -23,6 +23,7 @@ module tx_credit (
     input  logic       send_act,
     input  logic       send_psum,
     input  logic       win_flush,
+    input  logic       offer_hold,
     output logic       act_open,
     output logic       psum_open,
     output logic [4:0] act_credit,
@@ -129,7 +130,7 @@ module tx_credit (
 
     // Drop win_live at the first edge of rst_n, like ing_valid and egr_ready
     always_ff @(posedge clk) begin
-        if (!rst_n || !offer_rst_n || win_flush) begin
+        if (!rst_n || !offer_rst_n || offer_hold || win_flush) begin
             win_live <= 1'b0;
         end else if (load) begin
             win_live <= both_flushed || neither_flushed;

@@ -9,6 +9,7 @@ module tx_framer (
     input  logic        egr_class,
     output logic [1:0]  egr_ready,
     input  logic        win_flush,
+    input  logic        offer_hold,
     input  logic [5:0]  win_slot_rel,
     input  logic [5:0]  win_group_rel,
     input  logic        link_up,
@@ -185,9 +186,10 @@ module tx_framer (
     assign payload_ready_next = (fill_step_next != 2'd0) && (fill_step_next <= fill_count_next);
     assign offer_next = link_up && link_up_next && win_live && !win_flush;
 
-    // Drop egr_ready at the first edge of rst_n, so that nothing is accepted while the top is in reset
+    // Drop egr_ready at the first edge of rst_n, so that nothing is accepted while the top is in reset.
+    // Drop it also in the cycle after win_flush, before the registered flush clears the slots.
     always_ff @(posedge clk) begin
-        if (!rst_n || !offer_rst_n) begin
+        if (!rst_n || !offer_rst_n || offer_hold) begin
             egr_ready <= 2'b00;
         end else begin
             egr_ready[0] <= offer_next && (payload_ready_next ? !fill_class_next : (header_ready_next && act_open));

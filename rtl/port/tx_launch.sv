@@ -8,14 +8,22 @@ module tx_launch (
     output logic        pin_valid
 );
 
+    logic [31:0] data_n;
+    logic        valid_n;
+
+    // Hold the complement, because the scan flop has only an inverted output. Its QN then drives the
+    // pin with no gate between, and the inverter moves to the D side.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pin_data  <= '0;
-            pin_valid <= 1'b0;
+            data_n  <= '1;
+            valid_n <= 1'b1;
         end else begin
-            pin_data  <= data;
-            pin_valid <= valid;
+            data_n  <= ~data;
+            valid_n <= ~valid;
         end
     end
+
+    assign pin_data = ~data_n;
+    assign pin_valid = ~valid_n;
 
 endmodule
