@@ -227,6 +227,11 @@ a register write against traffic            takes effect at the cycle after the 
 ``FLUSH`` against traffic                   state is discarded in the cycle of the write;
                                             flits arriving before retraining ends are dropped
                                             as ACT and PSUM are held
+``win_flush`` against ``egr_*``             the port registers the pulse and acts on it one
+                                            cycle later; a word that moves on ``egr_*`` in
+                                            the pulse's cycle is accepted and discarded, and
+                                            ``ing_valid``, ``egr_ready`` and ``win_live`` are
+                                            low from the next cycle
 a lane reset against a flit in flight       the flit is lost on both lanes; its CRC check is
                                             not made, no credit is returned for it, and the
                                             port retrains
