@@ -203,7 +203,9 @@ Egress buses
 ~~~~~~~~~~~~
 
 Two 64-bit egress buses run along the row from the centre and reach every
-``port_egress``. They are registered at their source. In each cycle the pair
+``port_egress``. They are registered at their source and again in each half
+of the row, as are the crossbar bus and the two reorder read buses, so that no
+wire crosses more than about half the row in one cycle. In each cycle the pair
 of buses carries one or two words of one class for one port, and the port
 writes both words into its DATA or PSUM queue in that order. The DATA queue
 holds 14 words, which is two DATA packets and the cycles that freed space

@@ -63,8 +63,11 @@ module array_seq #(
     localparam int CHUNKS = 256 / AW;
     localparam logic [4:0] LAST = 5'(CHUNKS - 1);
     localparam int READS = (AW == 32) ? 2 : 1;
-    localparam int WEIGHT_DELAY = 1 + READS;
-    localparam int ARRAY_DELAY = 4 + READS;
+    localparam int ROW_STAGES = 2;
+    localparam int ACT_LOAD = 4 + ROW_STAGES;
+    localparam int ARRAY_DELAY = ACT_LOAD + READS;
+    localparam int WEIGHT_DELAY = ARRAY_DELAY - 3;
+    localparam int READY_DELAY = 5;
     localparam int GROUP_WORDS = 11;
 
     // Queue up to two sweeps
@@ -118,11 +121,26 @@ module array_seq #(
     logic        step_slot_end;
 
     assign slot_open = tile || chunk != 5'd0 || col != 4'd0;
-    assign want_slot = slot_ptr + 5'(slot_open);
 
-    // Judge slot readiness two cycles after the wanted slot changes
+    // Broadcast the wanted slot from a register, because the banks are spread along the row
+    logic [4:0]  want_next;
+
+    assign want_next = slot_ptr + 5'(slot_open);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            want_slot <= '0;
+        end else begin
+            want_slot <= want_next;
+        end
+    end
+
+    // Judge slot readiness once the wanted slot has been stable for the whole round trip.
+    // The answer returns READY_DELAY cycles after a change: the slot register, the row stage out,
+    // the bank's flag, the row stage back and all_full. A flush restarts the count, so that no
+    // flag taken before the flush is believed.
     logic [4:0]  want_previous;
-    logic [1:0]  want_age;
+    logic [2:0]  want_age;
     logic        all_full;
     logic        slot_ready;
 
@@ -131,15 +149,15 @@ module array_seq #(
     end
 
     always_ff @(posedge clk) begin
-        want_previous <= want_slot;
-        if (!rst_n || want_slot != want_previous) begin
-            want_age <= 2'd0;
-        end else if (want_age != 2'd3) begin
+        want_previous <= want_next;
+        if (!rst_n || flush || want_next != want_previous) begin
+            want_age <= 3'd0;
+        end else if (want_age != 3'd7) begin
             want_age <= want_age + 1'b1;
         end
     end
 
-    assign slot_ready = all_full && want_age != 2'd0 && want_slot == want_previous;
+    assign slot_ready = all_full && want_age >= 3'(READY_DELAY - 1) && want_next == want_previous;
 
     // Owner, group credit and queue room for the tile's result
     logic [3:0]  owner_field;
@@ -153,10 +171,8 @@ module array_seq #(
     logic        queue_room;
     logic        result_pending;
 
-    assign owner_field = owner_map[4*{sweep_pair, tile} +: 4];
-    assign owner_local = owner_field[3];
-    assign owner_port = owner_field[2:0];
-    assign owner_index = owner_local ? 4'd8 : {1'b0, owner_port};
+    logic [3:0]  owner_field_next;
+    logic [3:0]  owner_index_next;
 
     always_ff @(posedge clk) begin
         for (int n = 0; n < 8; n++) begin
@@ -165,8 +181,20 @@ module array_seq #(
         group_rel[8] <= local_group_rel;
     end
 
-    assign group_credit = 6'(group_sent[owner_index] - group_rel[owner_index]) < 6'd32;
-    assign queue_room = owner_local || psum_free[owner_port] >= 5'(GROUP_WORDS);
+    // Register the owner and its credits. The next test after a take comes a whole tile later,
+    // and credits only grow in between, so a value one cycle old is safe.
+    assign owner_field_next = owner_map[4*{sweep_pair, tile} +: 4];
+    assign owner_index_next = owner_field_next[3] ? 4'd8 : {1'b0, owner_field_next[2:0]};
+
+    always_ff @(posedge clk) begin
+        owner_field <= owner_field_next;
+        owner_index <= owner_index_next;
+        group_credit <= 6'(group_sent[owner_index_next] - group_rel[owner_index_next]) < 6'd32;
+        queue_room <= owner_field_next[3] || psum_free[owner_field_next[2:0]] >= 5'(GROUP_WORDS);
+    end
+
+    assign owner_local = owner_field[3];
+    assign owner_port = owner_field[2:0];
 
     // Issue a step when its data and credits are there
     always_comb begin
@@ -183,8 +211,16 @@ module array_seq #(
     assign step_tile_end = go && col == 4'd15 && chunk == LAST;
     assign step_slot_end = step_tile_end && (tile || !sweep_two);
     assign sweep_done = step_slot_end && slots_done == sweep_slots - 1'b1;
-    assign release_slot = step_slot_end;
     assign result_pulse = step_take;
+
+    // Release the slot from a register, because it fans out along the row
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            release_slot <= 1'b0;
+        end else begin
+            release_slot <= step_slot_end;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -319,8 +355,9 @@ module array_seq #(
     logic in_flight;
     logic last_pair;
 
+    // Leave go out, because a step issues only while its own pair is marked busy
     always_comb begin
-        in_flight = go;
+        in_flight = 1'b0;
         for (int s = 1; s <= ARRAY_DELAY; s++) begin
             in_flight = in_flight | stage_valid[s];
         end
@@ -385,23 +422,23 @@ module array_seq #(
         logic [127:0] first_read;
 
         always_ff @(posedge clk) begin
-            if (stage_valid[4] && stage_col[4] == 4'd0) begin
+            if (stage_valid[ACT_LOAD] && stage_col[ACT_LOAD] == 4'd0) begin
                 first_read <= {odd_word, even_word};
             end
-            if (stage_valid[5] && stage_col[5] == 4'd0) begin
+            if (stage_valid[ACT_LOAD+1] && stage_col[ACT_LOAD+1] == 4'd0) begin
                 act_hold <= {odd_word, even_word, first_read};
             end
         end
     end else if (AW == 16) begin : g_load_pair
         always_ff @(posedge clk) begin
-            if (stage_valid[4] && stage_col[4] == 4'd0) begin
+            if (stage_valid[ACT_LOAD] && stage_col[ACT_LOAD] == 4'd0) begin
                 act_hold <= {odd_word, even_word};
             end
         end
     end else begin : g_load_word
         always_ff @(posedge clk) begin
-            if (stage_valid[4] && stage_col[4] == 4'd0) begin
-                act_hold <= stage_chunk[4][0] ? odd_word : even_word;
+            if (stage_valid[ACT_LOAD] && stage_col[ACT_LOAD] == 4'd0) begin
+                act_hold <= stage_chunk[ACT_LOAD][0] ? odd_word : even_word;
             end
         end
     end

@@ -123,7 +123,11 @@ module dot_array #(
     logic [31:0] previous;
     logic [31:0] total;
 
-    assign previous = first_stage[CHUNK_DONE] ? 32'd0 : accumulator[col_stage[CHUNK_DONE]];
+    // Read the accumulator a stage early, because a column was last written 12 or more cycles
+    // before its next chunk sum arrives
+    always_ff @(posedge clk) begin
+        previous <= first_stage[CHUNK_DONE-1] ? 32'd0 : accumulator[col_stage[CHUNK_DONE-1]];
+    end
 
     fp32_add u_accumulate (
         .clk(clk),

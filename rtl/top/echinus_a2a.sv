@@ -562,6 +562,22 @@ module echinus_a2a #(
     logic [63:0] act_even;
     logic [63:0] act_odd;
 
+    // Row stages, one set for each half of the row: west (ports 0 to 3) and east (ports 4 to 7)
+    logic        egress_valid [2];
+    logic [2:0]  egress_port [2];
+    logic        egress_class [2];
+    logic        egress_two [2];
+    logic        egress_first_a [2];
+    logic [63:0] egress_data_a [2];
+    logic [63:0] egress_data_b [2];
+    logic [4:0]  row_want_slot [2];
+    logic        row_release [2];
+    logic [6:0]  row_rd_addr [2];
+    logic [7:0]  row_rd_en;
+    logic [7:0]  row_want_full;
+    logic [63:0] read_even [2];
+    logic [63:0] read_odd [2];
+
     // Port columns: ingress, egress and reorder bank below each partition
     for (genvar n = 0; n < 8; n++) begin : g_column
         logic        act_wr_en;
@@ -596,12 +612,12 @@ module echinus_a2a #(
             .wr_en       (act_wr_en),
             .wr_addr     (act_wr_addr),
             .wr_data     (act_wr_data),
-            .rd_en       (act_rd_en[n]),
-            .rd_addr     (act_rd_addr),
+            .rd_en       (row_rd_en[n]),
+            .rd_addr     (row_rd_addr[n/4]),
             .rd_data     (act_rd_data[n]),
-            .want_slot   (want_slot),
+            .want_slot   (row_want_slot[n/4]),
             .want_full   (want_full[n]),
-            .release_slot(release_slot),
+            .release_slot(row_release[n/4]),
             .slot_rel    (win_slot_rel[n])
         );
 
@@ -614,14 +630,14 @@ module echinus_a2a #(
             .rst_n         (rst_n),
             .scan_en       (scan_en),
             .flush         (flush),
-            .bus_valid     (bus_valid),
-            .bus_port      (bus_port),
-            .bus_class     (bus_class),
-            .bus_two       (bus_two),
-            .bus_first_a   (bus_first_a),
+            .bus_valid     (egress_valid[n/4]),
+            .bus_port      (egress_port[n/4]),
+            .bus_class     (egress_class[n/4]),
+            .bus_two       (egress_two[n/4]),
+            .bus_first_a   (egress_first_a[n/4]),
             .bus_first_b   (1'b0),
-            .bus_data_a    (bus_data_a),
-            .bus_data_b    (bus_data_b),
+            .bus_data_a    (egress_data_a[n/4]),
+            .bus_data_b    (egress_data_b[n/4]),
             .egr_data      (egr_data[n]),
             .egr_valid     (egr_valid[n]),
             .egr_first     (egr_first[n]),
@@ -632,15 +648,55 @@ module echinus_a2a #(
         );
     end
 
-    // Merge the reorder reads onto the even and odd read buses
-    always_comb begin
-        act_even = '0;
-        act_odd = '0;
-        for (int n = 0; n < 8; n += 2) begin
-            act_even = act_even | act_rd_data[n];
-            act_odd = act_odd | act_rd_data[n+1];
+    // Pass the sequencer's slot, release and read commands through one row stage to each half
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            if (!rst_n || flush) begin
+                row_release[h] <= 1'b0;
+            end else begin
+                row_release[h] <= release_slot;
+            end
         end
     end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            row_want_full <= '0;
+            for (int h = 0; h < 2; h++) begin
+                row_want_slot[h] <= '0;
+            end
+        end else begin
+            row_want_full <= want_full;
+            for (int h = 0; h < 2; h++) begin
+                row_want_slot[h] <= want_slot;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            row_rd_en <= '0;
+        end else begin
+            row_rd_en <= act_rd_en;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            row_rd_addr[h] <= act_rd_addr;
+        end
+    end
+
+    // Merge the reorder reads onto the even and odd read buses, with a register in each half
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            read_even[h] <= act_rd_data[4*h] | act_rd_data[4*h+2];
+            read_odd[h] <= act_rd_data[4*h+1] | act_rd_data[4*h+3];
+        end
+    end
+
+    assign act_even = read_even[0] | read_even[1];
+    assign act_odd = read_odd[0] | read_odd[1];
 
     // Register the egress buses at their source, with the sequencer's PSUM pairs first
     always_ff @(posedge clk) begin
@@ -658,6 +714,28 @@ module echinus_a2a #(
         bus_first_a <= seq_turn ? seq_first_a : decoder_first_a;
         bus_data_a <= seq_turn ? seq_data_a : decoder_data_a;
         bus_data_b <= seq_turn ? seq_data_b : decoder_data_b;
+    end
+
+    // Copy the egress buses into each half of the row
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            if (!rst_n || flush) begin
+                egress_valid[h] <= 1'b0;
+            end else begin
+                egress_valid[h] <= bus_valid;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            egress_port[h] <= bus_port;
+            egress_class[h] <= bus_class;
+            egress_two[h] <= bus_two;
+            egress_first_a[h] <= bus_first_a;
+            egress_data_a[h] <= bus_data_a;
+            egress_data_b[h] <= bus_data_b;
+        end
     end
 
     // Local ingress decoder, registers and local egress
@@ -800,7 +878,7 @@ module echinus_a2a #(
         .stalled         (stalled),
         .result_pulse    (result_pulse),
         .want_slot       (want_slot),
-        .want_full       (want_full),
+        .want_full       (row_want_full),
         .release_slot    (release_slot),
         .act_rd_en       (act_rd_en),
         .act_rd_addr     (act_rd_addr),

@@ -13,8 +13,6 @@ module fp32_add (
     logic        b_nan;
     logic        a_inf;
     logic        b_inf;
-    logic [30:0] a_magnitude;
-    logic [30:0] b_magnitude;
 
     assign a_zero = a[30:23] == 8'd0;
     assign b_zero = b[30:23] == 8'd0;
@@ -22,29 +20,65 @@ module fp32_add (
     assign b_nan = (b[30:23] == 8'hFF) & (b[22:0] != 23'd0);
     assign a_inf = (a[30:23] == 8'hFF) & (a[22:0] == 23'd0);
     assign b_inf = (b[30:23] == 8'hFF) & (b[22:0] == 23'd0);
-    assign a_magnitude = a_zero ? 31'd0 : a[30:0];
-    assign b_magnitude = b_zero ? 31'd0 : b[30:0];
 
-    // Order by magnitude; both exponent differences are formed beside the compare
+    // Order by magnitude. A zero a is below every b that is not zero, so the raw compare serves
+    // and the late exponent test of a stays off this path.
     logic        swap;
+    logic [23:0] big_significand;
+
+    assign swap = !b_zero && b[30:0] > a[30:0];
+    assign big_significand = swap ? {~b_zero, b[22:0]} : {~a_zero, a[22:0]};
+
+    // Align both operands against each other beside the compare, and keep the smaller one.
+    // The order that the compare finds also orders the exponents, so each shift is taken
+    // from a difference that is never negative when it is used. A zero operand is cleared
+    // after the shift, so that its exponent test runs beside the shifter.
     logic [7:0]  difference_ab;
     logic [7:0]  difference_ba;
-    logic [7:0]  difference;
-    logic [4:0]  shift;
-    logic [23:0] big_significand;
-    logic [23:0] small_significand;
-    logic [49:0] aligned;
+    logic        far_a;
+    logic        far_b;
+    logic [25:0] aligned_a;
+    logic [25:0] aligned_b;
+    logic [23:0] shifted_out_a;
+    logic [23:0] shifted_out_b;
+    logic [26:0] small_a;
+    logic [26:0] small_b;
 
-    assign swap = b_magnitude > a_magnitude;
     assign difference_ab = a[30:23] - b[30:23];
     assign difference_ba = b[30:23] - a[30:23];
-    assign difference = swap ? difference_ba : difference_ab;
-    assign shift = (difference > 8'd26) ? 5'd26 : difference[4:0];
-    assign big_significand = swap ? {~b_zero, b[22:0]} : {~a_zero, a[22:0]};
-    assign small_significand = swap ? {~a_zero, a_magnitude[22:0]} : {~b_zero, b_magnitude[22:0]};
+    // Shift by the low five bits of the difference. Shifts of 26 to 31 already clear the
+    // window, so only a difference of 32 or more needs its own term.
+    assign far_a = difference_ba[7:5] != 3'd0;
+    assign far_b = difference_ab[7:5] != 3'd0;
+    assign aligned_a = {1'b1, a[22:0], 2'd0} >> difference_ba[4:0];
+    assign aligned_b = {1'b1, b[22:0], 2'd0} >> difference_ab[4:0];
 
-    // Align the smaller operand with guard, round and sticky bits
-    assign aligned = {small_significand, 26'd0} >> shift;
+    // Form the sticky bit beside the shifter. Significand bit i falls below the round bit
+    // when the shift is at least i + 3.
+    always_comb begin
+        for (int i = 0; i < 24; i++) begin
+            shifted_out_a[i] = int'(difference_ba[4:0]) >= i + 3;
+            shifted_out_b[i] = int'(difference_ab[4:0]) >= i + 3;
+        end
+    end
+
+    // Keep guard, round and sticky bits
+    always_comb begin
+        if (a_zero) begin
+            small_a = 27'd0;
+        end else if (far_a) begin
+            small_a = 27'd1;
+        end else begin
+            small_a = {aligned_a, ({1'b1, a[22:0]} & shifted_out_a) != 24'd0};
+        end
+        if (b_zero) begin
+            small_b = 27'd0;
+        end else if (far_b) begin
+            small_b = 27'd1;
+        end else begin
+            small_b = {aligned_b, ({1'b1, b[22:0]} & shifted_out_b) != 24'd0};
+        end
+    end
 
     logic        sign_1;
     logic        subtract_1;
@@ -61,7 +95,7 @@ module fp32_add (
         subtract_1 <= a[31] ^ b[31];
         exponent_1 <= swap ? b[30:23] : a[30:23];
         big_1 <= big_significand;
-        small_1 <= {aligned[49:24], aligned[23:0] != 24'd0};
+        small_1 <= swap ? small_a : small_b;
         nan_1 <= a_nan | b_nan | (a_inf & b_inf & (a[31] ^ b[31]));
         inf_1 <= a_inf | b_inf;
         inf_sign_1 <= a_inf ? a[31] : b[31];

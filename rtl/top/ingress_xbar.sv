@@ -20,6 +20,7 @@ module ingress_xbar #(
 );
 
     localparam int SKID_DEPTH = 8;
+    localparam int WEST = (INPUTS - 1) / 2;
     localparam int CW = $clog2(SKID_DEPTH) + 1;
 
     logic [INPUTS-1:0] request;
@@ -30,9 +31,15 @@ module ingress_xbar #(
     logic [1:0]        gap;
     logic [CW-1:0]     reserved;
     logic              take;
-    logic              bus_valid;
-    logic              bus_first;
-    logic [63:0]       bus_data;
+    logic              half_valid [2];
+    logic              half_first [2];
+    logic [63:0]       half_data [2];
+    logic              row_valid [2];
+    logic              row_first [2];
+    logic [63:0]       row_data [2];
+    logic              local_valid;
+    logic              local_first;
+    logic [63:0]       local_data;
     logic              merged_valid;
     logic              merged_first;
     logic [63:0]       merged_data;
@@ -81,15 +88,42 @@ module ingress_xbar #(
         end
     end
 
-    // Merge the and-or bus
+    // Merge the and-or bus of each half of the row; the last input is the local one at the centre
     always_comb begin
-        bus_valid = 1'b0;
-        bus_first = 1'b0;
-        bus_data = '0;
-        for (int index = 0; index < INPUTS; index++) begin
-            bus_valid = bus_valid | in_valid[index];
-            bus_first = bus_first | in_first[index];
-            bus_data = bus_data | in_data[index];
+        for (int half = 0; half < 2; half++) begin
+            half_valid[half] = 1'b0;
+            half_first[half] = 1'b0;
+            half_data[half] = '0;
+        end
+        for (int index = 0; index < INPUTS - 1; index++) begin
+            logic half;
+            half = index >= WEST;
+            half_valid[half] = half_valid[half] | in_valid[index];
+            half_first[half] = half_first[half] | in_first[index];
+            half_data[half] = half_data[half] | in_data[index];
+        end
+    end
+
+    // Register each half along the row, and delay the local input to match
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            for (int half = 0; half < 2; half++) begin
+                row_valid[half] <= 1'b0;
+                row_first[half] <= 1'b0;
+                row_data[half] <= '0;
+            end
+            local_valid <= 1'b0;
+            local_first <= 1'b0;
+            local_data <= '0;
+        end else begin
+            for (int half = 0; half < 2; half++) begin
+                row_valid[half] <= half_valid[half];
+                row_first[half] <= half_first[half];
+                row_data[half] <= half_data[half];
+            end
+            local_valid <= in_valid[INPUTS-1];
+            local_first <= in_first[INPUTS-1];
+            local_data <= in_data[INPUTS-1];
         end
     end
 
@@ -99,9 +133,9 @@ module ingress_xbar #(
             merged_first <= 1'b0;
             merged_data <= '0;
         end else begin
-            merged_valid <= bus_valid;
-            merged_first <= bus_first;
-            merged_data <= bus_data;
+            merged_valid <= row_valid[0] | row_valid[1] | local_valid;
+            merged_first <= row_first[0] | row_first[1] | local_first;
+            merged_data <= row_data[0] | row_data[1] | local_data;
         end
     end
 

@@ -127,9 +127,9 @@ module reduce_unit (
     end
 
     // Advance the pipeline; a flush cancels every word in flight
-    logic        zero_2;
-    logic        forward_write_2;
-    logic        forward_last_2;
+    logic        use_write_2;
+    logic        use_last_2;
+    logic [1:0]  use_bank_2;
     logic [63:0] contribution_2;
 
     always_ff @(posedge clk) begin
@@ -146,15 +146,25 @@ module reduce_unit (
         end
     end
 
-    // Decide the operand source at issue; the stages 4 and 5 words move to the write stage and the last-written register
+    // Decide the operand source at issue, as one select for each source; the stages 4 and 5 words
+    // move to the write stage and the last-written register, and a first contribution adds to zero
+    logic zero_now;
+    logic forward_write_now;
+    logic forward_last_now;
+
+    assign zero_now = count_now == 4'd0;
+    assign forward_write_now = valid_4 & (address_4 == next_address);
+    assign forward_last_now = valid_5 & (address_5 == next_address);
+
     always_ff @(posedge clk) begin
         address_2 <= next_address;
         address_3 <= address_2;
         address_4 <= address_3;
         address_5 <= address_4;
-        zero_2 <= count_now == 4'd0;
-        forward_write_2 <= valid_4 & (address_4 == next_address);
-        forward_last_2 <= valid_5 & (address_5 == next_address);
+        use_write_2 <= ~zero_now & forward_write_now;
+        use_last_2 <= ~zero_now & ~forward_write_now & forward_last_now;
+        use_bank_2[0] <= ~zero_now & ~forward_write_now & ~forward_last_now & ~next_address[0];
+        use_bank_2[1] <= ~zero_now & ~forward_write_now & ~forward_last_now & next_address[0];
         contribution_2 <= psum_data;
         completes_2 <= completes;
         completes_3 <= completes_2;
@@ -192,17 +202,7 @@ module reduce_unit (
         last_written <= write_data;
     end
 
-    always_comb begin
-        if (zero_2) begin
-            stored = 64'd0;
-        end else if (forward_write_2) begin
-            stored = write_data;
-        end else if (forward_last_2) begin
-            stored = last_written;
-        end else begin
-            stored = read_data[address_2[0]];
-        end
-    end
+    assign stored = ({64{use_bank_2[0]}} & read_data[0]) | ({64{use_bank_2[1]}} & read_data[1]) | ({64{use_write_2}} & write_data) | ({64{use_last_2}} & last_written);
 
     // Add both halves; the adder output is the write-stage register
     fp32_add u_add_low (
