@@ -1,0 +1,50 @@
+# a2a_port flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME ?= a2a_port
+export DESIGN_NICKNAME = a2a_port
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/common
+export LEVEL_SCRIPTS = $(PROJECT_ROOT)/flow/a2a_port
+
+# Sources and constraints
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/common/,clock_gate.sv clock_mux.sv reset_sync.sv sync_cell.sv) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/port/*.sv))
+export SDC_FILE = $(LEVEL_SCRIPTS)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# Timing corners for repair
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/keep_cells.tcl
+export FOOTPRINT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_SCRIPTS)/post_floorplan.tcl
+export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.15
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The detailed placement optimizer moves cells out of their fences, so it stays off
+export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 0
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

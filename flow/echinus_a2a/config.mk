@@ -1,0 +1,63 @@
+# echinus_a2a flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = echinus_a2a
+export DESIGN_NICKNAME = echinus_a2a
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/common
+export LEVEL_SCRIPTS = $(PROJECT_ROOT)/flow/echinus_a2a
+
+# Sources and constraints
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/common/,clock_gate.sv clock_mux.sv reset_sync.sv sync_cell.sv) \
+                       $(addprefix $(PROJECT_ROOT)/rtl/mem/,sram_1r1w_128x64.sv sram_sp_256x128.sv) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(LEVEL_SCRIPTS)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# Hardened partition and SRAM views
+export PORT_VIEWS = $(PROJECT_ROOT)/build/flow/a2a_port/views
+export SRAM_NAMES = fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(PORT_VIEWS)/a2a_port.lef $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(PORT_VIEWS)/a2a_port_WC.lib $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# Timing corners for repair; the SRAMs have a typical view only
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PORT_VIEWS)/a2a_port_WC.lib $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_VIEWS)/a2a_port_BC.lib $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Floorplan: eight partitions in a row on a pitch of whole M5 tracks and sites, the top's logic and SRAMs below.
+# The die has 1 um to spare in width because place_macro snaps each partition to its own grid.
+export PORT_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(PORT_VIEWS)/a2a_port.lef 2>/dev/null)
+export PORT_CHANNEL = 10
+export PORT_PITCH := $(shell echo $(PORT_SIZE) | awk '{printf "%.3f", 0.432 * int(($$1 + $(PORT_CHANNEL)) / 0.432 + 0.999)}')
+# The weight banks (84 um) and the channel under the partitions set the height below the row
+export TOP_LOGIC_HEIGHT = 100
+export DIE_WIDTH := $(shell echo $(PORT_SIZE) $(PORT_PITCH) | awk '{printf "%.3f", 7 * $$3 + $$1 + 2 * 1.08 + 1}')
+export DIE_HEIGHT := $(shell echo $(PORT_SIZE) | awk '{printf "%.3f", 2.16 * int(($$2 + $(TOP_LOGIC_HEIGHT) + 2 * 1.08) / 2.16 + 0.999)}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_WIDTH) | awk '{print $$1 - 1.08}') $(shell echo $(DIE_HEIGHT) | awk '{print $$1 - 1.08}')
+export FOOTPRINT_TCL = $(LEVEL_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.15
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 4
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,34 @@
+# echinus_a2a power grid
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top logic: rails on M1, straps on M5 and M6, and the mesh on M7 to M9
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between M6 and M7 and between M8 and M9 break the kit's cut spacing, so their pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: M7 straps join their M6 pins to the mesh
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells a2a_port -halo {2 2 2 2}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+# SRAMs: M5 straps over their M4 supply pins
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

@@ -1,0 +1,144 @@
+# a2a_port sign-off configuration
+include = "signoff/a2a_port.limits.toml"
+design = "designs/a2a_port.json"
+
+[files]
+synth = "build/flow/a2a_port/results/asap7/a2a_port/base/1_2_yosys.v"
+odb = "build/flow/a2a_port/results/asap7/a2a_port/base/6_final.odb"
+gds = "build/flow/a2a_port/results/asap7/a2a_port/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/a2a_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/a2a_port.shift.sdc"]
+
+# Core-side ports: the team's budget, with registers at both ends of every path
+[[timing.port]]
+name = "ing_*"
+modes = ["func"]
+input_ns = [0.030, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "egr_*"
+modes = ["func"]
+input_ns = [0.030, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "win_*"
+modes = ["func"]
+input_ns = [0.030, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.030, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.030, 0.533]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.030, 0.533]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Clocks and test inputs carry no budget, only their driver and load
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rx*_lclk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "tx*_fclk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_mode"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan shift: the tester's 2 ns at 100 MHz on every other port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Lane data into core_clk through the lane FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane_fifo*.u_lane_fifo/write_gray*", "g_lane_fifo*.u_lane_fifo/read_gray*"]
+modes = ["func"]
+reason = "FIFO pointers cross in Gray code through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane_fifo*.u_lane_fifo/entry*"]
+modes = ["func"]
+reason = "a FIFO word is read only after its Gray write pointer has passed the synchronizer"
+
+# Lane resets and their acknowledges
+[[crossing]]
+scheme = "reset"
+from = ["g_lane_reset*.u_lane_reset/request_n*"]
+modes = ["func"]
+reason = "each lane domain's reset is released on its own clock by reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane_reset*.u_lane_reset/u_lane_reset_sync/stage2*"]
+modes = ["func"]
+reason = "the lane domain's reset state returns to core_clk through a two-flop sync_cell"
+
+# Scan adds chains, the scan enable of every flop and the lockup latches
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from a lane clock tree to the core_clk tree"
