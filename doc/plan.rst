@@ -308,7 +308,11 @@ Training
 A port in training sends only ALIGN words. Its receiver pops each lane FIFO
 alone until both heads are ALIGN words with the same ``seq``; a lane whose
 head is not an ALIGN word, or is behind the other (by ``seq``, mod 16), is
-popped. Once the heads match, the lanes are aligned and pop together.
+popped. Once the heads have matched in four pairs in a row, with ``seq``
+rising by one each pair, the lanes are aligned and pop together. A payload
+word can look like an ALIGN word, but lane 0 carries at most three such
+words in a row, because a flit header never does, so four pairs cannot
+align on payload.
 
 Each port numbers its trainings. ``rst_n`` sets ``session`` to 0, and every
 entry into training and every exit from it advances it (1 to 7, then 1

@@ -77,14 +77,41 @@ module a2a_port_tb;
     logic [31:0]  cfg_wdata = '0;
     logic [31:0]  cfg_rdata;
 
+    // DUT core-side pins
+    logic         pin_rst_n = 1'b0;
+    logic         pin_scan_mode = 1'b0;
+    logic         pin_scan_en = 1'b0;
+    logic [3:0]   pin_scan_in = '0;
+    logic [3:0]   pin_scan_out;
+    logic [63:0]  pin_ing_data;
+    logic         pin_ing_valid;
+    logic         pin_ing_first;
+    logic         pin_ing_class;
+    logic [1:0]   pin_ing_ready = '0;
+    logic [63:0]  pin_egr_data = '0;
+    logic         pin_egr_valid = 1'b0;
+    logic         pin_egr_first = 1'b0;
+    logic         pin_egr_class = 1'b0;
+    logic [1:0]   pin_egr_ready;
+    logic [5:0]   pin_win_slot_rel = '0;
+    logic [5:0]   pin_win_group_rel = '0;
+    logic         pin_win_flush = 1'b0;
+    logic [5:0]   pin_win_peer_slot_rel;
+    logic [5:0]   pin_win_peer_group_rel;
+    logic         pin_win_live;
+    logic         pin_cfg_wr = 1'b0;
+    logic [3:0]   pin_cfg_addr = '0;
+    logic [31:0]  pin_cfg_wdata = '0;
+    logic [31:0]  pin_cfg_rdata;
+
     a2a_port dut (
         .core_clk          (core_clk),
-        .rst_n             (rst_n),
+        .rst_n             (pin_rst_n),
         .scan_clk          (scan_clk),
-        .scan_mode         (scan_mode),
-        .scan_en           (scan_en),
-        .scan_in           (scan_in),
-        .scan_out          (scan_out),
+        .scan_mode         (pin_scan_mode),
+        .scan_en           (pin_scan_en),
+        .scan_in           (pin_scan_in),
+        .scan_out          (pin_scan_out),
         .rx0_lclk          (rx0_lclk),
         .rx0_data          (rx0_data),
         .rx0_valid         (rx0_valid),
@@ -97,26 +124,26 @@ module a2a_port_tb;
         .tx1_fclk          (tx1_fclk),
         .tx1_data          (tx1_data),
         .tx1_valid         (tx1_valid),
-        .ing_data          (ing_data),
-        .ing_valid         (ing_valid),
-        .ing_first         (ing_first),
-        .ing_class         (ing_class),
-        .ing_ready         (ing_ready),
-        .egr_data          (egr_data),
-        .egr_valid         (egr_valid),
-        .egr_first         (egr_first),
-        .egr_class         (egr_class),
-        .egr_ready         (egr_ready),
-        .win_slot_rel      (win_slot_rel),
-        .win_group_rel     (win_group_rel),
-        .win_flush         (win_flush),
-        .win_peer_slot_rel (win_peer_slot_rel),
-        .win_peer_group_rel(win_peer_group_rel),
-        .win_live          (win_live),
-        .cfg_wr            (cfg_wr),
-        .cfg_addr          (cfg_addr),
-        .cfg_wdata         (cfg_wdata),
-        .cfg_rdata         (cfg_rdata)
+        .ing_data          (pin_ing_data),
+        .ing_valid         (pin_ing_valid),
+        .ing_first         (pin_ing_first),
+        .ing_class         (pin_ing_class),
+        .ing_ready         (pin_ing_ready),
+        .egr_data          (pin_egr_data),
+        .egr_valid         (pin_egr_valid),
+        .egr_first         (pin_egr_first),
+        .egr_class         (pin_egr_class),
+        .egr_ready         (pin_egr_ready),
+        .win_slot_rel      (pin_win_slot_rel),
+        .win_group_rel     (pin_win_group_rel),
+        .win_flush         (pin_win_flush),
+        .win_peer_slot_rel (pin_win_peer_slot_rel),
+        .win_peer_group_rel(pin_win_peer_group_rel),
+        .win_live          (pin_win_live),
+        .cfg_wr            (pin_cfg_wr),
+        .cfg_addr          (pin_cfg_addr),
+        .cfg_wdata         (pin_cfg_wdata),
+        .cfg_rdata         (pin_cfg_rdata)
     );
 
     port_peer u_peer (
@@ -133,6 +160,63 @@ module a2a_port_tb;
         .tx1_data (tx1_data),
         .tx1_valid(tx1_valid)
     );
+
+    // Apply core-side inputs a quarter period after the rising edge
+    // The flops take core_clk through a clock mux, so an input changed on the edge itself
+    // could be taken in either cycle. Outputs are read at the falling edge for the same reason.
+    logic         rst_n_taken = 1'b0;
+
+    always @(posedge core_clk) begin
+        rst_n_taken = pin_rst_n;
+        #(period_ns / 4.0);
+        pin_rst_n = rst_n;
+        pin_scan_mode = scan_mode;
+        pin_scan_en = scan_en;
+        pin_scan_in = scan_in;
+        pin_ing_ready = ing_ready;
+        pin_egr_data = egr_data;
+        pin_egr_valid = egr_valid;
+        pin_egr_first = egr_first;
+        pin_egr_class = egr_class;
+        pin_win_slot_rel = win_slot_rel;
+        pin_win_group_rel = win_group_rel;
+        pin_win_flush = win_flush;
+        pin_cfg_wr = cfg_wr;
+        pin_cfg_addr = cfg_addr;
+        pin_cfg_wdata = cfg_wdata;
+    end
+
+    // Check that both forwarded clocks follow core_clk in phase
+    always @(posedge core_clk) begin
+        #(period_ns / 4.0);
+        if (scan_mode === 1'b0 && (tx0_fclk !== 1'b1 || tx1_fclk !== 1'b1))
+            fail($sformatf("tx fclk is (%b, %b) in the high phase of core_clk", tx0_fclk,
+                           tx1_fclk));
+        #(period_ns / 2.0);
+        if (scan_mode === 1'b0 && (tx0_fclk !== 1'b0 || tx1_fclk !== 1'b0))
+            fail($sformatf("tx fclk is (%b, %b) in the low phase of core_clk", tx0_fclk,
+                           tx1_fclk));
+    end
+
+    // Sample outputs at the falling edge, marking those that follow an edge in reset
+    logic         tx_valid_sampled [2];
+    bit           reset_taken = 1'b1;
+
+    always @(negedge core_clk) begin
+        reset_taken = !rst_n_taken;
+        scan_out = pin_scan_out;
+        ing_data = pin_ing_data;
+        ing_valid = pin_ing_valid;
+        ing_first = pin_ing_first;
+        ing_class = pin_ing_class;
+        egr_ready = pin_egr_ready;
+        win_peer_slot_rel = pin_win_peer_slot_rel;
+        win_peer_group_rel = pin_win_peer_group_rel;
+        win_live = pin_win_live;
+        cfg_rdata = pin_cfg_rdata;
+        tx_valid_sampled[0] = tx0_valid;
+        tx_valid_sampled[1] = tx1_valid;
+    end
 
     task automatic fail(input string message);
         errors++;
@@ -579,29 +663,27 @@ module a2a_port_tb;
 
     always @(posedge core_clk) begin
         if (rst_n === 1'b1) begin
-            if (tx0_valid !== tx1_valid)
-                fail($sformatf("tx valid differs between lanes (%b, %b)", tx0_valid, tx1_valid));
-            valid_run[0] = tx0_valid === 1'b1 ? valid_run[0] + 1 : 0;
-            valid_run[1] = tx1_valid === 1'b1 ? valid_run[1] + 1 : 0;
+            if (tx_valid_sampled[0] !== tx_valid_sampled[1])
+                fail($sformatf("tx valid differs between lanes (%b, %b)", tx_valid_sampled[0],
+                               tx_valid_sampled[1]));
+            valid_run[0] = tx_valid_sampled[0] === 1'b1 ? valid_run[0] + 1 : 0;
+            valid_run[1] = tx_valid_sampled[1] === 1'b1 ? valid_run[1] + 1 : 0;
             for (int l = 0; l < 2; l++)
                 if (valid_run[l] == IDLE_LIMIT)
                     fail($sformatf("lane %0d sent %0d valid words without an idle", l, IDLE_LIMIT));
         end
         if (count_words) begin
             counted_cycles++;
-            lane_words[0] += longint'(tx0_valid === 1'b1);
-            lane_words[1] += longint'(tx1_valid === 1'b1);
+            lane_words[0] += longint'(tx_valid_sampled[0] === 1'b1);
+            lane_words[1] += longint'(tx_valid_sampled[1] === 1'b1);
         end
     end
 
     // Nothing moves on ing or egr while the port trains
     bit          quiet = 1'b0;
-    bit          reset_seen = 1'b0;
-
-    logic        rst_n_before = 1'b1;
 
     always @(posedge core_clk) begin
-        if ((quiet || (reset_seen && !rst_n_before)) && cycle > 2) begin
+        if ((quiet || reset_taken) && cycle > 2) begin
             if (egr_ready !== 2'b00)
                 fail($sformatf("egr_ready is %b while the port trains or is in reset", egr_ready));
             if (ing_valid !== 1'b0)
@@ -609,9 +691,6 @@ module a2a_port_tb;
             if (win_live !== 1'b0)
                 fail("win_live is high while the port trains or is in reset");
         end
-        if (!rst_n)
-            reset_seen = 1'b1;
-        rst_n_before = rst_n;
     end
 
     // Check from delay cycles after the request until the peer's aligned ALIGN
@@ -724,11 +803,22 @@ module a2a_port_tb;
     int          peer_slot_number = 0;
     int          peer_group_number = 0;
 
+    bit          lookalike_payload = 1'b0;
+
+    // Make lane 0 of a payload word look like an ALIGN word, and lane 1 not
+    function automatic logic [63:0] peer_word(input int stream, input int number, input int w);
+        logic [63:0] value;
+        value = data_word(stream, number, w);
+        if (lookalike_payload)
+            value = {8'h15, value[55:32], 8'h2A, value[23:0]};
+        return value;
+    endfunction
+
     task automatic peer_slots(input int count);
         logic [63:0] words [4];
         for (int i = 0; i < count; i++) begin
             for (int w = 0; w < 4; w++)
-                words[w] = data_word(2, peer_slot_number, w);
+                words[w] = peer_word(2, peer_slot_number, w);
             u_peer.send_slot(peer_slot_number, words);
             peer_slot_number++;
         end
@@ -738,7 +828,7 @@ module a2a_port_tb;
         logic [63:0] words [8];
         for (int i = 0; i < count; i++) begin
             for (int w = 0; w < 8; w++)
-                words[w] = data_word(3, peer_group_number, w);
+                words[w] = peer_word(3, peer_group_number, w);
             u_peer.send_group(peer_group_number, words);
             peer_group_number++;
         end
@@ -877,10 +967,19 @@ module a2a_port_tb;
             fail($sformatf("peer trained %0d times", u_peer.trainings));
         phase = "idle link";
         u_peer.longest_header_gap = 0;
-        wait_cycles(700);
-        if (u_peer.credit_flits_received < 700 / 64)
-            fail($sformatf("%0d CREDIT flits on an idle link in 700 cycles",
-                           u_peer.credit_flits_received));
+        begin
+            longint credits_before;
+            credits_before = u_peer.credit_flits_received;
+            wait_cycles(700);
+            if (u_peer.credit_flits_received < 700 / 64)
+                fail($sformatf("%0d CREDIT flits on an idle link in 700 cycles",
+                               u_peer.credit_flits_received));
+
+            // Expect only the refresh CREDIT flits while no count changes
+            if (u_peer.credit_flits_received - credits_before > 700 / 16)
+                fail($sformatf("%0d CREDIT flits in 700 cycles with no count changing",
+                               u_peer.credit_flits_received - credits_before));
+        end
         check_idle_status(0, 0);
         phase = "first flits";
         peer_slots(2);
@@ -976,6 +1075,9 @@ module a2a_port_tb;
 
     task automatic test_crc_error();
         start(100);
+
+        // Send payload that a hunting receiver can take for ALIGN words on lane 0
+        lookalike_payload = 1'b1;
         phase = "traffic";
         u_peer.allow_errors = 1'b0;
         peer_slots(6);
@@ -1340,6 +1442,7 @@ module a2a_port_tb;
         start(-100);
         phase = "traffic";
         ing_mode = '{2, 2};
+        lookalike_payload = 1'b1;
         peer_slots(24);
         peer_groups(8);
         queue_slots(24);

@@ -57,14 +57,29 @@ module echinus_a2a_tb;
     logic         m_axis_tready = 1'b0;
     logic         m_axis_tlast;
 
+    // DUT core-side pins
+    logic         pin_rst_n = 1'b0;
+    logic         pin_scan_mode = 1'b0;
+    logic         pin_scan_en = 1'b0;
+    logic [7:0]   pin_scan_in = '0;
+    logic [7:0]   pin_scan_out;
+    logic [127:0] pin_s_axis_tdata = '0;
+    logic         pin_s_axis_tvalid = 1'b0;
+    logic         pin_s_axis_tready;
+    logic         pin_s_axis_tlast = 1'b0;
+    logic [127:0] pin_m_axis_tdata;
+    logic         pin_m_axis_tvalid;
+    logic         pin_m_axis_tready = 1'b0;
+    logic         pin_m_axis_tlast;
+
     echinus_a2a dut (
         .core_clk      (core_clk),
-        .rst_n         (rst_n),
+        .rst_n         (pin_rst_n),
         .scan_clk      (scan_clk),
-        .scan_mode     (scan_mode),
-        .scan_en       (scan_en),
-        .scan_in       (scan_in),
-        .scan_out      (scan_out),
+        .scan_mode     (pin_scan_mode),
+        .scan_en       (pin_scan_en),
+        .scan_in       (pin_scan_in),
+        .scan_out      (pin_scan_out),
         .p0_rx0_lclk   (rx_lclk[0][0]),
         .p0_rx0_data   (rx_data[0][0]),
         .p0_rx0_valid  (rx_valid[0][0]),
@@ -161,15 +176,42 @@ module echinus_a2a_tb;
         .p7_tx1_fclk   (tx_fclk[7][1]),
         .p7_tx1_data   (tx_data[7][1]),
         .p7_tx1_valid  (tx_valid[7][1]),
-        .s_axis_tdata  (s_axis_tdata),
-        .s_axis_tvalid (s_axis_tvalid),
-        .s_axis_tready (s_axis_tready),
-        .s_axis_tlast  (s_axis_tlast),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tvalid (m_axis_tvalid),
-        .m_axis_tready (m_axis_tready),
-        .m_axis_tlast  (m_axis_tlast)
+        .s_axis_tdata  (pin_s_axis_tdata),
+        .s_axis_tvalid (pin_s_axis_tvalid),
+        .s_axis_tready (pin_s_axis_tready),
+        .s_axis_tlast  (pin_s_axis_tlast),
+        .m_axis_tdata  (pin_m_axis_tdata),
+        .m_axis_tvalid (pin_m_axis_tvalid),
+        .m_axis_tready (pin_m_axis_tready),
+        .m_axis_tlast  (pin_m_axis_tlast)
     );
+
+    // Apply core-side inputs a quarter period after the rising edge
+    // The flops take core_clk through a clock mux, so an input changed on the edge itself
+    // could be taken in either cycle. Outputs are read at the falling edge for the same reason.
+    always @(posedge core_clk) begin
+        #(period_ns / 4.0);
+        pin_rst_n = rst_n;
+        pin_scan_mode = scan_mode;
+        pin_scan_en = scan_en;
+        pin_scan_in = scan_in;
+        pin_s_axis_tdata = s_axis_tdata;
+        pin_s_axis_tvalid = s_axis_tvalid;
+        pin_s_axis_tlast = s_axis_tlast;
+        pin_m_axis_tready = m_axis_tready;
+    end
+
+    // Sample outputs at the falling edge
+    logic         tx_valid_sampled [8][2];
+
+    always @(negedge core_clk) begin
+        scan_out = pin_scan_out;
+        s_axis_tready = pin_s_axis_tready;
+        m_axis_tdata = pin_m_axis_tdata;
+        m_axis_tvalid = pin_m_axis_tvalid;
+        m_axis_tlast = pin_m_axis_tlast;
+        tx_valid_sampled = tx_valid;
+    end
 
     // Peer commands and results, moved by the glue below each peer
     typedef struct {
@@ -493,7 +535,7 @@ module echinus_a2a_tb;
     always @(posedge core_clk) begin
         for (int n = 0; n < 8; n++)
             for (int l = 0; l < 2; l++)
-                if (tx_valid[n][l] === 1'b1)
+                if (tx_valid_sampled[n][l] === 1'b1)
                     tx_lane_words++;
     end
 

@@ -23,6 +23,8 @@ module lane_align (
     logic       both;
     logic       candidate;
     logic [3:0] candidate_seq;
+    logic       next_match;
+    logic [1:0] match_count;
     logic       confirmed;
     logic       waiting0;
     logic       waiting1;
@@ -56,8 +58,11 @@ module lane_align (
     assign lane0_behind = both && align0 && align1 && (seq_ahead != 4'd0) && !seq_ahead[3];
     assign lane1_behind = both && align0 && align1 && seq_ahead[3] && (seq_ahead != 4'd8);
 
-    // A payload word can look like an ALIGN word, so a match counts only when the next pair matches with the next seq
-    assign confirmed = candidate && heads_match && (head0[23:20] == candidate_seq + 4'd1);
+    // A payload word can look like an ALIGN word, but lane 0 carries at most three such words in a row,
+    // because a flit header is never one. A match therefore counts only after four pairs in a row
+    // match with consecutive seq values.
+    assign next_match = candidate && heads_match && (head0[23:20] == candidate_seq + 4'd1);
+    assign confirmed = next_match && (match_count == 2'd3);
 
     // A lane that has waited four cycles for an ALIGN word on the other lane holds a stale word
     // (a payload word that looks like an ALIGN word), and is popped before its FIFO overflows
@@ -94,14 +99,19 @@ module lane_align (
             candidate     <= 1'b0;
             wait_count    <= '0;
             candidate_seq <= '0;
+            match_count   <= '0;
             word_ready    <= 1'b0;
         end else begin
-            if (candidate && both) begin
+            if (candidate && both && next_match && !confirmed) begin
+                candidate_seq <= head0[23:20];
+                match_count   <= match_count + 2'd1;
+            end else if (candidate && both) begin
                 aligned_state <= confirmed;
                 candidate     <= 1'b0;
             end else if (!aligned_state && !candidate && heads_match) begin
                 candidate     <= 1'b1;
                 candidate_seq <= head0[23:20];
+                match_count   <= 2'd1;
             end
             if ((waiting0 || waiting1) && !stale) begin
                 wait_count <= wait_count + 3'd1;
