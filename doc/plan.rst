@@ -531,8 +531,8 @@ test enable is ``scan_en``.
 Floorplan
 ---------
 
-Partition: a 1:2 rectangle at 58 % starting utilization, about 104 um by
-52 um from the first synthesis. The north edge holds, from west to east, the
+Partition: a 1:2 rectangle at 58 % starting utilization, 129.3 um by
+65.7 um from the first synthesis (33,587 cells, 4,861 um2). The north edge holds, from west to east, the
 pins of RX0, RX1, TX0 and TX1, 34 pins a lane on M5 with the lane clock in
 the middle of its group. The receive path runs down the west half and the
 transmit path up the east half. Capture flops and FIFO write sides sit in a
@@ -540,8 +540,9 @@ region under their pins, launch flops likewise under theirs. The south edge
 holds ``ing_*`` under the west half, ``egr_*`` under the east half, and
 ``core_clk`` at the centre. Signals and power use M1 to M6.
 
-Top: about 900 um by 150 um. The eight partitions stand in a row against the
-north edge with channels of at most 12 um. Each PHY port of the top is
+Top: 1109 um by 168.5 um, set by the row of eight partitions and by the
+84 um weight banks below them. The eight partitions stand in a row against
+the north edge with channels of at most 12 um. Each PHY port of the top is
 placed directly above its partition pin. Below each partition sit its
 ``port_ingress``, ``port_egress`` and reorder bank. The centre, under
 partitions 3 and 4, holds the array with the weight banks two on each side,

@@ -43,6 +43,11 @@ index = view.show_layout(layout, False)
 view.max_hier()
 view.add_missing_layers()
 view.zoom_fit()
+
+# Show the cell and macro outlines and the pins, so that the placement reads clearly
+for node in view.each_layer():
+    name = node.source.upper()
+    node.visible = ("OUTLINE" in name) or ("PIN" in name) or name.startswith("M4") or name.startswith("M5")
 box = layout.top_cell().dbbox()
 height = max(200, int(width * box.height() / max(box.width(), 1e-3)))
 view.save_image(out, width, height)

@@ -1,0 +1,96 @@
+Echinus-A2A runs
+================
+
+Each row is one run of the flow or of sign-off that decided something. The
+figures are from the run's own reports. Placement figures use the slow
+corner (SS) in ``func`` with placement parasitics and ideal clocks; slack is
+in ps and area in um2 of standard cells. A dash means the stage was not
+reached. The records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - worst hold
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - port-place-1
+     - 168824e
+     - a2a_port
+     - detailed placement
+     - -1638
+     - -75532
+     - 32.6
+     - 0.194 (global placement)
+     - \-
+     - 33,587 (synthesis)
+     - 5,286 (65 %)
+     - port-place-1
+   * - top-synth-1
+     - 7e2a5b8
+     - echinus_a2a
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 157,771
+     - 71,993
+     - top-synth-1
+   * - port-place-2
+     - 4f92085 flow, RTL of 21:34
+     - a2a_port
+     - detailed placement
+     - -122.7
+     - -15407
+     - 29.1
+     - \-
+     - \-
+     - 33,342
+     - \-
+     - port-place-2
+   * - port-place-3
+     - 4592a2a
+     - a2a_port
+     - detailed placement
+     - 0.0 (worst +18.2)
+     - 0
+     - 24.5
+     - \-
+     - \-
+     - 34,134
+     - \-
+     - port-place-2
+   * - top-place-1
+     - 4f92085 flow, RTL of 22:00
+     - echinus_a2a
+     - detailed placement
+     - -1904
+     - -3126830
+     - -1495
+     - \-
+     - \-
+     - 163,440
+     - \-
+     - top-place-1
+   * - top-place-2
+     - 4f92085 flow, RTL of 22:00
+     - echinus_a2a
+     - detailed placement
+     - -1834 (register to register -747)
+     - -2.79e6
+     - \-
+     - \-
+     - \-
+     - 163,155
+     - 20.7 % of the free core
+     - top-place-1
