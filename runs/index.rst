@@ -70,6 +70,18 @@ reached. The records beside this table give the cause and the fix.
      - 34,134
      - \-
      - port-place-2
+   * - port-place-ci
+     - 960d2ee
+     - a2a_port
+     - detailed placement (CI)
+     - 0.0
+     - 0
+     - 24.6
+     - \-
+     - \-
+     - 34,025
+     - \-
+     - port-place-2
    * - top-place-1
      - 4f92085 flow, RTL of 22:00
      - echinus_a2a
@@ -94,3 +106,25 @@ reached. The records beside this table give the cause and the fix.
      - 163,155
      - 20.7 % of the free core
      - top-place-1
+
+Mutant survivors
+----------------
+
+The CI run on commit 960d2ee caught 28 of 30 mutants of the partition and
+18 of 20 in its control logic. The survivors, which no test reaches yet:
+
+* ``clock_gate`` of an RX buffer word kept closed during reset: the word has
+  no reset and is read only after it is written.
+* ``tx_credit``: ``win_peer_*`` follow headers while ``win_live`` is low;
+  the interface document does not say what they show while a port is held.
+* ``lane_align``: a candidate that fails its next pair is taken as aligned;
+  the bench's payload that looks like ALIGN words does not reach this case.
+* ``tx_framer``: the clear of the sent ALIGN count at the end of training,
+  which the realign at the next entry repeats.
+
+A run of the top's mutants on the RTL and benches of about 23:00, between
+commits da84637 and 960d2ee, caught 20 of 30 (bar 26) and 14 of 20 in control logic. Its
+survivors lie in the FP32 adder's guard bit, the reduction pipeline's valid
+after a flush, the row's slot-full flags, the decoder's queue-space count,
+the egress queues' space pulses and the sequencer's watchdog saturation.
+The top's mutants are not in CI until the top bench catches them.

@@ -27,15 +27,15 @@ of each.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| placed WNS at SS, `func` (partition) | at least -44 ps | 0 ps, worst slack +18.2 ps (port-place-3, ideal clocks) | met at placement |
+| placed WNS at SS, `func` (partition) | at least -44 ps | 0 ps, TNS 0, hold +24.6 ps (port-place-ci on 960d2ee, ideal clocks) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -1834 ps (top-place-2; -747 ps register to register before da84637) | open |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
-| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,134 placed (port-place-3) | within the limit |
+| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,025 placed (port-place-ci) | within the limit |
 | cells, top's own logic | about 18,000 (limit 36,000) | 157,771 at first synthesis (top-synth-1) | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 427,000 at `ARRAY_WIDTH` = 16; width set to 8 | open |
-| mutants, partition | 26 of 30, control 14 of 20 | 26 of 30, control 18 of 20 | met |
+| mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 18 of 20 (survivors: runs/index.rst) | met |
 | mutants, top | 26 of 30, control 14 of 20 | 20 of 30, control 14 of 20 | open |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles in the RTL; no measuring script yet | open |
 | clock trees, skew, insertion, lane table, IR drop, SLVT share | see the specification | not built yet | open |
