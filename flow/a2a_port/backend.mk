@@ -14,19 +14,27 @@ $(port_results)/4_cts.odb: $(port_results)/3_place.odb $(port_cts_scripts)
 		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/shift_hold.tcl
 
 # Timing ECO on the routed database, for a mode's last misses with extracted parasitics
-# (1) constraints, (2) 1 to repair setup as well as hold
+# (1) constraints, (2) 1 to buffer bare ports and repair slew and setup as well as hold, (3) 1 to route
 port_eco = FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(CURDIR) CORNERS="WC BC" \
-	ECO_DB=$(port_results)/5_route.odb ECO_OUT=$(port_results)/5_route.odb ECO_SDC=$(1) ECO_SETUP=$(2) \
-	ECO_WORK=$(FLOW_BUILD)/a2a_port/eco DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+	ECO_DB=$(port_results)/5_route.odb ECO_OUT=$(port_results)/5_route.odb ECO_SDC=$(1) ECO_SETUP=$(2) ECO_ROUTE=$(3) \
+	ECO_HOLD_MARGIN=2 ECO_WORK=$(FLOW_BUILD)/a2a_port/eco DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
 	FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L' \
 	openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/eco_timing.tcl
 
-# Global and detailed routing with fill cells, then the ECO rounds in the functional and shift modes
-$(port_results)/5_route.odb: $(port_results)/4_cts.odb flow/common/eco_timing.tcl
+# Global and detailed routing with fill cells, then single V1 cuts in the grid's via stacks
+$(port_results)/5_route.odb: $(port_results)/4_cts.odb $(addprefix flow/common/,pdn_single_v1.tcl edit_db.tcl)
 	$(call orfs,a2a_port) do-route
+	EDIT_DB=$(port_results)/5_route.odb EDIT_TCL=flow/common/pdn_single_v1.tcl \
+		openroad -no_splash -exit flow/common/edit_db.tcl
+
+# ECO rounds of both modes on the routed database, with one routing pass at the end; run by hand
+# before port-final, because its incremental detailed routing does not yet finish
+.PHONY: port-eco
+port-eco: $(port_results)/5_route.odb
 	cp $(port_results)/5_route.odb $(port_results)/5_4_route_before_eco.odb
-	$(call port_eco,flow/a2a_port/flow.sdc,1)
-	$(call port_eco,flow/a2a_port/flow_shift.sdc,0)
+	rm -f $(FLOW_BUILD)/a2a_port/eco/cells_before_eco.txt
+	$(call port_eco,flow/a2a_port/flow.sdc,1,0)
+	$(call port_eco,flow/a2a_port/flow_shift.sdc,0,1)
 
 # Final report, extraction and GDS
 $(port_results)/6_final.gds: $(port_results)/5_route.odb

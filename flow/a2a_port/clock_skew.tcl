@@ -19,7 +19,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set name [regsub -all {[][/.]} [$inst getName] _]
     foreach stage {1 2} {
         set buffer [odb::dbInst_create $block $delay_master ${name}_clock_delay$stage]
-        set delayed [odb::dbNet_create $block ${name}_clock_delay$stage]
+        set delayed [odb::dbNet_create $block ${name}_clock_delayed$stage]
         $delayed setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $delayed
