@@ -15,6 +15,14 @@ orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE) $(2)'
 
+# Stage inputs by content
+# A stamp is rewritten only when the names or content of its files change, so that a new checkout of
+# unchanged sources reuses the stages in build/. A missing input names a stamp that no rule makes.
+STAMPS := build/stamps
+content = $(shell mkdir -p $(STAMPS) && sums=$$(sha1sum $(2)) && sum=$$(echo "$$sums" | sha1sum) && \
+	{ [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$(1); } && \
+	echo $(STAMPS)/$(1) || echo $(STAMPS)/$(1).missing-input)
+
 # Synthesis maps to LVT alone, so that SLVT enters only where timing repair needs it.
 SYNTH_DONT_USE := *_ASAP7_75t_SL
 
@@ -55,10 +63,10 @@ port_results := $(FLOW_BUILD)/a2a_port/results/asap7/a2a_port/base
 port_sources := $(wildcard rtl/common/*.sv rtl/port/*.sv) flow/a2a_port/config.mk flow/a2a_port/flow.sdc sdc/a2a_port.func.sdc
 port_floorplan_scripts := $(wildcard flow/a2a_port/*.tcl) $(addprefix flow/common/,keep_cells.tcl scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
 
-$(port_results)/1_synth.odb: $(port_sources)
+$(port_results)/1_synth.odb: $(call content,port_sources,$(port_sources))
 	$(call orfs,a2a_port,$(SYNTH_DONT_USE)) synth
 
-$(port_results)/2_floorplan.odb: $(port_results)/1_synth.odb $(port_floorplan_scripts)
+$(port_results)/2_floorplan.odb: $(port_results)/1_synth.odb $(call content,port_floorplan_scripts,$(port_floorplan_scripts))
 	$(call orfs,a2a_port) do-floorplan
 
 $(port_results)/3_3_place_gp.odb: $(port_results)/2_floorplan.odb
@@ -98,12 +106,12 @@ top_floorplan_scripts := $(wildcard flow/echinus_a2a/*.tcl) $(addprefix flow/com
 
 # Synthesis needs only the partition's ports, so the placed partition's views serve it, as an
 # order-only prerequisite. The later stages read the views of the partition's clock tree.
-$(top_results)/1_synth.odb: $(top_sources) | $(port_views)/a2a_port.lef
+$(top_results)/1_synth.odb: $(call content,top_sources,$(top_sources)) | $(port_views)/a2a_port.lef
 	$(call orfs,echinus_a2a,$(SYNTH_DONT_USE)) PORT_VIEWS=$(port_views) synth
 
 # The floorplan step places the partitions and SRAMs by script, so the stock macro placer is skipped.
 # The database holds the partition's abstract, so it is read again from the netlist before the floorplan.
-$(top_results)/2_floorplan.odb: $(top_results)/1_synth.odb $(top_floorplan_scripts) $(port_views_cts)/a2a_port.lef
+$(top_results)/2_floorplan.odb: $(top_results)/1_synth.odb $(call content,top_floorplan_scripts,$(top_floorplan_scripts)) $(port_views_cts)/a2a_port.lef
 	$(call orfs,echinus_a2a) do-1_synth do-2_1_floorplan
 	cp $(top_results)/2_1_floorplan.odb $(top_results)/2_2_floorplan_macro.odb
 	$(call orfs,echinus_a2a) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -144,3 +152,4 @@ top-timing: $(top_results)/3_place.odb
 include flow/a2a_port/backend.mk
 include flow/echinus_a2a/backend.mk
 include flow/common/checks.mk
+include flow/common/signoff_scripts.mk

@@ -11,6 +11,9 @@ import os
 import subprocess
 import sys
 import tempfile
+from pathlib import Path
+
+import flat_timing
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
@@ -20,7 +23,7 @@ TX_SPREAD_MAX = 40.0
 INSERTION_MAX = {"partition": 105.0, "top": 120.0}
 TX_LAG = {"SS": (111.0, 268.0), "FF": (58.0, 281.0)}
 
-SESSION = r"""
+PARTITION_LOAD = r"""
 set platform {%(platform)s}
 set stem {%(stem)s}
 foreach flavour {L SL} {
@@ -37,6 +40,9 @@ read_spef {%(spef)s}
 set ::clock_tree_built 1
 read_sdc {%(sdc)s}
 set_propagated_clock [all_clocks]
+"""
+
+LANES = r"""
 sta::worst_slack_cmd max
 
 # Latest arrival at a pin, in ps, of paths whose tag matches a pattern
@@ -100,6 +106,8 @@ foreach clock_port [get_ports *tx*_fclk] {
 puts "LANE end"
 """
 
+SESSION = PARTITION_LOAD + LANES
+
 
 def number(text):
     value = float(text)
@@ -140,6 +148,16 @@ def run_corner(args, corner):
         output = [line for line in (result.stdout + result.stderr).splitlines() if "STA-1212" not in line]
         tail = "\n".join(output[-10:])
         raise RuntimeError(f"the {corner} session failed (exit {result.returncode}):\n{tail}")
+    return lines[:-1]
+
+
+def run_top_corner(args, corner):
+    inputs = flat_timing.Inputs(args)
+    inputs.check(["func"])
+    print(f"lane table: timing {corner} flat from {inputs.top_netlist}", flush=True)
+    script = flat_timing.session_script(inputs, "func", corner, LANES)
+    log = Path(f"{args.log}.{corner}.log" if args.log else os.devnull)
+    lines, _ = flat_timing.run_session(script, log, "LANE", args.threads, args.timeout)
     return lines[:-1]
 
 
@@ -219,30 +237,51 @@ def format_table(table):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--odb", required=True, help="routed database")
+    parser.add_argument("--odb", help="routed database (partition level)")
     parser.add_argument("--sdc", default="sdc/a2a_port.func.sdc", help="functional constraints")
-    parser.add_argument("--spef-ss", required=True, help="parasitics for the slow corner")
-    parser.add_argument("--spef-ff", required=True, help="parasitics for the fast corner")
+    parser.add_argument("--spef-ss", help="parasitics for the slow corner (partition level)")
+    parser.add_argument("--spef-ff", help="parasitics for the fast corner (partition level)")
     parser.add_argument("--extra-lib", action="append", default=[], help="Liberty of a macro, at the corner's name")
     parser.add_argument("--level", choices=sorted(INSERTION_MAX), default="partition")
     parser.add_argument("--out", help="file for the table")
     parser.add_argument("--log", help="stem for each session's log")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    flat = parser.add_argument_group("top level", "the flat design of the top and its partitions, read at --level top")
+    flat_timing.add_input_arguments(flat, required=False)
     args = parser.parse_args()
+    warnings = []
+    if args.level == "top":
+        if not (args.top_netlist or args.top_odb):
+            parser.error("--level top needs --top-netlist or --top-odb")
+        run = run_top_corner
+        try:
+            if args.top_odb:
+                out = Path(args.out or "lane_table").resolve().parent
+                warnings = flat_timing.estimate_top(args, out)
+        except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
+            print(f"lane table: FAIL, {error}")
+            return 1
+        warnings += flat_timing.Inputs(args).warnings()
+        for text in warnings:
+            print(f"lane table: WARNING {text}", flush=True)
+    else:
+        if not (args.odb and args.spef_ss and args.spef_ff):
+            parser.error("--level partition needs --odb, --spef-ss and --spef-ff")
+        run = run_corner
 
     table = {}
     try:
         for corner in ("SS", "FF"):
-            table[corner] = parse_corner(run_corner(args, corner), corner)
+            table[corner] = parse_corner(run(args, corner), corner)
             print(f"lane table: {corner} read, {len(table[corner])} lanes", flush=True)
         if sorted(table["SS"]) != sorted(table["FF"]):
             raise RuntimeError("the corners found different lanes")
-    except (RuntimeError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
+    except (RuntimeError, OSError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"lane table: FAIL, {error}")
         return 1
 
-    text = format_table(table)
+    text = "".join(f"WARNING: {line}\n" for line in warnings) + format_table(table)
     print(text)
     if args.out:
         with open(args.out, "w") as handle:

@@ -5,7 +5,7 @@
 top_cts_scripts := $(addprefix flow/echinus_a2a/,pre_cts.tcl post_cts.tcl) flow/common/cts_repair.tcl
 
 # Clock tree, with the SRAM clock pins hung on the register tree and the timing repair in the post-tree hook
-$(top_results)/4_cts.odb: $(top_results)/3_place.odb $(top_cts_scripts)
+$(top_results)/4_cts.odb: $(top_results)/3_place.odb $(call content,top_cts_scripts,$(top_cts_scripts))
 	$(call orfs,echinus_a2a) do-cts
 
 # Global and detailed routing
