@@ -1,5 +1,7 @@
 # echinus_a2a scan shift mode
 
+source /opt/signoff/sdc.tcl
+
 # Scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
@@ -36,10 +38,11 @@ set_load 4 [all_outputs]
 # Tester ports
 set tester_inputs [get_ports {rst_n scan_en scan_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready p*_rx*_data[*] p*_rx*_valid}]
 set tester_outputs [get_ports {scan_out[*] s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_input_delay -clock scan_clk -max 2000 $tester_inputs
-set_input_delay -clock scan_clk -min 0 $tester_inputs
-set_output_delay -clock scan_clk -max 2000 $tester_outputs
-set_output_delay -clock scan_clk -min 0 $tester_outputs
+set tester_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$tester_outside -max 2000 $tester_inputs
+set_input_delay {*}$tester_outside -min 0 $tester_inputs
+set_output_delay {*}$tester_outside -max 2000 $tester_outputs
+set_output_delay {*}$tester_outside -min 0 $tester_outputs
 
 # TX lanes
 foreach port [get_ports {p*_tx*_fclk}] {

@@ -54,6 +54,8 @@ export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.15
+# Lane nets stay bare wires from pin to partition pin, so port buffering skips them
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_SCRIPTS)/lane_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Repeat the static test nets before the resizer, which leaves them alone
 export PRE_RESIZE_TCL = $(LEVEL_SCRIPTS)/static_buffers.tcl

@@ -24,3 +24,12 @@ set_input_delay {*}$scan_enable_outside -min 0 [get_ports scan_en]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_false_path -to [get_ports {p*_tx*_data[*] p*_tx*_valid}]
 }
+
+# Shift paths, once the tree is built
+# Shift runs on scan_clk at 10 ns, and sign-off's shift mode times it there. The free scan enable
+# is kept here for the hold repair of these paths only, so their setup against the core clock
+# period is dropped, where it would block hold buffers on paths that have 9 ns to spare.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_false_path -setup -to [get_pins -hierarchical */SI]
+    set_false_path -setup -to [get_pins {u_port*/scan_in[*]}]
+}
