@@ -153,3 +153,14 @@ include flow/a2a_port/backend.mk
 include flow/echinus_a2a/backend.mk
 include flow/common/checks.mk
 include flow/common/signoff_scripts.mk
+
+# Full sign-off from a clean checkout: both levels to GDS and views, then signoff and the project's scripts
+# The top reads the partition's report, so the partition is signed off first. Its [[macro]] entry names
+# the views folder that synthesis and CI's early run read, so the routed views replace the placed ones there.
+.PHONY: signoff
+signoff: port-views-final top-final
+	signoff run signoff/a2a_port.toml -j $(FLOW_THREADS) --out build/signoff/a2a_port
+	cp $(port_views_final)/a2a_port.lef $(port_views_final)/a2a_port_WC.lib $(port_views_final)/a2a_port_TC.lib $(port_views_final)/a2a_port_BC.lib $(port_views)/
+	signoff run signoff/echinus_a2a.toml -j $(FLOW_THREADS) --out build/signoff/echinus_a2a
+	$(MAKE) port-scan-shift top-scan-shift SCAN_STAGE=6_final
+	$(MAKE) four-state reduction-latency port-lane-table flat-timing top-lane-table slvt-share

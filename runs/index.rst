@@ -190,6 +190,42 @@ reached. The records beside this table give the cause and the fix.
      - 34,038
      - \-
      - \-
+   * - top-cts-1
+     - fb1ebe6 (top-place-7's database)
+     - echinus_a2a
+     - clock tree and repair, WC (estimate)
+     - -509.2
+     - -43692.1
+     - -135.2
+     - \-
+     - \-
+     - 130,216
+     - \-
+     - top-cts-1
+   * - top-grt-probe-1
+     - fb1ebe6 (top-cts-1's database)
+     - echinus_a2a
+     - global route, 5 iterations
+     - \-
+     - \-
+     - \-
+     - 115,279
+     - \-
+     - 130,216
+     - \-
+     - top-cts-1
+   * - top-grt-probe-2
+     - d2467d7 (lane_nets.tcl on top-cts-1's database)
+     - echinus_a2a
+     - global route, 5 iterations
+     - \-
+     - \-
+     - \-
+     - 1,331
+     - \-
+     - 129,144
+     - \-
+     - top-cts-1
 
 Mutant survivors
 ----------------

@@ -13,7 +13,7 @@ $(top_results)/5_route.odb: $(top_results)/4_cts.odb
 	$(call orfs,echinus_a2a) do-route
 
 # Final report, extraction and GDS with the partitions' layouts merged in
-$(top_results)/6_final.gds: $(top_results)/5_route.odb
+$(top_results)/6_final.gds: $(top_results)/5_route.odb $(port_results)/6_final.gds
 	$(call orfs,echinus_a2a) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 top-cts: $(top_results)/4_cts.odb
