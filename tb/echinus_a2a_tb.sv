@@ -14,7 +14,6 @@ module echinus_a2a_tb;
     localparam int REDUCE_GROUPS = 5;
     localparam int ROUND_GROUPS = 32;
     localparam int LATE_WORD_GAP = 12;
-    localparam longint WATCHDOG_CYCLES = 24000;
     localparam int LATE_PORT_GAP = 1000;
 
     typedef struct {
@@ -381,10 +380,11 @@ module echinus_a2a_tb;
 
     // Count core cycles and stop a run that hangs
     string phase = "start";
+    longint watchdog_cycles = 24000;
 
     always @(posedge core_clk) begin
         cycle++;
-        if (cycle > WATCHDOG_CYCLES) begin
+        if (cycle > watchdog_cycles) begin
             $display("watchdog expired in phase '%s'", phase);
 
             // Show what is still awaited
@@ -844,6 +844,27 @@ module echinus_a2a_tb;
                 fail($sformatf("response %0d for address %03h", a, value));
         end
 
+        // Hold m_axis over three reads, so that responses wait in the output and skid registers.
+        // None of them is a SUM packet, so SUMS must stay 0.
+        phase = "reads behind a held m_axis";
+        m_ready_mode = 1;
+        for (int a = 0; a < 3; a++)
+            push_beat(config_beat(a, 1'b0, 32'd0), 1'b1);
+        wait_ingress();
+        wait_cycles(20);
+        m_ready_mode = 0;
+        for (int a = 0; a < 3; a++) begin
+            logic [43:0] response;
+            while (responses.size() == 0)
+                @(posedge core_clk);
+            response = responses.pop_front();
+            if (response[43:32] != 12'(a))
+                fail($sformatf("held response %0d for address %03h", a, response[43:32]));
+            if (a == 0 && response[31:0] != 32'hEC4A_2A01)
+                fail($sformatf("held ID response reads %08h", response[31:0]));
+        end
+        check_read('h00B, 32'd0, "SUMS after responses held on m_axis");
+
         phase = "port registers";
         for (int n = 0; n < 8; n++) begin
             check_read(port_reg(n, 0), 32'd0, $sformatf("PCTRL %0d", n));
@@ -992,6 +1013,16 @@ module echinus_a2a_tb;
         command.number = group;
         command.gap = gap;
         psum_commands[port].push_back(command);
+    endtask
+
+    // Stream word 7 of groups 2 and up, and wait until port 2 has sent two of them
+    task automatic stream_last_words();
+        longint sent_before;
+        for (int g = 2; g < ROUND_GROUPS; g++)
+            send_round_word(g % 8, g, 0, 7, 0);
+        sent_before = peer_psum_flits_sent[2];
+        while (peer_psum_flits_sent[2] < sent_before + 2)
+            @(posedge core_clk);
     endtask
 
     // Send a contribution with word 7 last, after a gap, so that a group drained without
@@ -1315,6 +1346,33 @@ module echinus_a2a_tb;
         // Each word of the groups left part-filled must start again from +0
         phase = "sums on part-filled groups";
         reduce_rounding(1, 4);
+
+        // Pulse rst_n for one cycle while one-word PSUM flits stream into the reduction pipeline.
+        // Each completes word 7 of its group, so a word that outlived the reset in the pipeline
+        // would mark that word complete, and the sums that follow would show it.
+        phase = "one-cycle rst_n";
+        set_contrib(1);
+        wait_ingress();
+        wait_cycles(8);
+        stream_last_words();
+        allow_link_errors(1'b1);
+        ignore_sums = 1'b1;
+        ignore_peer_traffic = 1'b1;
+        @(negedge core_clk);
+        reset_request = 1'b1;
+        @(negedge core_clk);
+        reset_request = 1'b0;
+        clear_host_state();
+        owner_map = 16'h8888;
+        contrib = 1;
+        wait_cycles(80);
+        ignore_sums = 1'b0;
+        settle_flush();
+        ignore_peer_traffic = 1'b0;
+        allow_link_errors(1'b0);
+        check_read('h002, 32'd1, "CONTRIB after a one-cycle rst_n");
+        phase = "sums after a one-cycle rst_n";
+        reduce_rounding(0, ROUND_GROUPS - 1);
     endtask
 
     // Lane reset through the port registers in mid-traffic
@@ -1345,6 +1403,29 @@ module echinus_a2a_tb;
         check_read(port_reg(4, 3), 32'd0, "RETRAINS 4 after the lane reset of 5");
         wait_traffic("traffic after the lane reset");
         check_read('h00A, 32'd6, "RESULTS after the lane reset");
+
+        // Reset every other lane alone, with DATA for its port offered in the first cycle after
+        phase = "every lane reset";
+        for (int n = 0; n < 8; n++) begin
+            for (int l = 0; l < 2; l++) begin
+                if (n != 5 || l != 0) begin
+                    $display("lane reset of port %0d lane %0d at cycle %0d", n, l, cycle);
+                    cfg_write(port_reg(n, 0), 32'(1 << l));
+                    wait_ingress();
+                    wait_cycles(40);
+                    cfg_write(port_reg(n, 0), 32'h0);
+                    send_data(n);
+                    cfg_read(port_reg(n, 1), value);
+                    if (value[1:0] == 2'd2)
+                        fail($sformatf("port %0d link up in the cycle after its lane %0d reset ended", n, l));
+                    wait_links();
+                    check_read(port_reg(n, 3), n == 5 ? 32'd2 : 32'd1 + 32'(l),
+                               $sformatf("RETRAINS %0d after the reset of lane %0d", n, l));
+                    check_read(port_reg(n, 2), 32'd0, $sformatf("CRC_ERRORS %0d after the reset of lane %0d", n, l));
+                end
+            end
+        end
+        wait_traffic("DATA after every lane reset");
     endtask
 
     // Window flush in mid-traffic
@@ -1361,14 +1442,7 @@ module echinus_a2a_tb;
         // Write FLUSH while the peers stream one-word PSUM flits into the reduction pipeline.
         // Each completes word 7 of its group, so a word left in flight would mark that word
         // complete after the flush.
-        for (int g = 2; g < ROUND_GROUPS; g++)
-            send_round_word(g % 8, g, 0, 7, 0);
-        begin
-            longint sent_before;
-            sent_before = peer_psum_flits_sent[2];
-            while (peer_psum_flits_sent[2] < sent_before + 2)
-                @(posedge core_clk);
-        end
+        stream_last_words();
         cfg_write('h004, 32'd1);
         push_beat(config_beat('h003, 1'b0, 32'd0), 1'b1);
         wait_ingress();
@@ -1587,6 +1661,22 @@ module echinus_a2a_tb;
             peer_corrupt[n] = 0;
         end
         $display("test %s, core clock period %0.3f ns", test_name, period_ns);
+
+        // Set the watchdog to about twice each run's length, so that a hung run ends early
+        case (test_name)
+            "config": watchdog_cycles = 4000;
+            "sweep": watchdog_cycles = 20000;
+            "reduce": watchdog_cycles = 8000;
+            "backpressure": watchdog_cycles = 15000;
+            "wrap": watchdog_cycles = 24000;
+            "reset": watchdog_cycles = 12000;
+            "lanereset": watchdog_cycles = 12000;
+            "flush": watchdog_cycles = 9000;
+            "discard": watchdog_cycles = 4000;
+            "linkerror": watchdog_cycles = 8000;
+            "workload": watchdog_cycles = 12000;
+            default: watchdog_cycles = 24000;
+        endcase
         fork
             forever begin
                 #(period_ns / 2.0);

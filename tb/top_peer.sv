@@ -619,11 +619,17 @@ module top_peer #(
         end
     endtask
 
-    // Generate the lane clocks: 100 ppm fast, with a phase of their own
+    // Generate the lane clocks: 100 ppm fast, with a phase of their own.
+    // Every lane clock steps on one grid of eighth periods, lane 0 of port n at n eighths and lane 1
+    // three eighths later. All sixteen lane clocks then share eight time steps a period, which keeps
+    // the simulation fast, and each port still sees its own phases against core_clk.
     initial begin
         real value;
+        real step;
         if ($value$plusargs("period_ns=%f", value))
             period_ns = value;
+        // Round the step to whole femtoseconds, or the clocks drift off the shared grid
+        step = real'(longint'(period_ns * 0.9999 / 8.0 * 1.0e6)) / 1.0e6;
         rx0_lclk = 1'b0;
         rx1_lclk = 1'b0;
         rx0_data = '0;
@@ -634,21 +640,21 @@ module top_peer #(
             slot_present[s] = '0;
             group_present[s] = '0;
         end
-        #(0.05 + 0.097 * PORT);
+        #(0.05 + step * PORT);
         fork
             forever begin
                 rx0_lclk = 1'b1;
-                #(period_ns * 0.9999 / 2.0);
+                #(step * 4.0);
                 rx0_lclk = 1'b0;
-                #(period_ns * 0.9999 / 2.0);
+                #(step * 4.0);
             end
             begin
-                #(period_ns * 0.31);
+                #(step * 3.0);
                 forever begin
                     rx1_lclk = 1'b1;
-                    #(period_ns * 0.9999 / 2.0);
+                    #(step * 4.0);
                     rx1_lclk = 1'b0;
-                    #(period_ns * 0.9999 / 2.0);
+                    #(step * 4.0);
                 end
             end
         join
