@@ -190,6 +190,18 @@ reached. The records beside this table give the cause and the fix.
      - 34,038
      - \-
      - \-
+   * - port-signoff-1
+     - 5dba507
+     - a2a_port
+     - detailed route, GDS, full sign-off (FF hold, SS setup)
+     - +5.4
+     - 0
+     - -9.0
+     - 0
+     - pass (36 of 98 windows)
+     - 37,240
+     - 5,717
+     - port-route-1
    * - top-cts-1
      - fb1ebe6 (top-place-7's database)
      - echinus_a2a
@@ -222,6 +234,18 @@ reached. The records beside this table give the cause and the fix.
      - \-
      - \-
      - 1,331
+     - \-
+     - 129,144
+     - \-
+     - top-cts-1
+   * - top-route-1
+     - d2467d7 (lane_nets.tcl on top-cts-1's database)
+     - echinus_a2a
+     - global route, 15 iterations; stopped in the incremental route
+     - \-
+     - \-
+     - \-
+     - 663
      - \-
      - 129,144
      - \-

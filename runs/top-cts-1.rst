@@ -122,7 +122,17 @@ database it removed the 1,072 buffers, and the same probe read::
 The rest lies around the die's centre (x = 450 to 650 um), on the
 streaming inputs, the accumulator and the weight banks' read data.
 
-Not done in this record: detailed routing of the top (a route of this
-database with the lane buffers removed was started in a build folder and
-had not finished), any sign-off run on the routed top, and any tree with a
-placed trunk.
+The flow's own global route of that database (15 congestion iterations,
+``-allow_congestion``, no timing repair) took 59 minutes and ended with 663
+of overflow, 555 of it on M6::
+
+    M2             3489700        914297           26.20%             1 /  0 / 52
+    M4             3034727        625453           20.61%             2 /  0 / 56
+    M6             1999663        410220           20.51%             4 /  0 / 555
+    Total         17446619       2787217           15.98%             7 /  0 / 663
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 12%
+
+The flow's incremental route after it then stopped with GRT-0116, because
+it does not take ``-allow_congestion``. The top has therefore no detailed
+route, GDS or sign-off run yet. The next route lowers the layer adjustment,
+as the router suggests, and spreads the centre's cells.

@@ -110,30 +110,47 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # Lane data into core_clk through the lane FIFOs
+# The top bit of a four-bit Gray count equals the top bit of its binary count, so synthesis keeps one
+# register (write_pointer[3], read_pointer[3]) for both. Each sync_cell takes the synchronous clear
+# of its own domain, the lane's acknowledge register on core_clk for the write pointer and the lane
+# domain's reset from reset_sync for the read pointer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane_fifo*.u_lane_fifo/write_gray*", "g_lane_fifo*.u_lane_fifo/read_gray*"]
+from = ["g_lane_fifo*.u_lane_fifo.write_gray*", "g_lane_fifo*.u_lane_fifo.write_pointer[3]"]
+to = ["g_lane_fifo*.u_lane_fifo.u_write_sync.stage1*"]
+gated_by = ["g_lane_reset*.u_lane_reset.acknowledged"]
 modes = ["func"]
-reason = "FIFO pointers cross in Gray code through a two-flop sync_cell"
+reason = "the lane FIFO's Gray write pointer enters core_clk through the two-flop sync_cell u_write_sync, which the lane's acknowledge register clears while the lane is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane_fifo*.u_lane_fifo.read_gray*", "g_lane_fifo*.u_lane_fifo.read_pointer[3]"]
+to = ["g_lane_fifo*.u_lane_fifo.u_read_sync.stage1*"]
+gated_by = ["g_lane_reset*.u_lane_reset.u_lane_reset_sync.rst_n"]
+modes = ["func"]
+reason = "the lane FIFO's Gray read pointer enters the lane clock through the two-flop sync_cell u_read_sync, which the lane domain's own reset from reset_sync clears"
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane_fifo*.u_lane_fifo/entry*"]
+from = ["g_lane_fifo*.u_lane_fifo.entry*"]
 modes = ["func"]
 reason = "a FIFO word is read only after its Gray write pointer has passed the synchronizer"
 
 # Lane resets and their acknowledges
 [[crossing]]
 scheme = "reset"
-from = ["g_lane_reset*.u_lane_reset/request_n*"]
+from = ["g_lane_reset*.u_lane_reset.request_n*"]
 modes = ["func"]
 reason = "each lane domain's reset is released on its own clock by reset_sync"
 
+# Synthesis names the last stage of reset_sync after its output, rst_n.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane_reset*.u_lane_reset/u_lane_reset_sync/stage2*"]
+from = ["g_lane_reset*.u_lane_reset.u_lane_reset_sync.rst_n"]
+to = ["g_lane_reset*.u_lane_reset.u_state_sync.stage1"]
+gated_by = ["core_rst_n"]
 modes = ["func"]
-reason = "the lane domain's reset state returns to core_clk through a two-flop sync_cell"
+reason = "the lane domain's reset state returns to core_clk through the two-flop sync_cell u_state_sync, which the port's registered core reset clears"
 
 # Scan adds chains, the scan enable of every flop and the lockup latches
 [[inserted]]
@@ -141,6 +158,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
+
+# PCTRL defines only bits 4 and 1:0 of a register write
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "port_regs reads only the lane reset bits (1:0) and the retrain bit (4) of a PCTRL write, and the interface leaves the other bits undefined"
 
 [[allow]]
 what = "latch"

@@ -16,15 +16,18 @@ north edge, the top's logic below them with the reorder banks under their
 partitions, and the weight and reduction banks at the centre.
 
 Nothing is signed off. The RTL of both levels is complete and passes both
-testbenches. Both levels meet the placement timing target at the slow
-corner. The partition has its clock tree and is being routed; the top has
-no clock tree yet, and its cell count is far over its ceiling.
+testbenches. The partition is routed to GDS with its hand-off views; its
+sign-off still fails on a few classes (signoff/pending). The top has its
+first clock tree, which misses the insertion and skew targets, and is not
+routed yet. Its cell count is far over its ceiling.
 
 ## Targets and results
 
 The figures come from the runs named; runs/index.rst gives the commit of
-each. The bench, mutant, coverage and script figures come from runs on the
-benches and RTL of commit f268af2 and its parent. Placement figures use ideal clocks and placement parasitics; figures
+each. The RTL is that of commit f268af2. The bench and top mutant figures
+come from the bench of commit 9345057, the coverage figures from the benches
+of f268af2, and the script figures from the routed partition and the top's
+first clock tree. Placement figures use ideal clocks and placement parasitics; figures
 that rest on the partition's clock-tree views or the SRAMs' typical views
 are estimates.
 
@@ -32,7 +35,7 @@ are estimates.
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -5.5 ps, TNS -24.9 ps, hold +24.2 ps (top-place-7 with setup repair, estimate) | met at placement |
-| partition after its clock tree | setup and hold at SS and FF | -0.2 ps setup at SS, -1.5 ps hold at FF, estimated parasitics (partition clock tree run of this session) | routing open |
+| partition after routing | setup and hold at SS and FF | setup +5.4 ps at SS; hold -4.5 ps at FF in func, -9.0 ps in shift; 80 pins over the slew limit (port-signoff-1) | sign-off fails on electrical, hold open |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
@@ -40,13 +43,15 @@ are estimates.
 | cells, top's own logic | about 18,000 (limit 36,000) | 103,344 at synthesis (top-synth-2), 107,100 placed (top-place-7) | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 380,000 at `ARRAY_WIDTH` = 8 | open |
 | mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 17 of 20 | met |
-| mutants, top | 26 of 30, control 14 of 20 | 20 of 30 in the last complete run; 27 of 30 and 15 of 20 in a screening of that draw with the current bench | open |
+| mutants, top | 26 of 30, control 14 of 20 | 25 of 30, control 15 of 20 (sign-off run on the current RTL and bench) | open |
 | coverage (lines, branches) | 90 % | partition 99.85 %, 98.11 %; top 98.61 %, 95.76 % | met (no exclusions) |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles, forwarded sums exact (scripts/reduction_latency.py) | met |
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
-| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops, top 8 chains, on the placed databases (scripts/scan_shift.py) | placed only |
-| TX lag at the pins | 111 to 268 ps at SS | 186 and 198 ps at SS (partition clock tree, estimate) | routing open |
-| clock trees of the top, skew, insertion, lane table, IR drop, SLVT share | see the specification | not measured yet | open |
+| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on its routed database, top 8 chains on its placed database (scripts/scan_shift.py) | top routing open |
+| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition routed: RX skew 3.3 ps, TX lag 181 ps SS and 103 ps FF; top, all 16 lanes with estimated top parasitics: RX skew at most 3.4 ps, TX lag 168 to 200 ps SS and 97 to 120 ps FF (scripts/lane_table.py) | top routing open |
+| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | 966.8 ps and 232.3 ps at SS on the top's first clock tree with estimated top parasitics (top-cts-1, scripts/flat_timing.py) | open |
+| SLVT share of cells | at most 28 % | partition 0.90 %, top 1.32 %, all 1.03 % (scripts/slvt_share.py on the partition's routed netlist and the top's clock-tree database) | met so far |
+| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.87 %, fed over its pins; top not routed | top open |
 
 ## What is closed and what is open
 
@@ -56,31 +61,54 @@ Closed:
   link rules that the two Rumur models found.
 * The bit-exact Python model and both Rumur models; `make model` passes.
 * The RTL of every unit of both levels at full size, with `ARRAY_WIDTH` = 8.
-* The partition bench (12 runs) and the top bench (11 runs), both passing,
+* The partition bench (12 runs) and the top bench, both passing,
   including the reset with reduction words part filled (review case S6)
   and a partition run that fails without the sent-count restart.
 * The flow through placement at both levels, with placed timing within the
   target at both; the placement gate and the floorplan and scan check; the
   scan shift, four-state and reduction latency scripts, in CI.
+* The partition's clock trees, routing, GDS and hand-off views (LEF,
+  Liberty and SPEF for each corner, netlist, GDS, constraints), with its
+  lane table on extracted parasitics.
+* Flat timing across the hierarchy, the 16-lane table and the SLVT share
+  as scripts with make targets (`flat-timing`, `top-lane-table`,
+  `slvt-share`).
+* Stages are rebuilt when the content of their inputs changes, not their
+  dates (stamps in build/stamps).
 
 Open (signoff/pending lists each with its figure):
 
+* The top's clock tree. The stock tree builder made a tree of 277 ps
+  skew and about 970 ps insertion, and hold repair stopped at -135 ps after
+  18,185 buffers (runs/top-cts-1.rst). A placed trunk is being designed;
+  with repeaters on the lower layers it already takes 441 ps to reach the
+  partition pins, so the 600 ps insertion target needs the upper layers.
+* The top's routing, GDS and sign-off. Its first global route overflowed
+  because the lane ports were buffered below the partition row; the lane
+  nets are now kept bare, which took the overflow from 115,279 to 1,331.
+* The partition's sign-off (port-signoff-1): 25 checks pass; electrical
+  fails (80 pins over the 320 ps slew limit, six scan ports without a
+  port buffer) and hold is open by 4.5 ps in func and 9.0 ps in shift at
+  FF. The ECO that repairs them stops in detailed routing.
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
   queues took it from 157,771 to 103,344 cells, still 2.9 times the
   ceiling. The queues that the reserved-space rule needs hold 41,400 cells.
-* The partition's routing, GDS, final views and full sign-off; the top's
-  clock tree, routing and GDS; flat timing and the lane table on extracted
-  parasitics (scripts/lane_table.py is written but has no routed partition
-  to read); IR drop; the SLVT share.
-* The top's mutant run on the current RTL.
+* The top's mutants: the sign-off run on the current RTL catches 25 of 30
+  (bar 26) and 15 of 20 in control logic.
 * The top's `--early` run on its synthesized netlist finds the lane clock
   inputs without an input delay in shift mode, because the partition's
   view hides its lane clock muxes.
-* Known weaknesses: the top bench takes about 45 s for its 11 runs, over
-  the 40 s aim; the lane FIFOs run with one or two words to spare; four
-  outstanding register reads behind a held `m_axis` stop a `FLUSH`; a
-  `lane_align` mutant (a failed candidate taken as aligned) survives.
-  doc/design_review.rst lists every finding and its state.
+* RTL freeze is not declared. The top's clock tree and routing, its cell
+  count and its mutant bar may still call for RTL changes.
+* Known weaknesses: the top bench's 16 lane clocks sit on a grid of
+  eighth periods with fixed phases between them (only their 100 ppm drift
+  against `core_clk` moves them), so the partition bench carries the wider
+  phase cases; the lane FIFOs run with one or two words to spare;
+  four outstanding register reads behind a held `m_axis` stop a `FLUSH`;
+  a `lane_align` mutant (a failed candidate taken as aligned) survives;
+  flat timing annotates the partition's SPEF and the top's separately, so
+  boundary nets miss part of their wire. doc/design_review.rst lists every
+  finding and its state.
 
 ## Layout of the repository
 
@@ -93,7 +121,7 @@ Open (signoff/pending lists each with its figure):
 | model/ | bit-exact Python model and the two Rumur models |
 | sdc/ | constraints by level and mode |
 | flow/ | flow settings and scripts by level (OpenROAD-flow-scripts with the project's own hooks) |
-| scripts/ | the project's own checks (floorplan and scan targets, scan shift, four-state reset, reduction latency, lane table) and the layout picture |
+| scripts/ | the project's own checks (floorplan and scan targets, scan shift, four-state reset, reduction latency, lane table, flat timing, SLVT share) and the layout picture |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs and a record of each run that decided something |
 
