@@ -548,13 +548,18 @@ region under their pins, launch flops likewise under theirs. The south edge
 holds ``ing_*`` under the west half, ``egr_*`` under the east half, and
 ``core_clk`` at the centre. Signals and power use M1 to M6.
 
-Top: 1109 um by 168.5 um, set by the row of eight partitions and by the
-84 um weight banks below them. The eight partitions stand in a row against
-the north edge with channels of at most 12 um. Each PHY port of the top is
-placed directly above its partition pin. Below each partition sit its
-``port_ingress``, ``port_egress`` and reorder bank. The centre, under
-partitions 3 and 4, holds the array with the weight banks two on each side,
-the sequencer, the reduction unit with its two banks, and the decoder. The
+Top: 1119.8 um by 205.2 um, set by the row of eight partitions and, below
+them, by the 84 um weight banks, a corridor of about 40 um above the banks
+for the traffic along the row, and a 10 um channel under the partitions.
+The eight partitions stand in a row against the north edge with channels of
+at most 12 um. Each PHY port of the top is placed directly above its
+partition pin. Below each partition sit its ``port_ingress``,
+``port_egress`` and reorder bank. The centre, under partitions 3 and 4,
+holds the array in a 120 um gap between the weight banks, two on each side
+on the south edge, with the sequencer, the reduction unit with its two banks
+on the south edge, and the decoder. With the banks under the channel and a
+100 um logic height, the row's traffic had 6 um beside the banks, and the
+global route overflowed there. The
 AXI4-Stream ports and ``core_clk`` are at the centre of the south edge.
 Signals route to M7, and M8 and M9 carry the power mesh.
 

@@ -45,8 +45,10 @@ inner weight bank of the west pair and the array between the pairs. In the
 one from 22:26, 17 of 25 lie at the same x in the channel under the
 partition row (y 80 to 100 um), and most of the rest elsewhere in that
 channel, where the trunk's double-width nets run with the egress buses.
-The stage went on into the repair after global routing, which had not
-ended when this record was written.
+The stage went on into the repair after global routing: repair_design
+inserted 255 buffers, and the incremental global route that follows it
+stopped on congestion (GRT-0116), since only the first route was allowed to
+end congested. The stage ended there, without a 5_1_grt database.
 
 Not reached
 -----------

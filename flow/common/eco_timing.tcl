@@ -187,6 +187,7 @@ if {$route} {
         destroy_wires $stuck
         incr attempt
     }
+    write_db $work/routed_before_fill.odb
     filler_placement $::env(FILL_CELLS)
     source [file join [file dirname [info script]] connect_supplies.tcl]
 }

@@ -43,8 +43,10 @@ export SKIP_REPORT_METRICS = 1
 export PORT_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(PORT_VIEWS)/a2a_port.lef 2>/dev/null)
 export PORT_CHANNEL = 10
 export PORT_PITCH := $(shell echo $(PORT_SIZE) | awk '{printf "%.3f", 0.432 * int(($$1 + $(PORT_CHANNEL)) / 0.432 + 0.999)}')
-# The weight banks (84 um) and the channel under the partitions set the height below the row
-export TOP_LOGIC_HEIGHT = 100
+# The weight banks (84 um) on the south edge, a 40 um corridor above them for the traffic along the
+# row, and the channel under the partitions set the height below the row. With 100 um, the row's
+# traffic had 6 um beside the banks and the global route overflowed there (runs/top-route-2.rst).
+export TOP_LOGIC_HEIGHT = 136
 export DIE_WIDTH := $(shell echo $(PORT_SIZE) $(PORT_PITCH) | awk '{printf "%.3f", 7 * $$3 + $$1 + 2 * 1.08 + 1}')
 export DIE_HEIGHT := $(shell echo $(PORT_SIZE) | awk '{printf "%.3f", 2.16 * int(($$2 + $(TOP_LOGIC_HEIGHT) + 2 * 1.08) / 2.16 + 0.999)}')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)

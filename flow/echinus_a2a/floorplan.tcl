@@ -71,13 +71,14 @@ foreach inst [instances_of fakeregfile_128x64] {
 
 # Weight banks two on each side of the array. The inner bank of each pair faces the array, and the
 # outer one faces the open area beyond it, so that no bank's pins open into the gap of a pair.
-set array_gap 80
+# The banks stand on the south edge, so that the traffic along the row passes above them in a
+# corridor on every layer; they block M1 to M4, and the AXI4-Stream pins' M5 stubs lie in the gap.
+set array_gap 120
 set bank_gap 2
 foreach inst [instances_of fakeram_256x128] {
     regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index
     set width [expr {[[$inst getMaster] getWidth] / $dbu}]
-    set height [expr {[[$inst getMaster] getHeight] / $dbu}]
-    set y [expr {$logic_top - $height}]
+    set y [expr {$core_bottom + 2}]
     switch $index {
         0 {place_fixed $inst [expr {$centre - $array_gap / 2 - 2 * $width - $bank_gap}] $y R0}
         1 {place_fixed $inst [expr {$centre - $array_gap / 2 - $width}] $y MY}
