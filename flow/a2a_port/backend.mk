@@ -20,8 +20,8 @@ $(port_results)/5_3_fillcell.odb: $(port_results)/4_cts.odb flow/a2a_port/pre_gl
 # Timing ECO on the routed block with extracted parasitics: a hold round in scan shift, then a round
 # in the functional mode for slew, setup and hold, which routes what both rounds changed. Each round
 # reads parasitics extracted in a session before it. Single V1 cuts go into the grid's via stacks
-# after this last detailed route. Hold is repaired to 5 ps, because the block's own flops read a few ps
-# worse in flat timing across the hierarchy, where the top's tree drives the clock pin, than alone.
+# after this last detailed route. Hold is repaired to 2 ps: at 5 ps the shift round put 996 hold buffers
+# into the RX buffer for 57 ps of hold TNS, and the functional round's legalisation then failed there.
 port_eco_work := $(FLOW_BUILD)/a2a_port/eco
 port_eco_scripts := flow/common/eco_timing.tcl flow/common/extract_corners.tcl flow/common/pdn_single_v1.tcl \
 	flow/common/edit_db.tcl flow/a2a_port/pre_global_route.tcl flow/a2a_port/flow.sdc flow/a2a_port/flow_shift.sdc
@@ -32,7 +32,7 @@ define port_eco_round
 		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/extract_corners.tcl
 	FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(CURDIR) ECO_SDC=$(1) ECO_DB=$(2) ECO_OUT=$(3) ECO_ROUTE=$(4) ECO_SLEW_MARGIN=$(5) \
 		ECO_SPEF=$(port_eco_work)/$(notdir $(basename $(2)))/a2a_port_WC.spef ECO_RECORD=$(port_eco_work)/before_eco.txt \
-		ECO_HOLD_MARGIN=5 ECO_WORK=$(port_eco_work) ECO_ROUTE_TCL=flow/a2a_port/pre_global_route.tcl \
+		ECO_HOLD_MARGIN=2 ECO_WORK=$(port_eco_work) ECO_ROUTE_TCL=flow/a2a_port/pre_global_route.tcl \
 		DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
 		FILL_CELLS='$(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavour)))' \
 		openroad -no_splash -threads $(FLOW_THREADS) -log $(port_eco_work)/$(notdir $(basename $(1))).log -exit flow/common/eco_timing.tcl

@@ -107,7 +107,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+# Where the new cells find no room among the locked ones, legalise again with every cell free; the
+# cells that then move count as changed below, so their nets are routed again.
+if {[catch {detailed_placement} message]} {
+    puts "eco $mode: legalisation with unchanged cells locked failed ($message), legalising with all cells free"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
