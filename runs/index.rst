@@ -286,6 +286,66 @@ reached. The records beside this table give the cause and the fix.
      - 120,423
      - \-
      - top-route-2
+   * - port-route-2
+     - 08f325b (RTL of f98651b)
+     - a2a_port
+     - detailed route, clean (2 h 27 min); repair after the tree and the global route at WC
+     - 0.0
+     - 0
+     - 0.6 (BC)
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+     - port-route-2
+   * - port-signoff-2
+     - b8d9d8f (port-route-2's routed database before the ECO stage)
+     - a2a_port
+     - GDS, full sign-off (FF hold, SS setup)
+     - -41.3 (-8.4 with the scan input to the lane domains excepted in func)
+     - \-
+     - -4.2
+     - 0
+     - pass (36 of 98 windows)
+     - 38,420
+     - 5,840 (71 %)
+     - port-route-2
+   * - top-place-9
+     - 08f325b
+     - echinus_a2a
+     - detailed placement
+     - -4.3
+     - -24.5
+     - 20.7
+     - \-
+     - \-
+     - 105,729
+     - \-
+     - top-route-3
+   * - top-cts-3
+     - 08f325b (top-place-9's database, the partition's clock-tree views)
+     - echinus_a2a
+     - trunk tree and repair, WC (estimate)
+     - -0.6
+     - -0.7
+     - 0.2 (BC -1.8)
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-route-3
+   * - top-route-3
+     - 08f325b (top-cts-3's database)
+     - echinus_a2a
+     - global route without overflow (56 s) and its repair (67 min); detailed route still running
+     - -6.7
+     - -92.5
+     - 0.0
+     - 0
+     - \-
+     - 124,847
+     - \-
+     - top-route-3
 
 Mutant survivors
 ----------------

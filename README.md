@@ -11,51 +11,56 @@ and 14 SRAMs.
 
 ![Placed top echinus_a2a](runs/echinus_a2a_place.png)
 
-The placed top (run top-place-7): the eight partitions in a row on the
-north edge, the top's logic below them with the reorder banks under their
-partitions, and the weight and reduction banks at the centre.
+The placed top (run top-place-9): the eight partitions in a row on the
+north edge (their abstracts show the M4 and M5 they block), the top's logic
+below them with the reorder banks under their partitions, and the weight
+and reduction banks on the south edge at the centre.
 
 Nothing is signed off. The RTL of both levels is complete, passes both
-testbenches, and is frozen at commit f98651b. The partition is routed to GDS
-with its hand-off views on the RTL before that commit; its sign-off still
-fails on a few classes (signoff/pending), and it is being hardened again on
-the frozen RTL. The top has a placed clock trunk that balances its flops
-against the partitions' insertion; its global route ends with an overflow
-of 971 on the horizontal layers, and its detailed routing and sign-off are
-open. Its cell count is far over its ceiling.
+testbenches, and is frozen at commit f98651b. The partition is routed clean
+on the frozen RTL (port-route-2); its full sign-off on that routed block,
+before the ECO stage, fails on setup, hold, slew and clock slew by a few ps
+(port-signoff-2, signoff/pending), and the ECO stage that repairs them
+ends with 683 routing violations in the RX buffer. The top, with its weight banks moved to the
+south edge, now routes globally without overflow (top-route-3); its
+detailed route was still running at this commit, so its GDS and sign-off
+are open. Its cell count is far over its ceiling.
 
 ## Targets and results
 
 The figures come from the runs named; runs/index.rst gives the commit of
-each. The frozen RTL is that of commit f98651b; the routed partition and the
-partition's placement figures come from the RTL of f268af2, which differs
+each. The frozen RTL is that of commit f98651b. Runs port-route-2,
+port-signoff-2 and the top's runs of this commit are on it; port-route-1,
+port-signoff-1 and port-place-ci2 are on the RTL of f268af2, which differs
 only in the RX framer's fall back to training (design review L14). The
-bench, coverage and mutant figures come from the benches of f98651b, and the script figures from the routed
-partition and the top's clock trees. Placement figures use ideal clocks and
+bench, coverage and mutant figures come from the benches of f98651b
+(port-signoff-2 repeated the partition's), and the script figures from the
+routed partition of port-route-1 and the top's clock trees. Figures of this
+commit are from the runs of 08f325b to 33c0c2f. Placement figures use ideal clocks and
 placement parasitics; figures that rest on estimated top parasitics, the
 partition's views or the SRAMs' typical views are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
-| placed WNS at SS, `func` (top) | at least -44 ps | -77.8 ps, TNS -4,524 ps, from the decoder to `s_axis_tready` (top-place-8, the placement under the trunk tree; -5.5 ps on top-place-7); -24.2 ps at WC after the tree and repair (top-cts-2) | missed at placement, cause not analysed |
-| partition after routing | setup and hold at SS and FF | setup +5.4 ps at SS; hold -4.5 ps at FF in func, -9.0 ps in shift; 80 pins over the slew limit (port-signoff-1) | sign-off fails on electrical, hold open |
+| placed WNS at SS, `func` (top) | at least -44 ps | -4.3 ps, TNS -24.5 ps (top-place-9); -0.6 ps at WC after the tree and repair (top-cts-3), -6.7 ps after the global route's repair (top-route-3), all estimates | met at placement |
+| partition after routing | setup and hold at SS and FF | frozen RTL, before the ECO stage: setup -41.3 ps at SS (-8.4 ps with the scan input to the lane domains excepted, commit 33c0c2f); hold -4.2 ps at FF in func and shift; 22 pins over the slew limit at SS, 36 at FF; clock slew 60.6 ps at two flops (port-signoff-2) | sign-off fails; the ECO stage's route ends with 683 violations |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
-| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2) | within the limit |
-| cells, top's own logic | about 18,000 (limit 36,000) | 103,344 at synthesis (top-synth-2), 120,423 after the clock tree with 5,528 hold buffers (top-cts-2) | open |
+| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2); on the frozen RTL 33,308 at synthesis and 38,420 routed without fill and tap cells, 71 % utilization (port-signoff-2) | within the limit |
+| cells, top's own logic | about 18,000 (limit 36,000) | 104,421 at synthesis with the 22 macros among them (top-route-3), 124,847 instances after the global route's repair with 8,328 hold buffers (top-route-3) | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 380,000 at `ARRAY_WIDTH` = 8 | open |
 | mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (sign-off run on f98651b) | met |
 | mutants, top | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (sign-off run on f98651b) | met |
 | coverage (lines, branches) | 90 % | partition 99.85 %, 98.11 %; top 98.74 %, 95.91 % (sign-off coverage runs on f98651b) | met (no exclusions) |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles, forwarded sums exact (scripts/reduction_latency.py) | met |
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
-| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on its routed database, top 8 chains on its placed database (scripts/scan_shift.py) | top routing open |
-| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition routed: RX skew 3.3 ps, TX lag 181 ps SS and 103 ps FF; top, all 16 lanes with estimated top parasitics: RX skew at most 3.4 ps, TX lag 168 to 200 ps SS and 97 to 120 ps FF (scripts/lane_table.py) | top routing open |
+| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on port-signoff-2's routed database, top 8 chains on its placed database (scripts/scan_shift.py) | top routing open |
+| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition routed on the frozen RTL (port-signoff-2's database): RX skew at most 3.3 ps, lane clock insertion 75.2 ps SS, RX hold at least 12.0 ps, TX lag 185.0 and 185.9 ps SS and 104.9 and 105.9 ps FF, spread at most 13.4 ps; top, all 16 lanes with estimated top parasitics: RX skew at most 3.4 ps, TX lag 168 to 200 ps SS and 97 to 120 ps FF (scripts/lane_table.py) | top routing open |
 | core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | 739.5 ps and 71.5 ps at SS, 500.7 ps and 59.2 ps at FF, on the top's trunk tree with estimated top parasitics (top-cts-2, scripts/flat_timing.py; 966.8 ps and 232.3 ps on the stock tree) | skew met as estimated, insertion open |
-| SLVT share of cells | at most 28 % | partition 0.90 %, top 1.32 %, all 1.03 % (scripts/slvt_share.py on the partition's routed netlist and the top's clock-tree database) | met so far |
-| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.87 %, fed over its pins; top not routed | top open |
+| SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
+| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.87 %, fed over its pins (port-signoff-2, the same on port-signoff-1); top not routed | top open |
 
 ## What is closed and what is open
 
@@ -81,7 +86,11 @@ Closed:
   scan shift, four-state and reduction latency scripts, in CI.
 * The partition's clock trees, routing, GDS and hand-off views (LEF,
   Liberty and SPEF for each corner, netlist, GDS, constraints), with its
-  lane table on extracted parasitics.
+  lane table on extracted parasitics (port-route-1, RTL of f268af2), and
+  its clean detailed route on the frozen RTL (port-route-2).
+* The top's global route: with the weight banks on the south edge and a
+  logic height of 136 um, it ends without overflow in 56 s
+  (runs/top-route-3.rst).
 * Flat timing across the hierarchy, the 16-lane table and the SLVT share
   as scripts with make targets (`flat-timing`, `top-lane-table`,
   `slvt-share`).
@@ -91,29 +100,33 @@ Closed:
 Open (signoff/pending lists each with its figure):
 
 * The top's insertion: 739.5 ps at SS with estimated top parasitics
-  against 600 ps. The trunk reaches the partition pins at about 435 ps in
-  that estimate, which does not see its wide wires; the routed figure is
-  not known yet.
-* The top's routing, GDS and sign-off. Its global route on the trunk tree
-  ended after an hour with an overflow of 971, 969 of it on M6: the die is
-  6.6 times as wide as it is high, so its traffic runs on the three
-  horizontal layers, with hot spots beside the west weight bank pair and
-  the array and in the 10 um channel under the partition row
-  (runs/top-route-2.rst). Detailed routing, GDS and the top's sign-off were
-  not reached, so its DRC, antenna, IR, electrical and crossing classes are
-  not known.
-* The partition's sign-off. The last full run (port-signoff-1, RTL of
-  f268af2) passes 25 checks; electrical fails (80 pins over the 320 ps
-  slew limit, six scan ports without a port buffer) and hold is open by
-  4.5 ps in func and 9.0 ps in shift at FF. The flow now repairs slew with
-  a 20 % margin, buffers the scan ports after stitching, repairs hold to
-  2 ps and delays `scan_en` at its port, and runs the ECO rounds as a make
-  stage (`port-eco`). The partition is being hardened again on the frozen
-  RTL; its detailed route was still running at this commit, so none of
-  these fixes is measured on a routed block yet. The ECO's detailed route
-  on the old route stopped on DRT-1231 at pins of untouched nets.
+  against 600 ps (top-cts-2). On top-cts-3 the trunk reaches
+  `u_port0/core_clk` at 454.4 ps with placement parasitics, five BUFx24
+  stages of 80 to 87 ps on 150 um of wire each; that estimate does not see
+  the trunk's wide wires, and the routed figure is not known yet.
+* The top's detailed routing, GDS and sign-off. The detailed route on
+  top-route-3 was still running at this commit (44,704 violations after its
+  first iteration, 12,621 at 80 % of its second, two hours in), so the top's DRC, antenna, IR, electrical
+  and crossing classes are not known. Its clock tree was balanced against
+  the partition's clock-tree views, not the routed ones.
+* The top's floorplan check: the outer weight banks face away from most of
+  the cells on their nets (two items of scripts/check_floorplan.py).
+* The partition's sign-off. The full run on the frozen RTL's routed block
+  before the ECO stage (port-signoff-2) passes 24 checks. Setup misses by
+  8.4 ps at SS on `cfg_addr` to `cfg_rdata` once the scan input to the
+  lane domains is excepted in func (commit 33c0c2f; -41.3 ps before), hold
+  by 4.2 ps at FF on RX buffer scan hops, slew on 22 pins at SS and 36 at
+  FF (worst 345.7 ps), and clock slew by 0.6 ps at two flops of one leaf
+  64.5 um wide. The ECO stage (`port-eco`), which repairs setup, hold and
+  slew, ends with 683 routing violations in the RX buffer, where its
+  detailed route among the kept wires stops converging; its first
+  legalisation failed with a 5 ps hold margin (runs/port-route-2.rst). So
+  `make signoff` does not yet give a clean partition. The clock slew needs a
+  smaller leaf cluster and a new tree and route. runs/signoff.csv still
+  holds port-signoff-1's figures, so the record check fails too.
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
-  queues took it from 157,771 to 103,344 cells, still 2.9 times the
+  queues took it from 157,771 to 103,344 cells (104,421 at this commit's
+  synthesis, with the 22 macros), still 2.9 times the
   ceiling. The queues that the reserved-space rule needs hold 41,400 cells.
 * The top's `--early` run on its synthesized netlist finds the lane clock
   inputs without an input delay in shift mode, because the partition's
