@@ -302,7 +302,7 @@ reached. The records beside this table give the cause and the fix.
      - b8d9d8f (port-route-2's routed database before the ECO stage)
      - a2a_port
      - GDS, full sign-off (FF hold, SS setup)
-     - -41.3 (-8.4 with the scan input to the lane domains excepted in func)
+     - -41.3
      - \-
      - -4.2
      - 0

@@ -103,11 +103,21 @@ bench, coverage (99.85 % of lines, 98.11 % of branches) and mutants (28 of
 30, 16 of 20 in control logic) pass. The worst setup path starts at
 ``scan_in[0]``, whose 533 ps budget leaves 76 ps to a lane FIFO's scan
 input under the 888 ps bound of the core-to-lane crossing; in func,
-``scan_en`` = 0 deselects that input. Commit 33c0c2f makes these paths a
+``scan_en`` = 0 deselects that input. Commit 33c0c2f made these paths a
 false path in the func constraints, and ``--only slack`` on the same
-database then reads::
+database then read::
 
     fail setup/func/SS: -0.008412 ns (at least 0), cfg_addr[1] to u_port_regs/cfg_rdata[5]$_SDFF_PN0_/D; 13 of 14727 endpoints miss
+
+CI's early run then failed the constrained check, since a false path
+overrides the crossing's bound::
+
+    FAIL  constrained  18 of 19 items passed, 39 s
+            fail crossings/func: core_clk to rx0_lclk: no bound on the paths to g_lane_fifo[0].u_lane_fifo/entry[0][4]$_DFFE_PP_/SI; ...
+
+The false path was reverted. The planned fix is a chain that starts at a
+core_clk flop beside its ``scan_in`` port, so that the crossing into the
+lane domain lies inside the chain.
 
 The clock slew miss is at the leaf net ``clknet_leaf_45_clk_regs``: a
 BUFx12 drives 30 sinks spread over 64.5 by 13 um.

@@ -77,8 +77,3 @@ set_max_delay -ignore_clock_latency 888 -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx0_lclk]
 set_max_delay -ignore_clock_latency 888 -from [get_clocks core_clk] -to [get_clocks rx1_lclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx1_lclk]
-
-# Scan input to the lane domains
-# scan_in reaches a lane flop only at its scan input, which scan_en = 0 deselects in this mode, so no
-# value on it is captured here; the shift mode times these paths on scan_clk.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {rx0_lclk rx1_lclk}]

@@ -19,7 +19,8 @@ and reduction banks on the south edge at the centre.
 Nothing is signed off. The RTL of both levels is complete, passes both
 testbenches, and is frozen at commit f98651b. The partition is routed clean
 on the frozen RTL (port-route-2); its full sign-off on that routed block,
-before the ECO stage, fails on setup, hold, slew and clock slew by a few ps
+before the ECO stage, fails on setup (41.3 ps at a scan input) and on
+hold, slew and clock slew by a few ps
 (port-signoff-2, signoff/pending), and the ECO stage that repairs them
 ends with 683 routing violations in the RX buffer. The top, with its weight banks moved to the
 south edge, now routes globally without overflow (top-route-3); its
@@ -36,7 +37,7 @@ only in the RX framer's fall back to training (design review L14). The
 bench, coverage and mutant figures come from the benches of f98651b
 (port-signoff-2 repeated the partition's), and the script figures from the
 routed partition of port-route-1 and the top's clock trees. Figures of this
-commit are from the runs of 08f325b to 33c0c2f. Placement figures use ideal clocks and
+commit are from the runs of 08f325b to b8d9d8f. Placement figures use ideal clocks and
 placement parasitics; figures that rest on estimated top parasitics, the
 partition's views or the SRAMs' typical views are estimates.
 
@@ -44,7 +45,7 @@ partition's views or the SRAMs' typical views are estimates.
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -4.3 ps, TNS -24.5 ps (top-place-9); -0.6 ps at WC after the tree and repair (top-cts-3), -6.7 ps after the global route's repair (top-route-3), all estimates | met at placement |
-| partition after routing | setup and hold at SS and FF | frozen RTL, before the ECO stage: setup -41.3 ps at SS (-8.4 ps with the scan input to the lane domains excepted, commit 33c0c2f); hold -4.2 ps at FF in func and shift; 22 pins over the slew limit at SS, 36 at FF; clock slew 60.6 ps at two flops (port-signoff-2) | sign-off fails; the ECO stage's route ends with 683 violations |
+| partition after routing | setup and hold at SS and FF | frozen RTL, before the ECO stage: setup -41.3 ps at SS, from `scan_in[0]` to a lane FIFO's scan input under the 888 ps crossing bound (-8.4 ps on the core paths behind it); hold -4.2 ps at FF in func and shift; 22 pins over the slew limit at SS, 36 at FF; clock slew 60.6 ps at two flops (port-signoff-2) | sign-off fails; the ECO stage's route ends with 683 violations |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
@@ -113,9 +114,14 @@ Open (signoff/pending lists each with its figure):
   the cells on their nets (two items of scripts/check_floorplan.py).
 * The partition's sign-off. The full run on the frozen RTL's routed block
   before the ECO stage (port-signoff-2) passes 24 checks. Setup misses by
-  8.4 ps at SS on `cfg_addr` to `cfg_rdata` once the scan input to the
-  lane domains is excepted in func (commit 33c0c2f; -41.3 ps before), hold
-  by 4.2 ps at FF on RX buffer scan hops, slew on 22 pins at SS and 36 at
+  41.3 ps at SS from `scan_in[0]` to a lane FIFO's scan input, which the
+  888 ps bound of the core-to-lane crossing leaves 76 ps after the port's
+  533 ps budget; the next worst, `cfg_addr` to `cfg_rdata`, misses by
+  8.4 ps. A false path on the scan inputs to the lane domains (commit
+  33c0c2f) was reverted, because sign-off's constrained check wants every
+  crossing bound by a maximum delay; a chain that starts at a core_clk
+  flop beside its port is the planned fix, which needs a new placement.
+  Hold misses by 4.2 ps at FF on RX buffer scan hops, slew on 22 pins at SS and 36 at
   FF (worst 345.7 ps), and clock slew by 0.6 ps at two flops of one leaf
   64.5 um wide. The ECO stage (`port-eco`), which repairs setup, hold and
   slew, ends with 683 routing violations in the RX buffer, where its
