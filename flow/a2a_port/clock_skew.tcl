@@ -6,8 +6,13 @@ set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # Late clock for gates that miss their enable setup
 # A clock gate sits about 140 ps above its registers in the tree, so an enable that comes from a
-# core-side input, 533 ps into the cycle, misses the gate's setup. Two buffers ahead of each such gate
-# move its clock, and the registers behind it, about 35 ps later.
+# core-side input, 533 ps into the cycle, misses the gate's setup. Buffers ahead of each such gate move
+# its clock, and the registers behind it, later, by about 18 ps a buffer; repair speeds up the enable
+# logic for the rest. A gate gets two buffers, and one more for each 18 ps that its miss exceeds
+# 100 ps, four at most. port-route-2's gates missed by 77 to 82 ps and met with two. After a tree of
+# 45 um leaves they missed by 114 to 118 ps, and with two buffers repair ended 5 ps short; with six,
+# the registers behind the gates missed hold by 125 ps, and the hold buffers for them did not fit
+# into the RX buffer (DPL-0036).
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
     if {[get_property $enable slack_max] >= 0} {
@@ -17,7 +22,9 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
     set name [regsub -all {[][/.]} [$inst getName] _]
-    foreach stage {1 2} {
+    set miss [expr {-[get_property $enable slack_max]}]
+    set stages [expr {min(4, 2 + max(0, int(ceil(($miss - 100.0) / 18.0))))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
         set buffer [odb::dbInst_create $block $delay_master ${name}_clock_delay$stage]
         set delayed [odb::dbNet_create $block ${name}_clock_delayed$stage]
         $delayed setSigType CLOCK
@@ -29,7 +36,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     }
     $clock_pin disconnect
     $clock_pin connect $net
-    puts [format "clock gate %s: enable slack %.1f ps, clock delayed by two buffers" [$inst getName] [get_property $enable slack_max]]
+    puts [format "clock gate %s: enable slack %.1f ps, clock delayed by %d buffers" [$inst getName] [expr {-$miss}] $stages]
 }
 global_connect
 detailed_placement

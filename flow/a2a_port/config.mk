@@ -60,12 +60,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_global_route.tcl
 export PRE_CTS_TCL = $(LEVEL_SCRIPTS)/clock_roots.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+# port-signoff-2 read 60.6 ps of clock slew at TT (limit 60) on a leaf net of 30 flops spanning
+# 64.5 um under a cluster diameter of 60 um, so leaves are kept to 45 um.
+export CTS_CLUSTER_DIAMETER = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 export REPAIR_SDC_FILE = $(LEVEL_SCRIPTS)/flow.sdc
 export CLOCK_SKEW_TCL = $(LEVEL_SCRIPTS)/clock_skew.tcl
 
-# Hold is repaired to 2 ps only, because over 4,000 scan shift paths end within 10 ps of zero and a
-# wider margin there would cost thousands of buffers. The routed ECO repairs what is left.
-export HOLD_SLACK_MARGIN = 2
+# Hold is repaired to 4 ps. At 2 ps, port-signoff-2 read -4.2 ps at FF on 46 scan hops in the RX
+# buffer, 6.2 ps below what the flow's estimates had given them; at 6 ps, with later clock-gate clocks,
+# the hold buffers no longer fitted into the RX buffer. The ECO stage repairs the rest on extracted
+# parasitics.
+export HOLD_SLACK_MARGIN = 4
+# Setup is repaired with 10 ps in hand: port-signoff-2 missed 8.4 ps at SS on cfg_addr to cfg_rdata,
+# a path the flow had met on its estimates.
+export SETUP_SLACK_MARGIN = 10

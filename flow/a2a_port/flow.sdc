@@ -17,6 +17,11 @@ if {[llength $scan_enable_outside] > 2} {
 set_input_delay {*}$scan_enable_outside -max [expr {533 - [mean_clock_arrival core_clk $slow_corner]}] [get_ports scan_en]
 set_input_delay {*}$scan_enable_outside -min 30 [get_ports scan_en]
 
+# Fanout for repair: port-signoff-2 read up to 329 ps of slew at SS (limit 320) on the RX buffer's
+# select nets, where one BUFx10 drove 106 gates that the estimates had passed, so repair splits
+# every net above 40 loads.
+set_max_fanout 40 [current_design]
+
 # Exceptions for repair on the built tree
 # Placement runs without them, because they change its timing weights.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

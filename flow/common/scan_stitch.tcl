@@ -69,6 +69,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set main_order [snake [dict get $members $main_tree] $band_height]
 
+# Start a chain that a lane tree heads with the main tree's flop nearest its scan_in pin, so that the
+# port's input budget ends at a flop of its own clock and the crossing into the lane tree starts inside
+# the block, from that flop's output (port-signoff-2 missed setup by 41.3 ps at SS where scan_in[0]
+# met a lane FIFO's scan input under the crossing's 888 ps bound after its 533 ps input delay).
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[llength [lindex $chains $chain]] == 0} {
+        continue
+    }
+    set pin_box [[lindex [[$block findBTerm "scan_in\[[expr {$first_port + $chain}]\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach inst $main_order {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "no main-tree flop to head scan chain $chain"
+    }
+    lset chains $chain [concat [list [lindex $main_order $best]] [lindex $chains $chain]]
+    set main_order [lreplace $main_order $best $best]
+    puts [format "scan chain %d: headed by %s, %.1f um from its scan_in pin" $chain \
+        [[lindex $chains $chain 0] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Fill the shortest chains first, so that all end as even as their lane heads allow
 set filled [lrepeat $chain_count 0]
 foreach entry $main_order {

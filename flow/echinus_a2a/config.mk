@@ -75,6 +75,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_global_route.tcl
 # The global router's extra iterations cycled for 1.5 hours between 14 and 223 congested cells at the
 # die's centre without ending, so the route ends after ten and the detailed router takes the rest.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# In top-route-3 the detailed router's violations fell from 44,704 to 21 by its 19th iteration and then
+# stood; each later iteration took about 5 minutes, so the route ends after 30 and what remains is
+# reported as DRC misses rather than left to the default 64.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Clock tree
 # A placed trunk carries the clock from the mux to a tap under each partition (clock_trunk.tcl), and the
