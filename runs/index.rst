@@ -346,6 +346,42 @@ reached. The records beside this table give the cause and the fix.
      - 124,847
      - \-
      - top-route-3
+   * - port-route-3
+     - 8b3a75f (four attempts; the last with the hold margins of this commit)
+     - a2a_port
+     - clock tree and repair; attempts 2 and 3 stopped in legalisation, attempt 4 still routing at this commit
+     - 8.5 (WC, attempt 4)
+     - 0.0
+     - -1.4 (BC, attempt 4)
+     - 0
+     - \-
+     - \-
+     - \-
+     - port-route-3
+   * - top-route-4
+     - 8b3a75f (top-route-3's global route, the partition's clock-tree views)
+     - echinus_a2a
+     - detailed route (30 iterations, 3 h 11 min), fill, GDS
+     - \-
+     - \-
+     - \-
+     - 0
+     - 21 (router, Rect Only on the clock trunk)
+     - \-
+     - \-
+     - top-route-4
+   * - top-signoff-1
+     - 8b3a75f (top-route-4's GDS, port-signoff-2's partition)
+     - echinus_a2a
+     - sign-off without drc and the function checks (FF hold, SS setup)
+     - -11.6
+     - -159.5
+     - -27.9
+     - 0
+     - not run
+     - 94,221 (buffers and ties aside)
+     - \-
+     - top-route-4
 
 Mutant survivors
 ----------------

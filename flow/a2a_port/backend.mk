@@ -10,7 +10,7 @@ port_cts_scripts := $(addprefix flow/a2a_port/,clock_roots.tcl clock_taps.tcl cl
 $(port_results)/4_cts.odb: $(port_results)/3_place.odb $(port_cts_scripts)
 	$(call orfs,a2a_port) do-cts
 	FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(CURDIR) SHIFT_DB=$(port_results)/4_1_cts.odb SHIFT_SDC=flow/a2a_port/flow_shift.sdc SHIFT_OUT=$@ \
-		SHIFT_HOLD_MARGIN=4 SHIFT_ENABLE_MARGIN=10 DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+		SHIFT_HOLD_MARGIN=2 SHIFT_ENABLE_MARGIN=10 DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
 		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/shift_hold.tcl
 
 # Global and detailed routing with fill cells

@@ -68,11 +68,12 @@ export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 export REPAIR_SDC_FILE = $(LEVEL_SCRIPTS)/flow.sdc
 export CLOCK_SKEW_TCL = $(LEVEL_SCRIPTS)/clock_skew.tcl
 
-# Hold is repaired to 4 ps. At 2 ps, port-signoff-2 read -4.2 ps at FF on 46 scan hops in the RX
-# buffer, 6.2 ps below what the flow's estimates had given them; at 6 ps, with later clock-gate clocks,
-# the hold buffers no longer fitted into the RX buffer. The ECO stage repairs the rest on extracted
-# parasitics.
-export HOLD_SLACK_MARGIN = 4
+# Hold is repaired to 2 ps, and the ECO stage repairs the rest on extracted parasitics. At 2 ps,
+# port-signoff-2 read -4.2 ps at FF on 46 scan hops in the RX buffer, 6.2 ps below the flow's
+# estimates. Wider margins did not fit: at 6 ps, with six buffers ahead of the clock gates, legalisation
+# failed after the tree (DPL-0036, RX buffer); at 4 ps, with four, it failed after the global route's
+# repair (port-route-3, runs/port-route-3.rst).
+export HOLD_SLACK_MARGIN = 2
 # Setup is repaired with 10 ps in hand: port-signoff-2 missed 8.4 ps at SS on cfg_addr to cfg_rdata,
 # a path the flow had met on its estimates.
 export SETUP_SLACK_MARGIN = 10

@@ -9,12 +9,13 @@ them. It is built as two levels: the link partition `a2a_port`, hardened
 once and placed eight times, and the top `echinus_a2a` with its own logic
 and 14 SRAMs.
 
-![Placed top echinus_a2a](runs/echinus_a2a_place.png)
+![Routed top echinus_a2a](runs/echinus_a2a_route.png)
 
-The placed top (run top-place-9): the eight partitions in a row on the
-north edge (their abstracts show the M4 and M5 they block), the top's logic
-below them with the reorder banks under their partitions, and the weight
-and reduction banks on the south edge at the centre.
+The routed top (run top-route-4): the eight partitions in a row on the
+north edge, drawn as their abstracts, the top's routed logic below them
+with the reorder banks under their partitions, and the weight and
+reduction banks on the south edge at the centre. The placed top of
+top-place-9 is in runs/echinus_a2a_place.png.
 
 Nothing is signed off. The RTL of both levels is complete, passes both
 testbenches, and is frozen at commit f98651b. The partition is routed clean
@@ -22,10 +23,14 @@ on the frozen RTL (port-route-2); its full sign-off on that routed block,
 before the ECO stage, fails on setup (41.3 ps at a scan input) and on
 hold, slew and clock slew by a few ps
 (port-signoff-2, signoff/pending), and the ECO stage that repairs them
-ends with 683 routing violations in the RX buffer. The top, with its weight banks moved to the
-south edge, now routes globally without overflow (top-route-3); its
-detailed route was still running at this commit, so its GDS and sign-off
-are open. Its cell count is far over its ceiling.
+ends with 683 routing violations in the RX buffer. A new partition flow
+for those misses (8b3a75f) has not finished a route: with wider hold
+margins the RX buffer had no room for the hold buffers (port-route-3). The
+top is routed to GDS (top-route-4, 21 router violations left on its clock
+trunk) and its first sign-off (top-signoff-1) fails on LVS and the
+partition's abstract (the top was routed with the partition's clock-tree
+abstract), slew, IR drop and timing, and four constraint checks had no
+verdict. Its cell count is far over its ceiling.
 
 ## Targets and results
 
@@ -37,7 +42,9 @@ only in the RX framer's fall back to training (design review L14). The
 bench, coverage and mutant figures come from the benches of f98651b
 (port-signoff-2 repeated the partition's), and the script figures from the
 routed partition of port-route-1 and the top's clock trees. Figures of this
-commit are from the runs of 08f325b to b8d9d8f. Placement figures use ideal clocks and
+commit are from the runs of 08f325b to 8b3a75f: top-route-4,
+top-signoff-1 and the top's scripts on 8b3a75f, the partition's on
+port-signoff-2 (b8d9d8f). Placement figures use ideal clocks and
 placement parasitics; figures that rest on estimated top parasitics, the
 partition's views or the SRAMs' typical views are estimates.
 
@@ -45,6 +52,7 @@ partition's views or the SRAMs' typical views are estimates.
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -4.3 ps, TNS -24.5 ps (top-place-9); -0.6 ps at WC after the tree and repair (top-cts-3), -6.7 ps after the global route's repair (top-route-3), all estimates | met at placement |
+| top after routing | setup and hold at SS and FF | setup -11.6 ps at SS (46 endpoints), hold -27.9 ps at FF (1,593 endpoints), shift hold -23.5 ps at SS; TX output setup and hold miss by up to 522.6 and 2,810 ps through a faulty falling-edge arc in the partition's Liberty views (top-signoff-1, estimates: partition views, typical SRAM views) | sign-off fails |
 | partition after routing | setup and hold at SS and FF | frozen RTL, before the ECO stage: setup -41.3 ps at SS, from `scan_in[0]` to a lane FIFO's scan input under the 888 ps crossing bound (-8.4 ps on the core paths behind it); hold -4.2 ps at FF in func and shift; 22 pins over the slew limit at SS, 36 at FF; clock slew 60.6 ps at two flops (port-signoff-2) | sign-off fails; the ECO stage's route ends with 683 violations |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
@@ -57,11 +65,11 @@ partition's views or the SRAMs' typical views are estimates.
 | coverage (lines, branches) | 90 % | partition 99.85 %, 98.11 %; top 98.74 %, 95.91 % (sign-off coverage runs on f98651b) | met (no exclusions) |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles, forwarded sums exact (scripts/reduction_latency.py) | met |
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
-| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on port-signoff-2's routed database, top 8 chains on its placed database (scripts/scan_shift.py) | top routing open |
-| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition routed on the frozen RTL (port-signoff-2's database): RX skew at most 3.3 ps, lane clock insertion 75.2 ps SS, RX hold at least 12.0 ps, TX lag 185.0 and 185.9 ps SS and 104.9 and 105.9 ps FF, spread at most 13.4 ps; top, all 16 lanes with estimated top parasitics: RX skew at most 3.4 ps, TX lag 168 to 200 ps SS and 97 to 120 ps FF (scripts/lane_table.py) | top routing open |
-| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | 739.5 ps and 71.5 ps at SS, 500.7 ps and 59.2 ps at FF, on the top's trunk tree with estimated top parasitics (top-cts-2, scripts/flat_timing.py; 966.8 ps and 232.3 ps on the stock tree) | skew met as estimated, insertion open |
+| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on port-signoff-2's routed database, top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
+| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition routed on the frozen RTL (port-signoff-2's database): RX skew at most 3.3 ps, lane clock insertion 75.2 ps SS, RX hold at least 12.0 ps, TX lag 185.0 and 185.9 ps SS and 104.9 and 105.9 ps FF, spread at most 13.4 ps; top, all 16 lanes on top-route-4 with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
+| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; before routing 739.5 ps and 71.5 ps at SS (top-cts-2, estimated) | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
-| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.87 %, fed over its pins (port-signoff-2, the same on port-signoff-1); top not routed | top open |
+| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.87 %, fed over its pins (port-signoff-2, the same on port-signoff-1); top 4.9 % on VDD and 4.4 % on VSS against its 2 %, at its bump feed points (top-signoff-1, estimate: typical SRAM views) | top open |
 
 ## What is closed and what is open
 
@@ -92,6 +100,9 @@ Closed:
 * The top's global route: with the weight banks on the south edge and a
   logic height of 136 um, it ends without overflow in 56 s
   (runs/top-route-3.rst).
+* The top's detailed route, fill and GDS with the partition's layout
+  merged in (top-route-4, 3 h 11 min at eight threads); the shift
+  simulation through all eight chains and the 16-lane table pass on it.
 * Flat timing across the hierarchy, the 16-lane table and the SLVT share
   as scripts with make targets (`flat-timing`, `top-lane-table`,
   `slvt-share`).
@@ -100,16 +111,25 @@ Closed:
 
 Open (signoff/pending lists each with its figure):
 
-* The top's insertion: 739.5 ps at SS with estimated top parasitics
-  against 600 ps (top-cts-2). On top-cts-3 the trunk reaches
-  `u_port0/core_clk` at 454.4 ps with placement parasitics, five BUFx24
-  stages of 80 to 87 ps on 150 um of wire each; that estimate does not see
-  the trunk's wide wires, and the routed figure is not known yet.
-* The top's detailed routing, GDS and sign-off. The detailed route on
-  top-route-3 was still running at this commit (44,704 violations after its
-  first iteration, 12,621 at 80 % of its second, two hours in), so the top's DRC, antenna, IR, electrical
-  and crossing classes are not known. Its clock tree was balanced against
-  the partition's clock-tree views, not the routed ones.
+* The top's insertion and skew across the hierarchy, from flat timing on
+  the routed top: 742.2 ps and 110.1 ps at SS against 600 and 100 ps
+  (508.6 and 93.9 ps at FF). Flat timing also shows the scan inputs'
+  crossing miss inside `u_port0` (-300.3 ps at SS, removed by 8b3a75f's
+  chain head once the partition is routed again) and shift hold misses of
+  up to 246.5 ps from partition registers to top registers on `scan_clk`.
+* The top's sign-off (top-signoff-1, runs/top-route-4.rst; drc and the
+  function checks not run). It fails LVS and the macro check, because the
+  top was routed with the partition's clock-tree abstract, whose
+  obstructions differ from the routed partition's; slew at 171 pins (753 ps
+  on scan enables that one BUFx24 drives); the ports-without-buffer item,
+  since the lane nets are bare wires by design; IR drop (4.9 % and 4.4 %
+  against 2 %); and timing: -11.6 ps setup at SS, -27.9 ps hold at FF,
+  and the TX output checks, which read a `core_clk` to `tx<L>_fclk`
+  falling-edge arc that the partition's Liberty views shift by a cycle
+  (+2,808.8 ps in the TC view). The audit session behind the constrained,
+  clocks, sdc and exceptions checks had not ended after 180 minutes. The
+  router left 21 violations on the clock trunk's double-width wires, and
+  the deck was not run.
 * The top's floorplan check: the outer weight banks face away from most of
   the cells on their nets (two items of scripts/check_floorplan.py).
 * The partition's sign-off. The full run on the frozen RTL's routed block
@@ -127,8 +147,13 @@ Open (signoff/pending lists each with its figure):
   slew, ends with 683 routing violations in the RX buffer, where its
   detailed route among the kept wires stops converging; its first
   legalisation failed with a 5 ps hold margin (runs/port-route-2.rst). So
-  `make signoff` does not yet give a clean partition. The clock slew needs a
-  smaller leaf cluster and a new tree and route. runs/signoff.csv still
+  `make signoff` does not yet give a clean partition. Commit 8b3a75f
+  starts each lane-headed chain at the core_clk flop nearest its
+  `scan_in` pin, keeps leaf clusters to 45 um, caps repair fanout at 40
+  and gives setup repair 10 ps; a route with it has not finished
+  (runs/port-route-3.rst): hold margins of 6 and 4 ps, with later clocks at
+  the RX buffer's clock gates, left no room for the hold buffers there
+  (DPL-0036), so the margin is back at 2 ps. runs/signoff.csv still
   holds port-signoff-1's figures, so the record check fails too.
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
   queues took it from 157,771 to 103,344 cells (104,421 at this commit's
