@@ -61,10 +61,20 @@ Lines from its output::
             error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
     ERROR clocks       0 of 1 items passed, 4526 s
 
+The two checks that reported last, and the run's last lines::
+
+    FAIL  routing      5 of 7 items passed, 5600 s
+            fail rules/Rect_Only/M4: 3 in .../routing/violations.txt: clock_trunk_2_0_1_clock at 173.192 132.060 um, ...
+            fail rules/Rect_Only/M5: 18 in .../routing/violations.txt: clock_trunk_2_0_1_clock at 173.238 132.380 um, ...
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail a2a_port: build/signoff/a2a_port/report.json says FAIL
+    figures: synth_cells=1.044e+05 die_area_um2=2.2978e+05 core_area_um2=2.2693e+05 cell_area_um2=19876 wire_length_um=1.5298e+06 power_mw=211.9 period_ns=0.888 setup_slack_ns=-0.52264 hold_slack_ns=-2.8102
+    SIGNOFF FAIL echinus_a2a (not signed off): 8 passed; failed: macros, routing, ir, lvs, clocks, electrical, sdc, exceptions, levels; open: size, slack, constrained; not applicable: antenna
+
+The routing check finds the same 21 Rect Only violations as the router. The
+levels check fails because the partition's report (port-signoff-2) fails.
 The size check's cell figure (94,221 cells, buffers and ties aside, against
-the bar of 54,000) is on the pending list. The routing and levels checks had
-not reported when this record was written; see the closing lines of this
-file if they did.
+the bar of 54,000) is on the pending list.
 
 Causes found
 ------------

@@ -128,8 +128,10 @@ Open (signoff/pending lists each with its figure):
   falling-edge arc that the partition's Liberty views shift by a cycle
   (+2,808.8 ps in the TC view). The audit session behind the constrained,
   clocks, sdc and exceptions checks had not ended after 180 minutes. The
-  router left 21 violations on the clock trunk's double-width wires, and
-  the deck was not run.
+  router left 21 violations on the clock trunk's double-width wires, which
+  the routing check finds too, and the deck was not run. The levels check
+  fails with the partition's report. The power check passes at 211.9 mW
+  (estimate: typical SRAM views).
 * The top's floorplan check: the outer weight banks face away from most of
   the cells on their nets (two items of scripts/check_floorplan.py).
 * The partition's sign-off. The full run on the frozen RTL's routed block
