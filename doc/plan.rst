@@ -580,23 +580,27 @@ uses ``BUFx24`` repeaters about 150 um apart, and its nets have twice the
 width and spacing of a normal wire. Each tap drives its partition pin and two
 short chains of delay buffers, one for the clock gates of its column and a
 longer one for the column's free flops. The tree builder builds only below
-these column nets and below each clock gate. The SRAMs' clock pins are then
-hung on the nearest leaf of the register tree, and each column net and each
-early leaf is padded with delay buffers until the top's flops arrive at the
-partition pins' arrival plus 255 ps, the middle of the partition's own
-insertion. The targets are 600 ps of insertion and 100 ps of skew across the
-hierarchy at SS, judged by flat timing over both netlists.
+these column nets and below each clock gate. Each column net and each early
+leaf is then padded with delay buffers until the top's flops arrive at the
+partition pins' arrival plus the middle of the partition's own insertion.
+Each SRAM gets a clock buffer of its own beside its clock pins, fed from the
+net that feeds the buffer driving the nearest leaf's flops, so that the SRAM
+is clocked with the flops around it. The targets are 600 ps of insertion and
+100 ps of skew across the hierarchy at SS, judged by flat timing over both
+netlists.
 
 Power
 -----
 
 The chip's bumps are assumed to be 16 um pads in a staggered array, each
 rail's bumps 40 um apart in both directions, with the VSS array offset from
-the VDD array by 20 um in each direction. The top's mesh ends on M9 straps,
-1.6 um wide, laid on the bump columns: a VDD strap at x = 19 + 20n um and a
-VSS strap at x = 21 + 20n um, so that every pad has a strap of its rail under
-it. Static drop is analysed with the feed points on the M9 straps under each
-pad (``scripts/bump_sources.py`` writes them from the routed database's
+the VDD array by 20 um in each direction. The top's mesh ends on M8 and M9
+straps 2 um wide, the kit's widest, and 1 um apart, the spacing that the kit
+asks between edges longer than 1 um. M9 carries a pair every 10 um (VSS
+centres at x = 12 + 10n um, VDD at x = 15 + 10n um), so that every pad has
+one or two straps of its rail under it, and M8 a pair every 10.8 um. Static
+drop is analysed with the feed points on the M9 straps under each pad
+(``scripts/bump_sources.py`` writes them from the routed database's
 grid). The limit is 3 % of the supply,
 of which the top's grid may take 2 % and a partition's 1 %.
 

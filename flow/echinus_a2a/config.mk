@@ -99,6 +99,10 @@ export TRUNK_PAD_STEP = 24
 export TRUNK_WINDOW = 25
 export CTS_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired 15 ps past zero, in ps like the constraints: top-signoff-2 read hold misses of up
+# to 28.5 ps at FF on extracted parasitics at 1,646 endpoints that the repair after global routing
+# had left at -2.9 ps or better on estimated ones
+export HOLD_SLACK_MARGIN = 15
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 export REPAIR_SDC_FILE = $(LEVEL_SCRIPTS)/flow.sdc
 

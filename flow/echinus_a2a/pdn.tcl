@@ -12,11 +12,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-# M9 runs under the bump columns. Each rail's bumps are 40 um apart with VSS offset by 20 um, so a
-# 20 um pitch puts a VDD strap (x = 19 + 20n) and a VSS strap (x = 21 + 20n) under every 16 um pad.
-# At 21.6 um, pads fell between straps and left gaps of up to 108 um without a feed.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 17.12
+# M8 and M9 straps are 2 um wide, the deck's maximum, and 1 um apart, the deck's spacing for edges
+# over 1 um long. top-signoff-2 read 30 mV of static drop on VSS with one 1.6 um strap of each rail
+# every 20 um on M9 and every 21.6 um on M8, worst at the SRAMs on the die's east and west edges
+# and under the reduction unit, 20 to 35 um from the nearest pad of its rail.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
+# A pair of M9 straps every 10 um puts two straps of each rail under every 16 um pad: the bumps of
+# each rail are 40 um apart, VDD at x = 20 + 40n um and VSS at x = 40 + 40n um, and the straps'
+# centres lie at x = 12 + 10n um (VSS) and x = 15 + 10n um (VDD).
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 10.72
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7 and between M8 and M9 break the kit's cut spacing, so their pitch is set.

@@ -54,14 +54,26 @@ foreach inst [$block getInsts] {
 }
 puts "register tree leaves: [llength $leaves]"
 
-# Hang each SRAM clock pin on the nearest leaf, so that the SRAM is clocked with the flops around it
+# Clock each SRAM from its own buffer beside its clock pins, a sibling of the buffer that drives the
+# flops of the nearest leaf of the register tree. top-signoff-2 found the SRAMs, hung straight on
+# that leaf, clocked 50 to 100 ps after the flops around them at FF (the leaf's wire to the pins
+# alone took 52 ps), and hold at the SRAMs' inputs missed by up to 28.5 ps. The buffer goes in after
+# the column's delay stages, so that it hangs where the flops now are.
+set sram_pins [dict create]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name old_net
+    dict lappend sram_pins $inst_name $pin_name
+}
+set sram_leaves [dict create]
+dict for {inst_name pin_names} $sram_pins {
     set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_x 0
+    set pin_y 0
+    foreach pin_name $pin_names {
+        set pin_box [[$inst findITerm $pin_name] getBBox]
+        incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / [llength $pin_names]}]
+        incr pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / [llength $pin_names]}]
+    }
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -73,15 +85,54 @@ foreach entry $::sram_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "no register tree leaf for $inst_name/$pin_name"
+        error "no register tree leaf for $inst_name"
     }
-    $iterm connect $best
-    puts [format "hung %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set flop ""
+    foreach load [$best getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && ![string match clkbuf* [[$load getInst] getName]]} {
+            set flop $load
+            break
+        }
+    }
+    dict set sram_leaves $inst_name [list $flop $pin_x $pin_y [$best getName] $best_distance]
 }
 
 # Pad each column to its partition's insertion
 source $::env(LEVEL_SCRIPTS)/clock_balance.tcl
+
+# Place each SRAM's buffer at its clock pins, on the net that feeds its leaf's flop driver
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
+dict for {inst_name entry} $sram_leaves {
+    lassign $entry flop pin_x pin_y leaf_name distance
+    set parent ""
+    foreach iterm [[$flop getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    set parent [$input getNet]
+                }
+            }
+        }
+    }
+    if {$parent eq ""} {
+        error "no driver above [[$flop getNet] getName] for $inst_name"
+    }
+    set inst [$block findInst $inst_name]
+    set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_$sram_index]
+    set clock_net [odb::dbNet_create $block clock_sram_${sram_index}_clock]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $clock_net
+    foreach pin_name [dict get $sram_pins $inst_name] {
+        [$inst findITerm $pin_name] connect $clock_net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clocked %s from clock_sram_%d on %s, beside the leaf %s %.1f um away" $inst_name $sram_index \
+        [$parent getName] $leaf_name [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    incr sram_index
+}
 
 # Repair timing against the constraints read again on the built tree
 source $::env(FLOW_SCRIPTS)/cts_repair.tcl
