@@ -597,8 +597,10 @@ rail's bumps 40 um apart in both directions, with the VSS array offset from
 the VDD array by 20 um in each direction. The top's mesh ends on M8 and M9
 straps 2 um wide, the kit's widest, and 1 um apart, the spacing that the kit
 asks between edges longer than 1 um. M9 carries a pair every 10 um (VSS
-centres at x = 12 + 10n um, VDD at x = 15 + 10n um), so that every pad has
-one or two straps of its rail under it, and M8 a pair every 10.8 um. Static
+centres at x = 13 + 10n um, VDD at x = 16 + 10n um), so that every pad has
+two straps of its rail under it, and M8 a pair every 10.8 um. The reorder
+banks of the two outer columns stand under the first VSS pad column in from
+the die's edge. Static
 drop is analysed with the feed points on the M9 straps under each pad
 (``scripts/bump_sources.py`` writes them from the routed database's
 grid). The limit is 3 % of the supply,

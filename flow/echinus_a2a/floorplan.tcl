@@ -49,10 +49,19 @@ foreach inst [instances_of fakeregfile_128x64] {
     set height [expr {[[$inst getMaster] getHeight] / $dbu}]
     set column_left [expr {$core_left + $index * $pitch}]
     if {$index < 4} {
-        place_fixed $inst [expr {$column_left + 2}] [expr {$logic_top - $height}] MY
+        set x [expr {$column_left + 2}]
+        set orient MY
     } else {
-        place_fixed $inst [expr {$column_left + $port_width - 2 - $width}] [expr {$logic_top - $height}] R0
+        set x [expr {$column_left + $port_width - 2 - $width}]
+        set orient R0
     }
+    # Centre the two outer banks under the first VSS pad column in from the die's edge. At the edge
+    # they stood 30 um from the nearest VSS pad and read 18 mV of static drop, the top's worst.
+    if {$index == 0 || $index == 7} {
+        set centre_x [expr {$index == 0 ? 40.0 * ceil(($x + $width / 2) / 40.0) : 40.0 * floor(($x + $width / 2) / 40.0)}]
+        set x [expr {$centre_x - $width / 2}]
+    }
+    place_fixed $inst $x [expr {$logic_top - $height}] $orient
 }
 
 # Reduction banks at the south centre, pins facing the reduction unit between them

@@ -19,8 +19,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
 # A pair of M9 straps every 10 um puts two straps of each rail under every 16 um pad: the bumps of
 # each rail are 40 um apart, VDD at x = 20 + 40n um and VSS at x = 40 + 40n um, and the straps'
-# centres lie at x = 12 + 10n um (VSS) and x = 15 + 10n um (VDD).
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 10.72
+# centres lie at x = 13 + 10n um (VSS) and x = 16 + 10n um (VDD), 3 to 7 um from a pad's centre.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 11.92
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7 and between M8 and M9 break the kit's cut spacing, so their pitch is set.
