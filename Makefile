@@ -28,7 +28,7 @@ SYNTH_DONT_USE := *_ASAP7_75t_SL
 
 .PHONY: ci ci-bench ci-checks ci-port ci-top lock model-test model port-gate
 .PHONY: port-synth port-floorplan port-global-place port-place port-check port-early port-views
-.PHONY: top-synth top-floorplan top-global-place top-place top-check top-early port-timing top-timing
+.PHONY: top-synth top-floorplan top-global-place top-place top-check top-power-sources top-early port-timing top-timing
 
 # CI: every landing runs these; each signoff run gets its own folder, since a run empties it
 CI_OUT := build/ci
@@ -127,6 +127,10 @@ top-synth: $(top_results)/1_synth.odb
 top-floorplan: $(top_results)/2_floorplan.odb
 top-global-place: $(top_results)/3_3_place_gp.odb
 top-place: $(top_results)/3_place.odb
+
+# Bump feed points for the top's IR-drop check, from the floorplan's M9 straps
+top-power-sources: $(top_results)/2_floorplan.odb
+	$(PYTHON) scripts/bump_sources.py --odb $< --out signoff/echinus_a2a.power.toml
 
 top-check: $(top_results)/3_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level echinus_a2a --odb $<
