@@ -82,10 +82,18 @@ close $file
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The level's own edits, ahead of the repairs; their cells and nets count as changed below
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+    source $::env(ECO_EDIT_TCL)
+    report_slack edited
+}
+
 # Repair slew inside a margin for the difference between this extraction and sign-off's, then setup
+# inside its own margin
 if {$::env(ECO_SLEW_MARGIN) ne ""} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-    repair_timing -setup -setup_margin 0 -verbose
+    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+    repair_timing -setup -setup_margin $setup_margin -verbose
 }
 
 # Repair hold with a small margin, so that only the endpoints near zero get a buffer
@@ -136,6 +144,56 @@ foreach inst [$block getInsts] {
         if {[signal_net $net]} {
             dict set changed [$net getName] $net
         }
+    }
+}
+
+# The router computes pin access again for the cells that abut a changed cell, and stopped on a pin
+# of such a cell whose kept wire ended on an access point that no longer exists (DRT-1231, once for
+# each attempt, 20 minutes apiece on port-route-3). So the wires of every signal net on a cell that
+# abuts a changed cell in its row are taken up as well.
+set changed_insts [lmap inst [$block getInsts] {
+    if {[unchanged $inst $cells_before]} continue
+    set inst
+}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set gap [expr {[$block getDbUnitsPerMicron] / 10}]
+set neighbours 0
+foreach inst $changed_insts {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry xlo xhi other
+        if {$xhi < [$box xMin] - $gap || $xlo > [$box xMax] + $gap || ![unchanged $other $cells_before]} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {[signal_net $net] && ![dict exists $changed [$net getName]]} {
+                dict set changed [$net getName] $net
+                incr neighbours
+            }
+        }
+    }
+}
+puts "eco $mode: $neighbours nets of cells that abut a changed cell taken up as well"
+
+# A signal net that an earlier round left without wires is routed in this one too
+foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && ![dict exists $changed [$net getName]]} {
+        dict set changed [$net getName] $net
     }
 }
 

@@ -61,5 +61,19 @@ puts "view: [fix_forwarded_clock_arcs $out/${design}_$corner.lib] forwarded-cloc
 puts "wrote $out/${design}_$corner.lib"
 if {$corner eq "WC"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+    # Widen each obstruction to the block's outline. The bloated obstructions end at the outermost
+    # cell, which the ECO stage moved by 36 nm on port-route-3, so a top routed against the views of
+    # one database differed from the next database's abstract in every layer's obstruction.
+    set file [open $out/$design.lef]
+    set lef [read $file]
+    close $file
+    regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $lef -> width height
+    set start [string first "  OBS" $lef]
+    set end [string first "  END" $lef $start]
+    set obstructions [regsub -all {RECT [^;]*;} [string range $lef $start $end] "RECT 0 0 $width $height ;"]
+    set file [open $out/$design.lef w]
+    puts -nonewline $file "[string range $lef 0 [expr {$start - 1}]]$obstructions[string range $lef [expr {$end + 1}] end]"
+    close $file
     puts "wrote $out/$design.lef"
 }
