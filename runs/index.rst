@@ -418,6 +418,54 @@ reached. The records beside this table give the cause and the fix.
      - 121,517 placed
      - 19,552.5 (43.2 %)
      - top-route-5
+   * - port-eco-1 and port-signoff-4
+     - 28ecbc6 on port-route-3
+     - a2a_port
+     - ECO stage (edits, shift and functional rounds) and full sign-off: 26 checks pass; open on slack
+     - -24.1 (SS)
+     - -97.3
+     - -4.1 (FF func and shift)
+     - 0
+     - 0 (router and deck)
+     - 40,251 placed
+     - 5,954.6 (72.4 %)
+     - port-eco-1
+   * - top-signoff-3
+     - b710701 sign-off on top-route-5 (port-signoff-2's partition)
+     - echinus_a2a
+     - constraint audit alone: sdc and exceptions pass; constrained and clocks fail one item each
+     - \-
+     - \-
+     - \-
+     - \-
+     - not run
+     - \-
+     - \-
+     - top-signoff-3
+   * - top-route-6
+     - be97b91 on top-route-5's synthesis (port-route-3's views)
+     - echinus_a2a
+     - clock tree; global route stopped in its hold repair
+     - -18.0 (WC, after the tree's repair)
+     - -1,769.9
+     - -62.4 (WC), -41.8 (BC)
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-route-6
+   * - top-place-11
+     - df0132f on top-route-6's synthesis
+     - echinus_a2a
+     - detailed placement; static drop solved with top-signoff-2's cell powers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-place-11
 
 Mutant survivors
 ----------------

@@ -19,20 +19,17 @@ top-place-9 is in runs/echinus_a2a_place.png, and the routed partition of
 port-route-3 in runs/a2a_port_route.png.
 
 Nothing is signed off. The RTL of both levels is complete, passes both
-testbenches, and is frozen at commit f98651b. The partition's new route
-(port-route-3) ends clean, and its full sign-off (port-signoff-3) passes 24
-checks, setup, routing, the deck, LVS, IR and the function checks among
-them; it is still open on hold (-10.7 ps at FF in func, -23.4 ps at SS in
-shift), clock slew and port skew in the RX buffer, and slew on 4 pins,
-because the ECO stage that repairs hold and slew on extracted parasitics
-had not finished its route on this database. The top is routed to GDS
-again (top-route-5, on port-signoff-2's partition views), and part of its
-sign-off (top-signoff-2) reads slew on 4 pins instead of 171, IR drop of
-3.3 % and 4.3 % instead of 4.9 % and 4.4 % (against 2 %), setup -3.8 ps at
-SS, hold -28.5 ps at FF, and every TX output check passing now that the
-partition views keep their forwarded-clock arcs. The router still leaves
-Rect Only violations on the clock trunk's double-width wires, which commit
-5efabe6 drops; the trunk's insertion and the top's cell count are open.
+testbenches, and is frozen at commit f98651b. The partition has been taken
+through its ECO stage (port-eco-1): its sign-off now passes clock slew,
+port skew and slew, which port-signoff-3 failed, and is open on setup and
+hold at a few endpoints (figures below, runs/port-eco-1.rst). The top's
+constraint audit has run on the routed top for the first time
+(top-signoff-3): sdc and exceptions pass, and constrained and clocks fail
+one item each. The top's next route (top-route-6) carries a new power grid,
+a clock buffer for each SRAM and a hold margin, and was stopped in the
+global route's hold repair; the grid and floorplan changes for IR drop are
+judged only at placement (top-place-11). The top's insertion, cell count,
+IR drop and a routed sign-off with the partition's final views are open.
 
 ## Targets and results
 
@@ -45,10 +42,12 @@ bench, coverage and mutant figures come from the benches of f98651b
 (port-signoff-2 repeated the partition's), and the script figures from the
 routed partition of port-route-1 and the top's clock trees. Figures of this
 commit are from the runs of 08f325b to this commit: top-route-4,
-top-signoff-1 and the top's scripts on 8b3a75f; top-route-5 (88495ce) and
-its partial sign-off top-signoff-2 (73cbfb0's sign-off configuration); the
-partition's from port-signoff-3 (this commit's flow, runs/port-route-3.rst),
-with the scripts' figures still from port-signoff-2 (b8d9d8f). Placement figures use ideal clocks and
+top-signoff-1 and the top's scripts on 8b3a75f; top-route-5 (88495ce) with
+its partial sign-offs top-signoff-2 (73cbfb0's sign-off configuration) and
+top-signoff-3 (b710701's); top-route-6 (be97b91) and top-place-11
+(df0132f); the partition's from port-signoff-4 (28ecbc6's flow,
+runs/port-eco-1.rst), with the scripts' figures still from port-signoff-2
+(b8d9d8f). Placement figures use ideal clocks and
 placement parasitics; figures that rest on estimated top parasitics, the
 partition's views or the SRAMs' typical views are estimates.
 
@@ -56,12 +55,12 @@ partition's views or the SRAMs' typical views are estimates.
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -4.3 ps, TNS -24.5 ps (top-place-9); -0.6 ps at WC after the tree and repair (top-cts-3), -6.7 ps after the global route's repair (top-route-3), all estimates | met at placement |
-| top after routing | setup and hold at SS and FF | setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); top-signoff-1 read setup -11.6 ps and TX output hold -2,810 ps through the shifted arc | sign-off fails |
-| partition after routing | setup and hold at SS and FF | before the ECO stage: setup +2.6 ps at SS; hold -10.7 ps at FF in func (88 endpoints) and -23.4 ps at SS in shift (81, lane FIFO to lane aligner); 4 pins over the slew limit; clock slew 99.3 ps at TT at 4 flops and core_clk port skew 65.4 ps at SS (port-signoff-3) | sign-off open; the ECO stage's route had not ended |
+| top after routing | setup and hold at SS and FF | setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT) | sign-off fails |
+| partition after routing | setup and hold at SS and FF | after the ECO stage: setup -24.1 ps at SS (28 paths from the input ing_ready[1]); hold -4.1 ps at FF in func and shift (8 scan hops); clock slew 39.6 ps, core_clk port skew 30.2 ps at SS and worst slew 281.4 ps all pass (port-signoff-4); before it, setup +2.6 ps and hold -10.7 ps at FF, -23.4 ps at SS in shift (port-signoff-3) | sign-off open |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
-| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2); on the frozen RTL 33,308 at synthesis and 38,420 routed without fill and tap cells, 71 % utilization (port-signoff-2) | within the limit |
+| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2); on the frozen RTL 33,308 at synthesis and 38,420 routed without fill and tap cells, 71 % utilization (port-signoff-2), 40,251 placed instances and 72.4 % after the ECO stage (port-signoff-4) | within the limit |
 | cells, top's own logic | about 18,000 (limit 36,000) | 104,421 at synthesis with the 22 macros among them (top-route-3), 124,847 instances after the global route's repair with 8,328 hold buffers (top-route-3) | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 380,000 at `ARRAY_WIDTH` = 8 | open |
 | mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (sign-off run on f98651b) | met |
@@ -73,7 +72,7 @@ partition's views or the SRAMs' typical views are estimates.
 | lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition routed on the frozen RTL (port-signoff-2's database): RX skew at most 3.3 ps, lane clock insertion 75.2 ps SS, RX hold at least 12.0 ps, TX lag 185.0 and 185.9 ps SS and 104.9 and 105.9 ps FF, spread at most 13.4 ps; top, all 16 lanes on top-route-4 with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
 | core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; before routing 739.5 ps and 71.5 ps at SS (top-cts-2, estimated) | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
-| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.82 % on VDD and 0.76 % on VSS, fed over its pins (port-signoff-3); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the west reorder bank (top-signoff-2 on 88495ce's grid and feed points, estimate: typical SRAM views; 4.9 % and 4.4 % in top-signoff-1) | top open |
+| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.82 % on VDD and 0.76 % on VSS, fed over its pins (port-signoff-4); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
 
 ## What is closed and what is open
 
@@ -124,6 +123,14 @@ Closed:
   check and the deck pass (runs/port-route-3.rst).
 * The partition's setup: port-signoff-3 passes setup at every corner
   (+2.6 ps at SS) with 8b3a75f's chain head, setup margin and fanout cap.
+* The partition's clocks and slew: the ECO stage's edits (a buffer on each
+  far pair of staging registers, two fewer delay buffers ahead of the
+  output clock gate, a buffer for each net over the slew limit) take clock
+  slew from 99.3 to 39.6 ps, core_clk port skew from 65.4 to 30.2 ps at SS
+  and the worst slew from 390.7 to 281.4 ps (port-signoff-4,
+  runs/port-eco-1.rst).
+* The top's constraints: sdc and exceptions pass on the routed top
+  (top-signoff-3, runs/top-signoff-3.rst).
 
 Open (signoff/pending lists each with its figure):
 
@@ -139,35 +146,40 @@ Open (signoff/pending lists each with its figure):
 * The top's sign-off. top-signoff-1 (runs/top-route-4.rst) ran every
   check but drc and the function checks on top-route-4; it failed LVS and
   the macro check because that top was routed with the partition's
-  clock-tree abstract, and the audit behind the constrained, clocks, sdc
-  and exceptions checks had not ended after 180 minutes. top-signoff-2
-  (runs/top-route-5.rst) ran only ir, power, electrical, slack, parasitics,
-  corners, placement and grid on top-route-5, for time: setup -3.8 ps at SS,
-  hold -28.5 ps at FF on 1,646 endpoints, slew on 4 pins, the
-  ports-without-buffer item (the lane nets are bare wires by design), and
-  IR drop 3.3 % and 4.3 % against 2 %, worst at the reorder bank on the
-  die's west edge, 31 um from the nearest VSS pad column. Power passes at
-  211.6 mW (estimate). The router left 12 Rect Only violations on the clock
-  trunk's double-width wires; 5efabe6 drops the double width and takes the
-  trunk to M6 (a global route experiment put 1,808 um of it on M6 instead of
-  1,919 um on M2), not yet run in the flow. The levels check fails with the
-  partition's report. A full top sign-off needs more than five hours at
-  patience 5.
+  clock-tree abstract. top-signoff-2 (runs/top-route-5.rst) ran ir, power,
+  electrical, slack, parasitics, corners, placement and grid on
+  top-route-5: setup -3.8 ps at SS, hold -28.5 ps at FF on 1,646 endpoints,
+  slew on 4 pins, the ports-without-buffer item (the lane nets are bare
+  wires by design), and IR drop 3.3 % and 4.3 % against 2 %. top-signoff-3
+  ran the constraint audit alone on the same top in 2.5 hours: constrained
+  fails the lane clock inputs' missing input delay in shift mode, and
+  clocks fails clock slew at 282 register clock pins (128.6 ps at TT), most
+  of them on the leaves that carried an SRAM's clock pins. be97b91 gives
+  each SRAM its own clock buffer, spaces the M8 and M9 straps as the deck
+  asks (top-route-5's stood 0.4 um apart where the deck wants 1 um) and
+  repairs hold 15 ps past zero; df0132f moves the outer reorder banks under
+  VSS pad columns (1.48 % and 1.73 % of drop at placement, estimates).
+  Their route, top-route-6, stopped in the global route's repair: hold on
+  the stream registers from their inputs, against a budget whose reference
+  register the repair timed 104 ps early, did not improve for 400
+  iterations (runs/top-route-6.rst). The levels check fails with the
+  partition's report. The partition's abstract now gives every obstruction
+  the block's outline, so that a top routed before the partition's ECO
+  stage keeps the same abstract.
 * The top's floorplan check: the outer weight banks face away from most of
   the cells on their nets (two items of scripts/check_floorplan.py).
-* The partition's sign-off (port-signoff-3, runs/port-route-3.rst) passes
-  24 checks and is open on hold (-10.7 ps at FF in func on RX buffer scan
-  hops; -23.4 ps at SS in shift from the lane FIFOs to the lane aligner,
-  whose lane and core trees both run on `scan_clk` there), clock slew
-  (99.3 ps at TT at four flops behind the RX buffer's staging clock gate),
-  core_clk skew at 64 of 785 port registers (65.4 ps at SS against
-  44.4 ps), and slew on 4 pins (390.7 ps). The ECO stage (`port-eco`)
-  repairs hold and slew on extracted parasitics; on this database its
-  shift round added 535 cells, and its routing round had not ended when
-  this commit landed, so `make signoff` does not yet give a clean
-  partition. Its route among the kept wires stalled at 683 violations on
-  port-route-2, and 1a44e7b's fresh global route of the changed nets has
-  not yet been run to its end.
+* The partition's sign-off (port-signoff-4, runs/port-eco-1.rst) passes
+  26 checks and is open on slack alone: setup -24.1 ps at SS on 28 paths
+  from the input `ing_ready[1]` to the RX buffer's output clock gate and
+  the `ing_data` registers behind it, whose clock the ECO moved 37 ps
+  earlier for port skew, and hold -4.1 ps at FF on 8 scan hops in the RX
+  buffer. The ECO's functional round timed those paths as passing, because
+  it reads nets that the shift round left without wires by their pin loads
+  alone. A second functional round on the routed result read -24.0 ps
+  before its repair and -7.6 ps after; its route had not ended when this
+  commit landed. The clock gate's enable setup and the registers' port skew
+  pull against each other by about 10 ps at SS, so closing both needs a
+  faster enable path or a shallower tree behind the gate.
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
   queues took it from 157,771 to 103,344 cells (104,421 at this commit's
   synthesis, with the 22 macros), still 2.9 times the
