@@ -56,8 +56,11 @@ mean is 530.6 ps and the reference 531.9 ps). The stream registers at
 796 ps therefore looked about 100 ps late against their input budget, a
 miss that delay buffers on 128 inputs of one fanout tree could not remove.
 top-signoff-2 read -5.3 ps of hold at SS on top-route-5, so sign-off did not
-see this miss. Why the repair session timed the reference 104 ps early was
-not found in this run.
+see this miss. The reference register is a queue word behind its clock
+gate, and in a single-corner session at SS its rising clock arrival reads
+791.4 ps late and 687.2 ps early; the hold check takes the early one. Why
+the early and late arrivals of a gated register differ by 104 ps was not
+found in this run.
 
 Not checked
 -----------
