@@ -54,11 +54,16 @@ foreach inst [$block getInsts] {
 }
 puts "register tree leaves: [llength $leaves]"
 
-# Clock each SRAM from its own buffer beside its clock pins, a sibling of the buffer that drives the
-# flops of the nearest leaf of the register tree. top-signoff-2 found the SRAMs, hung straight on
+# Clock each SRAM from its own buffer, a sibling of the buffer that drives the flops of the nearest
+# leaf of the register tree, placed beside that buffer. top-signoff-2 found the SRAMs, hung straight on
 # that leaf, clocked 50 to 100 ps after the flops around them at FF (the leaf's wire to the pins
 # alone took 52 ps), and hold at the SRAMs' inputs missed by up to 28.5 ps. The buffer goes in after
-# the column's delay stages, so that it hangs where the flops now are.
+# the column's delay stages, so that it hangs where the flops now are. It stands beside the leaf
+# buffer, not at the SRAM's pins: top-route-6 placed it at the pins, up to 45 um from the parent
+# net's driver, and that wire slowed every sibling leaf. clkbuf_3_0_0 of column 4 then drove 51.5 fF
+# at 67 ps of slew, and the stream registers on its leaves were clocked 110 ps after the register
+# that the stream ports' budgets count from, a hold miss of 62 ps at SS that the global route's hold
+# repair could not mend.
 set sram_pins [dict create]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name old_net
@@ -100,14 +105,16 @@ dict for {inst_name pin_names} $sram_pins {
 # Pad each column to its partition's insertion
 source $::env(LEVEL_SCRIPTS)/clock_balance.tcl
 
-# Place each SRAM's buffer at its clock pins, on the net that feeds its leaf's flop driver
+# Place each SRAM's buffer beside its leaf's flop driver, on the net that feeds that driver
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_index 0
 dict for {inst_name entry} $sram_leaves {
     lassign $entry flop pin_x pin_y leaf_name distance
     set parent ""
+    set leaf_driver ""
     foreach iterm [[$flop getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
+            set leaf_driver [$iterm getInst]
             foreach input [[$iterm getInst] getITerms] {
                 if {[$input isInputSignal]} {
                     set parent [$input getNet]
@@ -127,10 +134,10 @@ dict for {inst_name entry} $sram_leaves {
     foreach pin_name [dict get $sram_pins $inst_name] {
         [$inst findITerm $pin_name] connect $clock_net
     }
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation {*}[$leaf_driver getLocation]
     $buffer setPlacementStatus PLACED
-    puts [format "clocked %s from clock_sram_%d on %s, beside the leaf %s %.1f um away" $inst_name $sram_index \
-        [$parent getName] $leaf_name [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "clocked %s from clock_sram_%d on %s, beside the leaf buffer %s, %.1f um from the pins" $inst_name $sram_index \
+        [$parent getName] [$leaf_driver getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
     incr sram_index
 }
 
