@@ -36,7 +36,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Tester ports
-set tester_inputs [get_ports {rst_n scan_en scan_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready p*_rx*_data[*] p*_rx*_valid}]
+# The lane clock inputs count among them: in shift mode each partition's lane clock mux passes
+# scan_clk, so a lane clock reaches no register, but the partition's timing view hides that mux and
+# shows the lane clock pins as inputs that need a delay (top-signoff-3's constrained check).
+set tester_inputs [get_ports {rst_n scan_en scan_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready p*_rx*_data[*] p*_rx*_valid p*_rx*_lclk}]
 set tester_outputs [get_ports {scan_out[*] s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set tester_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$tester_outside -max 2000 $tester_inputs
