@@ -466,6 +466,42 @@ reached. The records beside this table give the cause and the fix.
      - \-
      - \-
      - top-place-11
+   * - port-eco-2
+     - 3db23a3's flow with eco_edits_func.tcl on port-eco-1's route
+     - a2a_port
+     - third ECO round: edits, repairs, detailed route (not ended at this commit)
+     - +1.8 (WC, the round's own extraction)
+     - 0.0
+     - +1.0 (BC, the round's own extraction)
+     - \-
+     - 12 after the route's eighth iteration
+     - \-
+     - \-
+     - port-eco-2
+   * - top-early-1
+     - 258bb0c's constraints on top-route-6's synthesis
+     - echinus_a2a
+     - sign-off's early run on the synthesized netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-route-7
+   * - top-route-7
+     - 3db23a3 on top-route-6's synthesis (port-eco-1's views)
+     - echinus_a2a
+     - clock tree; global route without overflow; its hold repair stalled
+     - -32.1 (WC, after the tree's repair); +0.005 (WC, after the global route's setup repair)
+     - -10,182.5 (after the tree)
+     - -31.8 (WC), -41.6 (BC) after the tree; -35.3 in the global route's repair
+     - 0
+     - \-
+     - \-
+     - \-
+     - top-route-7
 
 Mutant survivors
 ----------------

@@ -26,17 +26,22 @@ $(port_results)/5_3_fillcell.odb: $(port_results)/4_cts.odb flow/a2a_port/pre_gl
 	$(call orfs,a2a_port) NUM_CORES=$(PORT_ROUTE_THREADS) do-5_3_fillcell do-5_route.sdc
 
 # Timing ECO on the routed block with extracted parasitics: the level's edits and a hold round in scan
-# shift, then a round in the functional mode for slew, setup and hold, which routes what both rounds
-# changed. Each round reads parasitics extracted in a session before it. Single V1 cuts go into the
-# grid's via stacks after the detailed route. Hold is repaired to 2 ps: at 5 ps the shift round put 996
-# hold buffers into the RX buffer for 57 ps of hold TNS, and the functional round's legalisation then
-# failed there. The functional round times the nets that the shift round left without wires by their
+# shift, a round in the functional mode for slew, setup and hold, which routes what both rounds
+# changed, and a last functional round on that route with edits of its own. Each round reads
+# parasitics extracted in a session before it. Single V1 cuts go into the grid's via stacks after
+# each detailed route. Hold is repaired to 2 ps in the first two rounds: at 5 ps the shift round put
+# 996 hold buffers into the RX buffer for 57 ps of hold TNS, and the functional round's legalisation
+# then failed there. The second round times the nets that the shift round left without wires by their
 # pin loads alone: it read +6.2 ps of setup on the paths from ing_ready[1] where port-signoff-4 read
-# -24.1 ps.
+# -24.1 ps. A third round with repairs alone (setup to 0 ps, hold to 2 ps) reached -7.6 ps there and
+# put 76 hold buffers into the RX buffer, whose route had 721 violations left after 40 minutes; one with
+# setup to 30 ps and hold to 8 ps failed to legalise. So the last round makes the edits of
+# eco_edits_func.tcl on that path's structure, and repairs setup to 5 ps and hold to 1 ps.
 port_eco_work := $(FLOW_BUILD)/a2a_port/eco
-port_eco_scripts := flow/a2a_port/eco_edits.tcl flow/common/eco_timing.tcl flow/common/extract_corners.tcl flow/common/pdn_single_v1.tcl \
+port_eco_scripts := flow/a2a_port/eco_edits.tcl flow/a2a_port/eco_edits_func.tcl flow/common/eco_timing.tcl flow/common/extract_corners.tcl flow/common/pdn_single_v1.tcl \
 	flow/common/edit_db.tcl flow/a2a_port/pre_global_route.tcl flow/a2a_port/flow.sdc flow/a2a_port/flow_shift.sdc
 
+# Each round routes on the route's six threads, as port-eco-1 and port-eco-2 were made.
 # (1) constraints, (2) input database, (3) output database, (4) 1 to route, (5) slew margin,
 # (6) the level's edits ahead of the repairs, (7) setup margin, (8) hold margin, (9) the record of cells
 # and nets that the round compares against, so that it routes what changed since that record was written
@@ -48,14 +53,17 @@ define port_eco_round
 		ECO_SETUP_MARGIN=$(7) ECO_HOLD_MARGIN=$(8) ECO_WORK=$(port_eco_work) ECO_ROUTE_TCL=flow/a2a_port/pre_global_route.tcl ECO_EDIT_TCL=$(6) \
 		DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
 		FILL_CELLS='$(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavour)))' \
-		openroad -no_splash -threads $(FLOW_THREADS) -log $(port_eco_work)/$(notdir $(basename $(3))).log -exit flow/common/eco_timing.tcl
+		openroad -no_splash -threads $(PORT_ROUTE_THREADS) -log $(port_eco_work)/$(notdir $(basename $(3))).log -exit flow/common/eco_timing.tcl
 endef
 
 $(port_results)/5_route.odb: $(port_results)/5_3_fillcell.odb $(port_eco_scripts)
 	rm -rf $(port_eco_work)
 	mkdir -p $(port_eco_work)
 	$(call port_eco_round,flow/a2a_port/flow_shift.sdc,$<,$(port_eco_work)/5_4_eco_shift.odb,0,,flow/a2a_port/eco_edits.tcl,0,2,before_eco.txt)
-	$(call port_eco_round,flow/a2a_port/flow.sdc,$(port_eco_work)/5_4_eco_shift.odb,$@,1,20,,0,2,before_eco.txt)
+	$(call port_eco_round,flow/a2a_port/flow.sdc,$(port_eco_work)/5_4_eco_shift.odb,$(port_eco_work)/5_5_eco_func.odb,1,20,,0,2,before_eco.txt)
+	EDIT_DB=$(port_eco_work)/5_5_eco_func.odb EDIT_TCL=flow/common/pdn_single_v1.tcl \
+		openroad -no_splash -exit flow/common/edit_db.tcl
+	$(call port_eco_round,flow/a2a_port/flow.sdc,$(port_eco_work)/5_5_eco_func.odb,$@,1,20,flow/a2a_port/eco_edits_func.tcl,5,1,before_last.txt)
 	EDIT_DB=$@ EDIT_TCL=flow/common/pdn_single_v1.tcl \
 		openroad -no_splash -exit flow/common/edit_db.tcl
 

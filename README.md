@@ -45,8 +45,10 @@ commit are from the runs of 08f325b to this commit: top-route-4,
 top-signoff-1 and the top's scripts on 8b3a75f; top-route-5 (88495ce) with
 its partial sign-offs top-signoff-2 (73cbfb0's sign-off configuration) and
 top-signoff-3 (b710701's); top-route-6 (be97b91) and top-place-11
-(df0132f); the partition's from port-signoff-4 (28ecbc6's flow,
-runs/port-eco-1.rst), with the scripts' figures still from port-signoff-2
+(df0132f); top-route-7 (3db23a3) and top-early-1 (258bb0c's constraints);
+the partition's from port-signoff-4 (28ecbc6's flow,
+runs/port-eco-1.rst) and port-eco-2's own extraction (this commit's flow,
+runs/port-eco-2.rst), with the scripts' figures still from port-signoff-2
 (b8d9d8f). Placement figures use ideal clocks and
 placement parasitics; figures that rest on estimated top parasitics, the
 partition's views or the SRAMs' typical views are estimates.
@@ -55,8 +57,8 @@ partition's views or the SRAMs' typical views are estimates.
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -4.3 ps, TNS -24.5 ps (top-place-9); -0.6 ps at WC after the tree and repair (top-cts-3), -6.7 ps after the global route's repair (top-route-3), all estimates | met at placement |
-| top after routing | setup and hold at SS and FF | setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT) | sign-off fails |
-| partition after routing | setup and hold at SS and FF | after the ECO stage: setup -24.1 ps at SS (28 paths from the input ing_ready[1]); hold -4.1 ps at FF in func and shift (8 scan hops); clock slew 39.6 ps, core_clk port skew 30.2 ps at SS and worst slew 281.4 ps all pass (port-signoff-4); before it, setup +2.6 ps and hold -10.7 ps at FF, -23.4 ps at SS in shift (port-signoff-3) | sign-off open |
+| top after routing | setup and hold at SS and FF | setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); 258bb0c's shift constraints pass constrained in the early run (top-early-1) | sign-off fails |
+| partition after routing | setup and hold at SS and FF | after the ECO stage: setup -24.1 ps at SS (28 paths from the input ing_ready[1]); hold -4.1 ps at FF in func and shift (8 scan hops); clock slew 39.6 ps, core_clk port skew 30.2 ps at SS and worst slew 281.4 ps all pass (port-signoff-4); before it, setup +2.6 ps and hold -10.7 ps at FF, -23.4 ps at SS in shift (port-signoff-3); a third ECO round with edits on the enable path reads +1.8 ps of setup at WC and +1.0 ps of hold at BC in its own extraction, its route not ended (port-eco-2) | sign-off open |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
@@ -130,7 +132,9 @@ Closed:
   and the worst slew from 390.7 to 281.4 ps (port-signoff-4,
   runs/port-eco-1.rst).
 * The top's constraints: sdc and exceptions pass on the routed top
-  (top-signoff-3, runs/top-signoff-3.rst).
+  (top-signoff-3, runs/top-signoff-3.rst). The lane clock inputs take the
+  tester's budget in shift mode, and the early run passes constrained
+  (top-early-1, runs/top-route-7.rst); no whole run has read them yet.
 
 Open (signoff/pending lists each with its figure):
 
@@ -162,7 +166,15 @@ Open (signoff/pending lists each with its figure):
   Their route, top-route-6, stopped in the global route's repair: hold on
   the stream registers from their inputs, against a budget whose reference
   register the repair timed 104 ps early, did not improve for 400
-  iterations (runs/top-route-6.rst). The levels check fails with the
+  iterations (runs/top-route-6.rst). The stream registers' clock, not the
+  reference register, was the cause: an SRAM's clock buffer at its pins
+  loaded the parent net of their leaf. 3db23a3 puts each SRAM buffer beside
+  its leaf buffer, and top-route-7 then read +61.9 ps of hold there after
+  the tree; its global route ended without overflow and its repair met
+  setup (+0.005 ps at WC), but its hold repair stalled at -35.3 ps on scan
+  hops from gated queue words to column 2's flop tree, whose gate tree
+  comes 94 ps early at FF, and it ended with this stop without a database
+  (runs/top-route-7.rst). The levels check fails with the
   partition's report. The partition's abstract now gives every obstruction
   the block's outline, so that a top routed before the partition's ECO
   stage keeps the same abstract.
@@ -179,14 +191,17 @@ Open (signoff/pending lists each with its figure):
   before its repair and -7.6 ps after; its route had not ended when this
   commit landed. The clock gate's enable setup and the registers' port skew
   pull against each other by about 10 ps at SS, so closing both needs a
-  faster enable path or a shallower tree behind the gate.
+  faster enable path or a shallower tree behind the gate. port-eco-2 makes
+  the enable path faster by edits to its structure (a rebuffer out, AO21
+  and inverter as one AOI21, a BUFx12f on the enable wire, and BUFx6f for
+  the `ing_data` select buffers): its own extraction reads +1.8 ps of setup
+  and +1.0 ps of hold after its repairs; its detailed route, at 12
+  violations after eight iterations, had not ended at this commit, and no
+  sign-off has read it (runs/port-eco-2.rst).
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
   queues took it from 157,771 to 103,344 cells (104,421 at this commit's
   synthesis, with the 22 macros), still 2.9 times the
   ceiling. The queues that the reserved-space rule needs hold 41,400 cells.
-* The top's `--early` run on its synthesized netlist finds the lane clock
-  inputs without an input delay in shift mode, because the partition's
-  view hides its lane clock muxes.
 * Known weaknesses: the top bench's 16 lane clocks sit on a grid of
   eighth periods with fixed phases between them (only their 100 ppm drift
   against `core_clk` moves them), so the partition bench carries the wider
