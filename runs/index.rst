@@ -466,17 +466,17 @@ reached. The records beside this table give the cause and the fix.
      - \-
      - \-
      - top-place-11
-   * - port-eco-2
-     - 3db23a3's flow with eco_edits_func.tcl on port-eco-1's route
+   * - port-eco-2 and port-signoff-5
+     - 424e6ca's flow (eco_edits_func.tcl) on port-eco-1's route
      - a2a_port
-     - third ECO round: edits, repairs, detailed route (not ended at this commit)
-     - +1.8 (WC, the round's own extraction)
-     - 0.0
-     - +1.0 (BC, the round's own extraction)
+     - third ECO round, route, final, views; port-signoff-5
+     - -0.3 (SS, port-signoff-5)
+     - -0.3
+     - -0.6 (FF, shift)
      - \-
-     - 12 after the route's eighth iteration
-     - \-
-     - \-
+     - 0 (router); 1 deck marker (V1.M1.EN.1)
+     - 40,271
+     - 5,956.6
      - port-eco-2
    * - top-early-1
      - 258bb0c's constraints on top-route-6's synthesis

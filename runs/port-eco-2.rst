@@ -7,7 +7,8 @@ alone: setup -24.1 ps at SS on 28 paths from the input ``ing_ready[1]``
 and hold -4.1 ps at FF on 8 scan hops in the RX buffer. This run takes
 port-eco-1's routed database (the result of the first two rounds) through a
 third, functional round with edits of its own (``flow/a2a_port/eco_edits_func.tcl``),
-then setup repair to 5 ps and hold repair to 1 ps, on six threads.
+then setup repair to 5 ps and hold repair to 1 ps, on six threads, and
+port-signoff-5 signs it off.
 
 Causes
 ------
@@ -71,8 +72,57 @@ The round's own timing (its extraction, flow constraints):
 
 29 cells were added, moved or resized, and 194 nets were routed again (131
 of them on cells that abut a changed cell). The detailed route went from
-1,940 violations after its first iteration to 726, 570, 109, 37, 14, 12 and
-12; its ninth iteration (stubborn tiles) stood at 7 violations at 40 % after
-43 minutes when this record was written. port-route-3's ECO rounds took
-2 h 40 min for their route; the router's iterations here take 15 to 45
-minutes each on the 40,000-cell block, however few nets changed.
+1,940 violations after its first iteration to 726, 570, 109, 37, 14, 12, 12
+and 0; it took 4 h 43 min, 1 h 52 min of it in the ninth iteration
+(stubborn tiles), on the 40,000-cell block, however few nets changed.
+
+port-signoff-5 (full run on this database, ``--record``, 13 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - port-signoff-4
+     - port-signoff-5
+   * - setup, func, SS
+     - -24.1 ps, 28 endpoints
+     - -0.3 ps, 1 endpoint: ``ing_ready[1]`` to the output clock gate's
+       enable (rising, 64 ps of slew at the pin, 51.8 ps of setup time)
+   * - setup, func, TT and FF
+     - +66.6 ps, +113.6 ps
+     - +82.0 ps, +122.9 ps
+   * - hold, func, FF
+     - -4.1 ps, 8 scan hops
+     - +0.7 ps
+   * - hold, shift, FF
+     - -4.1 ps, the same 8 scan hops
+     - -0.6 ps, 1 endpoint: ``ing_ready[0]`` to ``ing_data[40]`` through
+       the select buffer that the edits made a BUFx6f
+   * - hold, shift, SS
+     - +8.5 ps
+     - +6.1 ps
+   * - clock slew, core_clk port skew
+     - 39.6 ps; 30.2 ps at SS
+     - pass (39.3 ps of clock slew)
+   * - drc
+     - pass
+     - 1 marker of V1.M1.EN.1 (V1's enclosure by M1) at (50.09, 28.97) um,
+       in the 36 of the die's 98 windows that the deck ran on; not traced
+       in this stop
+   * - placed cells, utilization, power, IR
+     - 40,251, 72.4 %, 5.84 mW, 0.82 %
+     - 40,271, 72.4 %, 5.84 mW, 0.82 %
+
+Routing, LVS, equivalence (the AOI21 fold included), crossings, the
+constraint audit, clocks, electrical, the function checks (bench,
+coverage, mutants, gatesim) and IR pass: 25 checks. The verdict is FAIL on
+drc, with slack open.
+
+The edits' estimates missed sign-off by a few ps both ways: the enable by
++1.2 ps (-1.5 ps estimated on port-signoff-4's database, which also read
+6.8 ps below sign-off there) and the ``ing_data`` hold in shift by 7.5 ps
+(+6.9 ps estimated, -0.6 ps signed off). Neither remaining miss has a fix
+that keeps every cell's footprint: every cell on the enable path is
+already SLVT, and the hold miss wants a slower select buffer, which would
+take back some of the ``ing_data`` setup that the edit gained. Each new
+edit costs another route of the block (4 h 43 min here).

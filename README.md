@@ -46,9 +46,9 @@ top-signoff-1 and the top's scripts on 8b3a75f; top-route-5 (88495ce) with
 its partial sign-offs top-signoff-2 (73cbfb0's sign-off configuration) and
 top-signoff-3 (b710701's); top-route-6 (be97b91) and top-place-11
 (df0132f); top-route-7 (3db23a3) and top-early-1 (258bb0c's constraints);
-the partition's from port-signoff-4 (28ecbc6's flow,
-runs/port-eco-1.rst) and port-eco-2's own extraction (this commit's flow,
-runs/port-eco-2.rst), with the scripts' figures still from port-signoff-2
+the partition's from port-signoff-5 (this commit's flow, port-eco-2,
+runs/port-eco-2.rst) and port-signoff-4 (28ecbc6's flow,
+runs/port-eco-1.rst), with the scripts' figures still from port-signoff-2
 (b8d9d8f). Placement figures use ideal clocks and
 placement parasitics; figures that rest on estimated top parasitics, the
 partition's views or the SRAMs' typical views are estimates.
@@ -58,11 +58,11 @@ partition's views or the SRAMs' typical views are estimates.
 | placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -4.3 ps, TNS -24.5 ps (top-place-9); -0.6 ps at WC after the tree and repair (top-cts-3), -6.7 ps after the global route's repair (top-route-3), all estimates | met at placement |
 | top after routing | setup and hold at SS and FF | setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); 258bb0c's shift constraints pass constrained in the early run (top-early-1) | sign-off fails |
-| partition after routing | setup and hold at SS and FF | after the ECO stage: setup -24.1 ps at SS (28 paths from the input ing_ready[1]); hold -4.1 ps at FF in func and shift (8 scan hops); clock slew 39.6 ps, core_clk port skew 30.2 ps at SS and worst slew 281.4 ps all pass (port-signoff-4); before it, setup +2.6 ps and hold -10.7 ps at FF, -23.4 ps at SS in shift (port-signoff-3); a third ECO round with edits on the enable path reads +1.8 ps of setup at WC and +1.0 ps of hold at BC in its own extraction, its route not ended (port-eco-2) | sign-off open |
+| partition after routing | setup and hold at SS and FF | after the ECO stage: setup -24.1 ps at SS (28 paths from the input ing_ready[1]); hold -4.1 ps at FF in func and shift (8 scan hops); clock slew 39.6 ps, core_clk port skew 30.2 ps at SS and worst slew 281.4 ps all pass (port-signoff-4); before it, setup +2.6 ps and hold -10.7 ps at FF, -23.4 ps at SS in shift (port-signoff-3); a third ECO round with edits on the enable path: setup -0.3 ps at SS (1 endpoint, the output gate's enable), hold +0.7 ps at FF in func and -0.6 ps in shift (1 endpoint), clocks and slew pass, and 1 deck marker (V1.M1.EN.1) fails drc (port-signoff-5) | sign-off fails (drc), slack open |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
-| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2); on the frozen RTL 33,308 at synthesis and 38,420 routed without fill and tap cells, 71 % utilization (port-signoff-2), 40,251 placed instances and 72.4 % after the ECO stage (port-signoff-4) | within the limit |
+| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2); on the frozen RTL 33,308 at synthesis and 38,420 routed without fill and tap cells, 71 % utilization (port-signoff-2), 40,251 placed instances and 72.4 % after the ECO stage (port-signoff-4), 40,271 after its third round (port-signoff-5) | within the limit |
 | cells, top's own logic | about 18,000 (limit 36,000) | 104,421 at synthesis with the 22 macros among them (top-route-3), 124,847 instances after the global route's repair with 8,328 hold buffers (top-route-3) | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 380,000 at `ARRAY_WIDTH` = 8 | open |
 | mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (sign-off run on f98651b) | met |
@@ -194,10 +194,11 @@ Open (signoff/pending lists each with its figure):
   faster enable path or a shallower tree behind the gate. port-eco-2 makes
   the enable path faster by edits to its structure (a rebuffer out, AO21
   and inverter as one AOI21, a BUFx12f on the enable wire, and BUFx6f for
-  the `ing_data` select buffers): its own extraction reads +1.8 ps of setup
-  and +1.0 ps of hold after its repairs; its detailed route, at 12
-  violations after eight iterations, had not ended at this commit, and no
-  sign-off has read it (runs/port-eco-2.rst).
+  the `ing_data` select buffers). Its sign-off, port-signoff-5, passes 25
+  checks and reads setup -0.3 ps at SS on the enable alone and hold -0.6 ps
+  at FF in shift on one `ing_data` register, and fails drc on one marker
+  of V1's enclosure by M1, not yet traced (runs/port-eco-2.rst). Its route
+  took 4 h 43 min for 194 nets, so each further edit costs as much.
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
   queues took it from 157,771 to 103,344 cells (104,421 at this commit's
   synthesis, with the 22 macros), still 2.9 times the
