@@ -478,6 +478,18 @@ reached. The records beside this table give the cause and the fix.
      - 40,271
      - 5,956.6
      - port-eco-2
+   * - port-eco-3, port-signoff-6 and port-signoff-7
+     - eco_finish.tcl on port-eco-2's route (this commit's flow)
+     - a2a_port
+     - finishing edits without routing (25 threshold-voltage swaps, 226 vias), final, views; sign-off passes
+     - +1.8 (SS, port-signoff-7)
+     - 0
+     - +0.7 (FF)
+     - \-
+     - 0 (router); deck clean on three draws of 36 of 98 windows
+     - 40,271
+     - 5,956.6
+     - port-eco-3
    * - top-early-1
      - 258bb0c's constraints on top-route-6's synthesis
      - echinus_a2a

@@ -36,9 +36,12 @@ $(port_results)/5_3_fillcell.odb: $(port_results)/4_cts.odb flow/a2a_port/pre_gl
 # -24.1 ps. A third round with repairs alone (setup to 0 ps, hold to 2 ps) reached -7.6 ps there and
 # put 76 hold buffers into the RX buffer, whose route had 721 violations left after 40 minutes; one with
 # setup to 30 ps and hold to 8 ps failed to legalise. So the last round makes the edits of
-# eco_edits_func.tcl on that path's structure, and repairs setup to 5 ps and hold to 1 ps.
+# eco_edits_func.tcl on that path's structure, and repairs setup to 5 ps and hold to 1 ps. The last
+# misses of that round's sign-off (port-signoff-5: 0.3 ps of setup, 0.6 ps of hold, one via's enclosure)
+# are mended without routing by eco_finish.tcl: threshold-voltage swaps that keep each footprint, and
+# one via of the router's replaced by the technology's.
 port_eco_work := $(FLOW_BUILD)/a2a_port/eco
-port_eco_scripts := flow/a2a_port/eco_edits.tcl flow/a2a_port/eco_edits_func.tcl flow/common/eco_timing.tcl flow/common/extract_corners.tcl flow/common/pdn_single_v1.tcl \
+port_eco_scripts := flow/a2a_port/eco_edits.tcl flow/a2a_port/eco_edits_func.tcl flow/a2a_port/eco_finish.tcl flow/common/eco_vias.tcl flow/common/eco_timing.tcl flow/common/extract_corners.tcl flow/common/pdn_single_v1.tcl \
 	flow/common/edit_db.tcl flow/a2a_port/pre_global_route.tcl flow/a2a_port/flow.sdc flow/a2a_port/flow_shift.sdc
 
 # Each round routes on the route's six threads, as port-eco-1 and port-eco-2 were made.
@@ -65,6 +68,8 @@ $(port_results)/5_route.odb: $(port_results)/5_3_fillcell.odb $(port_eco_scripts
 		openroad -no_splash -exit flow/common/edit_db.tcl
 	$(call port_eco_round,flow/a2a_port/flow.sdc,$(port_eco_work)/5_5_eco_func.odb,$@,1,20,flow/a2a_port/eco_edits_func.tcl,5,1,before_last.txt)
 	EDIT_DB=$@ EDIT_TCL=flow/common/pdn_single_v1.tcl \
+		openroad -no_splash -exit flow/common/edit_db.tcl
+	PROJECT_ROOT=$(CURDIR) EDIT_DB=$@ EDIT_TCL=flow/a2a_port/eco_finish.tcl \
 		openroad -no_splash -exit flow/common/edit_db.tcl
 
 # Final report, extraction and GDS

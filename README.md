@@ -18,18 +18,15 @@ reduction banks on the south edge at the centre. The placed top of
 top-place-9 is in runs/echinus_a2a_place.png, and the routed partition of
 port-route-3 in runs/a2a_port_route.png.
 
-Nothing is signed off. The RTL of both levels is complete, passes both
-testbenches, and is frozen at commit f98651b. The partition has been taken
-through its ECO stage (port-eco-1): its sign-off now passes clock slew,
-port skew and slew, which port-signoff-3 failed, and is open on setup and
-hold at a few endpoints (figures below, runs/port-eco-1.rst). The top's
-constraint audit has run on the routed top for the first time
-(top-signoff-3): sdc and exceptions pass, and constrained and clocks fail
-one item each. The top's next route (top-route-6) carries a new power grid,
-a clock buffer for each SRAM and a hold margin, and was stopped in the
-global route's hold repair; the grid and floorplan changes for IR drop are
-judged only at placement (top-place-11). The top's insertion, cell count,
-IR drop and a routed sign-off with the partition's final views are open.
+The partition `a2a_port` is signed off: `signoff run signoff/a2a_port.toml`
+reads SIGNOFF PASS on its routed database (port-signoff-7, this commit's
+flow, runs/port-eco-3.rst), with setup +1.8 ps at SS and hold +0.7 ps at
+FF. The top is not signed off. The RTL of both levels is complete, passes
+both testbenches, and is frozen at commit f98651b. The top's constraint
+audit has run on a routed top (top-signoff-3); its next route (top-route-8)
+starts from top-route-7's clock tree with the signed-off partition's views
+and its own hold edits in the repair after the global route. The top's
+insertion, cell count, IR drop and a routed sign-off are open.
 
 ## Targets and results
 
@@ -46,9 +43,9 @@ top-signoff-1 and the top's scripts on 8b3a75f; top-route-5 (88495ce) with
 its partial sign-offs top-signoff-2 (73cbfb0's sign-off configuration) and
 top-signoff-3 (b710701's); top-route-6 (be97b91) and top-place-11
 (df0132f); top-route-7 (3db23a3) and top-early-1 (258bb0c's constraints);
-the partition's from port-signoff-5 (this commit's flow, port-eco-2,
-runs/port-eco-2.rst) and port-signoff-4 (28ecbc6's flow,
-runs/port-eco-1.rst), with the scripts' figures still from port-signoff-2
+the partition's from port-signoff-7 (this commit's flow, port-eco-3,
+runs/port-eco-3.rst), port-signoff-5 (424e6ca's flow, runs/port-eco-2.rst)
+and port-signoff-4 (28ecbc6's flow, runs/port-eco-1.rst), with the scripts' figures still from port-signoff-2
 (b8d9d8f). Placement figures use ideal clocks and
 placement parasitics; figures that rest on estimated top parasitics, the
 partition's views or the SRAMs' typical views are estimates.
@@ -58,11 +55,11 @@ partition's views or the SRAMs' typical views are estimates.
 | placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -4.3 ps, TNS -24.5 ps (top-place-9); -0.6 ps at WC after the tree and repair (top-cts-3), -6.7 ps after the global route's repair (top-route-3), all estimates | met at placement |
 | top after routing | setup and hold at SS and FF | setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); 258bb0c's shift constraints pass constrained in the early run (top-early-1) | sign-off fails |
-| partition after routing | setup and hold at SS and FF | after the ECO stage: setup -24.1 ps at SS (28 paths from the input ing_ready[1]); hold -4.1 ps at FF in func and shift (8 scan hops); clock slew 39.6 ps, core_clk port skew 30.2 ps at SS and worst slew 281.4 ps all pass (port-signoff-4); before it, setup +2.6 ps and hold -10.7 ps at FF, -23.4 ps at SS in shift (port-signoff-3); a third ECO round with edits on the enable path: setup -0.3 ps at SS (1 endpoint, the output gate's enable), hold +0.7 ps at FF in func and -0.6 ps in shift (1 endpoint), clocks and slew pass, and 1 deck marker (V1.M1.EN.1) fails drc (port-signoff-5) | sign-off fails (drc), slack open |
+| partition after routing | setup and hold at SS and FF | signed off (port-signoff-7): setup +1.8 ps at SS, +83.4 ps at TT, +124.9 ps at FF; hold +0.7 ps at FF in func and shift, +8.1 ps at SS in shift; clock slew 39.3 ps, core_clk port skew 26.1 ps at SS; the deck clean on its draw of windows and on two further draws (runs/port-eco-3.rst); before its finishing edits setup -0.3 ps and shift hold -0.6 ps (port-signoff-5) | met |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
-| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2); on the frozen RTL 33,308 at synthesis and 38,420 routed without fill and tap cells, 71 % utilization (port-signoff-2), 40,251 placed instances and 72.4 % after the ECO stage (port-signoff-4), 40,271 after its third round (port-signoff-5) | within the limit |
+| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2); on the frozen RTL 33,308 at synthesis and 38,420 routed without fill and tap cells, 71 % utilization (port-signoff-2), 40,251 placed instances and 72.4 % after the ECO stage (port-signoff-4), 40,271 after its third round (port-signoff-5, port-signoff-7) | within the limit |
 | cells, top's own logic | about 18,000 (limit 36,000) | 104,421 at synthesis with the 22 macros among them (top-route-3), 124,847 instances after the global route's repair with 8,328 hold buffers (top-route-3) | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 380,000 at `ARRAY_WIDTH` = 8 | open |
 | mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (sign-off run on f98651b) | met |
@@ -74,12 +71,18 @@ partition's views or the SRAMs' typical views are estimates.
 | lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition routed on the frozen RTL (port-signoff-2's database): RX skew at most 3.3 ps, lane clock insertion 75.2 ps SS, RX hold at least 12.0 ps, TX lag 185.0 and 185.9 ps SS and 104.9 and 105.9 ps FF, spread at most 13.4 ps; top, all 16 lanes on top-route-4 with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
 | core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; before routing 739.5 ps and 71.5 ps at SS (top-cts-2, estimated) | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
-| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.82 % on VDD and 0.76 % on VSS, fed over its pins (port-signoff-4); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
+| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.82 % on VDD and 0.76 % on VSS, fed over its pins (port-signoff-7); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
 
 ## What is closed and what is open
 
 Closed:
 
+* The partition's sign-off: SIGNOFF PASS on port-eco-3 (port-signoff-7,
+  27 checks). Its last misses (setup -0.3 ps, shift hold -0.6 ps, a via's
+  enclosure) were mended without routing: 25 threshold-voltage swaps that
+  keep each footprint, and the technology's V1 via in place of the grid's
+  generated one on 226 signal-net vias (flow/a2a_port/eco_finish.tcl,
+  flow/common/eco_vias.tcl).
 * The specification (doc/plan.rst) and the interface document, with the
   link rules that the two Rumur models found.
 * The bit-exact Python model and both Rumur models; `make model` passes.
@@ -174,31 +177,15 @@ Open (signoff/pending lists each with its figure):
   setup (+0.005 ps at WC), but its hold repair stalled at -35.3 ps on scan
   hops from gated queue words to column 2's flop tree, whose gate tree
   comes 94 ps early at FF, and it ended with this stop without a database
-  (runs/top-route-7.rst). The levels check fails with the
-  partition's report. The partition's abstract now gives every obstruction
+  (runs/top-route-7.rst). The levels check failed with the
+  partition's report until port-signoff-7, and no top run has read it since. The partition's abstract now gives every obstruction
   the block's outline, so that a top routed before the partition's ECO
   stage keeps the same abstract.
 * The top's floorplan check: the outer weight banks face away from most of
   the cells on their nets (two items of scripts/check_floorplan.py).
-* The partition's sign-off (port-signoff-4, runs/port-eco-1.rst) passes
-  26 checks and is open on slack alone: setup -24.1 ps at SS on 28 paths
-  from the input `ing_ready[1]` to the RX buffer's output clock gate and
-  the `ing_data` registers behind it, whose clock the ECO moved 37 ps
-  earlier for port skew, and hold -4.1 ps at FF on 8 scan hops in the RX
-  buffer. The ECO's functional round timed those paths as passing, because
-  it reads nets that the shift round left without wires by their pin loads
-  alone. A second functional round on the routed result read -24.0 ps
-  before its repair and -7.6 ps after; its route had not ended when this
-  commit landed. The clock gate's enable setup and the registers' port skew
-  pull against each other by about 10 ps at SS, so closing both needs a
-  faster enable path or a shallower tree behind the gate. port-eco-2 makes
-  the enable path faster by edits to its structure (a rebuffer out, AO21
-  and inverter as one AOI21, a BUFx12f on the enable wire, and BUFx6f for
-  the `ing_data` select buffers). Its sign-off, port-signoff-5, passes 25
-  checks and reads setup -0.3 ps at SS on the enable alone and hold -0.6 ps
-  at FF in shift on one `ing_data` register, and fails drc on one marker
-  of V1's enclosure by M1, not yet traced (runs/port-eco-2.rst). Its route
-  took 4 h 43 min for 194 nets, so each further edit costs as much.
+* The partition's deck coverage: sign-off's drc judges a draw of 36 of the
+  block's 98 windows. port-signoff-7's draw and the draws of `--seed 1` and
+  `--seed 2` pass; windows that no draw reached are not judged.
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
   queues took it from 157,771 to 103,344 cells (104,421 at this commit's
   synthesis, with the 22 macros), still 2.9 times the
