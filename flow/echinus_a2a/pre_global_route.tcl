@@ -32,3 +32,139 @@ set channel [list 0 [expr {($row_bottom - 12 * $dbu) / double($dbu)}] \
 foreach layer {M2 M4} {
     set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.95
 }
+
+# Hold: delay cells at the endpoints, inside the repair after the global route
+#
+# top-route-7's repair after the global route found 9,501 endpoints below the 15 ps hold margin on
+# global-route parasitics and visited them at about 15 a minute (each move is timed again at two
+# corners), so it would have run for about ten hours; about half of the endpoints that it logged were
+# scan inputs (SI), the rest mostly D pins and the SRAMs' inputs. It also could not mend the worst of
+# them (-35.3 ps at a scan hop from a gated queue word to column 2's flop tree): its buffer stands
+# midway between driver and load, changes the driver's load on a functional path at the design's
+# worst setup slack, and is taken back. The misses come from the tree's branches: after the trunk, a
+# column's clock gates and its flops take 170 to 230 ps of branches of their own, whose early and late
+# derates (5 %) alone part them by about 20 ps at FF.
+#
+# So the flow's repair helper, which the global route stage calls once on global-route parasitics, is
+# wrapped here: setup repair first, then every endpoint inside the top (register, clock gate and SRAM
+# input pins; not the partitions' pins, whose lane nets stay bare wires, and not the ports) whose hold
+# slack is below TOP_HOLD_PREFIX_MARGIN gets delay cells in front of that one pin, at its cell:
+# HB4xp67, about 30 ps at FF and 52 ps at SS, as many as the miss needs and as the pin's own setup
+# slack at the slow corner allows with TOP_HOLD_PREFIX_SETUP_MARGIN to spare. A delay on one load pin
+# changes no other endpoint's paths. The HB cells are barred from the flow's own choices (the
+# platform's *xp* in DONT_USE_CELLS), not from a placed edit. The hold repair then keeps to
+# GRT_HOLD_SLACK_MARGIN, and the misses left on extracted parasitics go to the ECO stage. The stage
+# legalizes and routes the new cells after the helper.
+proc ::hold_prefix {} {
+    set block [ord::get_db_block]
+    # Times in ps, the constraints' unit
+    set hold_margin $::env(TOP_HOLD_PREFIX_MARGIN)
+    set setup_margin $::env(TOP_HOLD_PREFIX_SETUP_MARGIN)
+    set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    if {$delay_master eq "NULL"} {
+        error "hold prefix: no HB4xp67_ASAP7_75t_L master"
+    }
+    set delay_ff 28.0
+    set delay_ss 55.0
+    # Worst hold slack of each endpoint over the scenes: without -scenes the search keeps to the
+    # command's scene (this hook's first trials found 35 and 4 endpoints below the margin, where the
+    # repair had found 9,501)
+    set scenes $::env(CORNERS)
+    set holds [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes $scenes -group_path_count 10000000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {![dict exists $holds $name] || $slack < [dict get $holds $name]} {
+            dict set holds $name $slack
+        }
+    }
+    set candidates {}
+    set pins {}
+    dict for {name slack} $holds {
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq "a2a_port"} {
+            continue
+        }
+        lappend candidates [list $name $slack]
+        lappend pins [get_pins $name]
+    }
+    # Worst setup slack of the same endpoints over the scenes
+    set setups [dict create]
+    if {[llength $pins]} {
+        foreach path [find_timing_paths -path_delay max -scenes $scenes -to $pins -group_path_count 10000000 -endpoint_path_count 1] {
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $setups $name] || $slack < [dict get $setups $name]} {
+                dict set setups $name $slack
+            }
+        }
+    }
+    set inserted 0
+    set limited 0
+    set skipped 0
+    set pins 0
+    foreach candidate $candidates {
+        lassign $candidate name hold
+        # No setup path (a scan input, whose setup the flow constraints leave out) counts as unconstrained
+        set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 1e30}]
+        set needed [expr {int(ceil(($hold_margin - $hold) / $delay_ff))}]
+        # An unconstrained setup (a scan input, whose setup the flow constraints leave out) reads 1e30
+        if {![string is double -strict $setup] || $setup > 1e6} {
+            set allowed $needed
+        } else {
+            set allowed [expr {int(floor(($setup - $setup_margin) / $delay_ss))}]
+        }
+        set count [expr {min($needed, $allowed)}]
+        if {$count < $needed} {
+            incr limited
+        }
+        if {$count <= 0} {
+            incr skipped
+            continue
+        }
+        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+        set inst [$block findInst $inst_name]
+        set iterm [$inst findITerm $pin_name]
+        set location [$inst getLocation]
+        for {set k 0} {$k < $count} {incr k} {
+            set net [$iterm getNet]
+            set cell_name hold_prefix_$inserted
+            set delay [odb::dbInst_create $block $delay_master $cell_name]
+            set out [odb::dbNet_create $block ${cell_name}_net]
+            $iterm disconnect
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $out
+            $iterm connect $out
+            $delay setLocation {*}$location
+            $delay setPlacementStatus PLACED
+            incr inserted
+        }
+        incr pins
+    }
+    puts [format "hold prefix: %d endpoints below %.1f ps, %d delay cells at %d pins; %d pins given fewer than they need for setup, %d none" \
+        [llength $candidates] $hold_margin $inserted $pins $limited $skipped]
+}
+
+if {[info commands ::orfs_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::orfs_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        ::orfs_repair_timing_helper -setup {*}$args
+        estimate_parasitics -global_routing
+        puts [format "before the hold prefix: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+        # The new cells' nets are routed before the parasitics are estimated again, as the stage does
+        # after its own repairs (estimates on unrouted nets stop the repair with EST-0104)
+        global_route -start_incremental
+        ::hold_prefix
+        detailed_placement
+        global_route -end_incremental -resistance_aware
+        estimate_parasitics -global_routing
+        puts [format "after the hold prefix: hold WNS %.1f ps, TNS %.1f ps; setup WNS %.1f ps" \
+            [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::worst_slack -max]]
+        set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+        ::orfs_repair_timing_helper -hold {*}$args
+    }
+}
