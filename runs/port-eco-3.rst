@@ -115,6 +115,23 @@ each pass drc on their 36 windows (the draws that had found the four cuts
 on port-signoff-6's database). How many distinct windows the three draws
 cover together is not reported by the tool and was not counted.
 
+The partition's own scripts on port-eco-3's final database
+(``build/lead/port_scripts_s12.sh``): ``scripts/scan_shift.py`` passes, 4
+chains of 1,831, 1,831, 1,830 and 1,830 flops; ``scripts/lane_table.py``
+passes with the final views' parasitics:
+
+.. code-block:: text
+
+   corner  lane  insertion  capture skew  setup slack  hold slack  TX lag (min to max)        spread
+   SS      rx0        73.6           2.7        258.0        14.5
+   SS      rx1        75.9           3.0        255.9        10.0
+   SS      tx0       226.2                       91.5        84.6   179.9 (177.6 to 182.3)     4.8
+   SS      tx1       209.9                       69.5        97.5   196.4 (193.6 to 203.5)     9.8
+   FF      rx0        42.3           3.0        271.2        25.2
+   FF      rx1        43.4           3.2        270.5        22.7
+   FF      tx0       128.2                      173.1        22.7   101.6 (99.8 to 103.5)     3.7
+   FF      tx1       120.0                      160.2        28.6   110.2 (107.6 to 115.7)     8.1
+
 Files
 -----
 

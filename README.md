@@ -45,8 +45,7 @@ top-signoff-3 (b710701's); top-route-6 (be97b91) and top-place-11
 (df0132f); top-route-7 (3db23a3) and top-early-1 (258bb0c's constraints);
 the partition's from port-signoff-7 (this commit's flow, port-eco-3,
 runs/port-eco-3.rst), port-signoff-5 (424e6ca's flow, runs/port-eco-2.rst)
-and port-signoff-4 (28ecbc6's flow, runs/port-eco-1.rst), with the scripts' figures still from port-signoff-2
-(b8d9d8f). Placement figures use ideal clocks and
+and port-signoff-4 (28ecbc6's flow, runs/port-eco-1.rst), with the partition's scan shift and lane table on port-eco-3. Placement figures use ideal clocks and
 placement parasitics; figures that rest on estimated top parasitics, the
 partition's views or the SRAMs' typical views are estimates.
 
@@ -67,8 +66,8 @@ partition's views or the SRAMs' typical views are estimates.
 | coverage (lines, branches) | 90 % | partition 99.85 %, 98.11 %; top 98.74 %, 95.91 % (sign-off coverage runs on f98651b) | met (no exclusions) |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles, forwarded sums exact (scripts/reduction_latency.py) | met |
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
-| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on port-signoff-2's routed database, top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
-| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition routed on the frozen RTL (port-signoff-2's database): RX skew at most 3.3 ps, lane clock insertion 75.2 ps SS, RX hold at least 12.0 ps, TX lag 185.0 and 185.9 ps SS and 104.9 and 105.9 ps FF, spread at most 13.4 ps; top, all 16 lanes on top-route-4 with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
+| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on port-eco-3's routed database (the signed-off partition), top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
+| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | signed-off partition (port-eco-3's database, its final views' parasitics): RX skew at most 3.0 ps SS and 3.2 ps FF, lane clock insertion 73.6 and 75.9 ps SS, RX hold at least 10.0 ps SS and 22.7 ps FF, TX lag 179.9 and 196.4 ps SS (177.6 to 203.5) and 101.6 and 110.2 ps FF, spread at most 9.8 ps; top, all 16 lanes on top-route-4 with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
 | core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; before routing 739.5 ps and 71.5 ps at SS (top-cts-2, estimated) | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
 | static IR drop | 3 % a rail (partition's share 1 %) | partition 0.82 % on VDD and 0.76 % on VSS, fed over its pins (port-signoff-7); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
