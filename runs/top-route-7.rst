@@ -104,6 +104,15 @@ tree comes 94 ps early, with one delay stage fewer (four of 12.7 ps against
 five of 14.2 ps) and a flop tree whose second level drives 56 fF. The hop's
 data path already carries a hold buffer shared with a second load.
 
+A later reading (runs/top-route-8.rst): the TNS stopped moving because the
+endpoints that the repair still visited lay between 0 and 15 ps, which TNS
+does not count, not because the repair stood on one endpoint; and the
+launch clock of 456.6 ps above is the early-derated arrival, against the
+late-derated 550.5 ps, so about 20 ps of the 94 ps are the 5 % derates on
+the two branches. Single-corner sessions on this database read the gate
+and flop trees' mean arrivals of each column within 21 ps of each other at
+SS and at FF alike.
+
 The early run on the new shift constraints (top-early-1)
 --------------------------------------------------------
 

@@ -73,11 +73,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_global_route.tcl
 # Hold in the repair after the global route (pre_global_route.tcl): delay cells at each endpoint below 15 ps on
-# global-route parasitics, as far as the pin's setup slack allows with 10 ps to spare; the hold repair after the
-# global route then keeps to 5 ps, and the ECO stage takes what extraction shows
+# global-route parasitics, as far as the pin's setup slack allows with 10 ps to spare, in place of the stock
+# hold repair there; the ECO stage takes what extraction shows
 export TOP_HOLD_PREFIX_MARGIN = 15
 export TOP_HOLD_PREFIX_SETUP_MARGIN = 10
-export GRT_HOLD_SLACK_MARGIN = 5
 # The global router's extra iterations cycled for 1.5 hours between 14 and 223 congested cells at the
 # die's centre without ending, so the route ends after ten and the detailed router takes the rest.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose

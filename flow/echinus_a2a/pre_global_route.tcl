@@ -52,9 +52,10 @@ foreach layer {M2 M4} {
 # HB4xp67, about 30 ps at FF and 52 ps at SS, as many as the miss needs and as the pin's own setup
 # slack at the slow corner allows with TOP_HOLD_PREFIX_SETUP_MARGIN to spare. A delay on one load pin
 # changes no other endpoint's paths. The HB cells are barred from the flow's own choices (the
-# platform's *xp* in DONT_USE_CELLS), not from a placed edit. The hold repair then keeps to
-# GRT_HOLD_SLACK_MARGIN, and the misses left on extracted parasitics go to the ECO stage. The stage
-# legalizes and routes the new cells after the helper.
+# platform's *xp* in DONT_USE_CELLS), not from a placed edit. The stock hold repair is not run after
+# them: on this database it stopped with EST-0104 (inconsistent parasitics) once cells had been added
+# outside the resizer, in two trials. The misses left, and those that extraction shows, go to the ECO
+# stage.
 proc ::hold_prefix {} {
     set block [ord::get_db_block]
     # Times in ps, the constraints' unit
@@ -66,36 +67,37 @@ proc ::hold_prefix {} {
     }
     set delay_ff 28.0
     set delay_ss 55.0
-    # Worst hold slack of each endpoint over the scenes: without -scenes the search keeps to the
-    # command's scene (this hook's first trials found 35 and 4 endpoints below the margin, where the
-    # repair had found 9,501)
-    set scenes $::env(CORNERS)
+    # Worst hold slack of each endpoint, over both corners. The database keeps a bus bit's brackets
+    # escaped in names that are not buses, so pins are looked up through the timer (this hook's
+    # first trials looked them up by name and found 35 and 4 of them, where the repair had found 9,501)
     set holds [dict create]
-    foreach path [find_timing_paths -path_delay min -scenes $scenes -group_path_count 10000000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set iterms [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 -slack_max $hold_margin] {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "a2a_port"} {
             continue
         }
         set name [get_full_name $pin]
         set slack [get_property $path slack]
         if {![dict exists $holds $name] || $slack < [dict get $holds $name]} {
             dict set holds $name $slack
+            dict set iterms $name $iterm
         }
     }
     set candidates {}
     set pins {}
     dict for {name slack} $holds {
-        set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
-        if {$inst eq "NULL" || [[$inst getMaster] getName] eq "a2a_port"} {
-            continue
-        }
         lappend candidates [list $name $slack]
         lappend pins [get_pins $name]
     }
-    # Worst setup slack of the same endpoints over the scenes
+    # Worst setup slack of the same endpoints
     set setups [dict create]
     if {[llength $pins]} {
-        foreach path [find_timing_paths -path_delay max -scenes $scenes -to $pins -group_path_count 10000000 -endpoint_path_count 1] {
+        foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 10000000 -endpoint_path_count 1] {
             set name [get_full_name [get_property $path endpoint]]
             set slack [get_property $path slack]
             if {![dict exists $setups $name] || $slack < [dict get $setups $name]} {
@@ -103,6 +105,7 @@ proc ::hold_prefix {} {
             }
         }
     }
+    set ::hold_prefix_cells [dict create]
     set inserted 0
     set limited 0
     set skipped 0
@@ -126,10 +129,8 @@ proc ::hold_prefix {} {
             incr skipped
             continue
         }
-        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-        set inst [$block findInst $inst_name]
-        set iterm [$inst findITerm $pin_name]
-        set location [$inst getLocation]
+        set iterm [dict get $iterms $name]
+        set location [[$iterm getInst] getLocation]
         for {set k 0} {$k < $count} {incr k} {
             set net [$iterm getNet]
             set cell_name hold_prefix_$inserted
@@ -141,12 +142,49 @@ proc ::hold_prefix {} {
             $iterm connect $out
             $delay setLocation {*}$location
             $delay setPlacementStatus PLACED
+            dict lappend ::hold_prefix_cells $name $delay
             incr inserted
         }
         incr pins
     }
     puts [format "hold prefix: %d endpoints below %.1f ps, %d delay cells at %d pins; %d pins given fewer than they need for setup, %d none" \
         [llength $candidates] $hold_margin $inserted $pins $limited $skipped]
+}
+
+# Take delay cells out again, nearest the pin first, where the pin's setup slack fell below the margin:
+# the cell's delay grows with the pin's load, and an SRAM input (12 fF) took 174 ps at SS through one
+# HB4xp67 where 55 ps had been allowed (a trial of this hook on placement parasitics)
+proc ::hold_prefix_backoff {} {
+    set block [ord::get_db_block]
+    set setup_margin $::env(TOP_HOLD_PREFIX_SETUP_MARGIN)
+    set names [dict keys $::hold_prefix_cells]
+    if {![llength $names]} {
+        return 0
+    }
+    set pins [lmap name $names {get_pins $name}]
+    set removed 0
+    foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 10000000 -endpoint_path_count 1 -slack_max $setup_margin] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![dict exists $::hold_prefix_cells $name]} {
+            continue
+        }
+        set cells [dict get $::hold_prefix_cells $name]
+        if {![llength $cells]} {
+            continue
+        }
+        # The last cell inserted drives the pin
+        set delay [lindex $cells end]
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set upstream [[$delay findITerm A] getNet]
+        set own [[$delay findITerm Y] getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $own
+        $iterm connect $upstream
+        dict set ::hold_prefix_cells $name [lrange $cells 0 end-1]
+        incr removed
+    }
+    return $removed
 }
 
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
@@ -156,15 +194,23 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
         estimate_parasitics -global_routing
         puts [format "before the hold prefix: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
         # The new cells' nets are routed before the parasitics are estimated again, as the stage does
-        # after its own repairs (estimates on unrouted nets stop the repair with EST-0104)
+        # after its own repairs
         global_route -start_incremental
         ::hold_prefix
         detailed_placement
         global_route -end_incremental -resistance_aware
         estimate_parasitics -global_routing
+        for {set round 0} {$round < 4} {incr round} {
+            global_route -start_incremental
+            set removed [::hold_prefix_backoff]
+            global_route -end_incremental -resistance_aware
+            estimate_parasitics -global_routing
+            puts "hold prefix: round $round took $removed delay cells out for setup"
+            if {!$removed} {
+                break
+            }
+        }
         puts [format "after the hold prefix: hold WNS %.1f ps, TNS %.1f ps; setup WNS %.1f ps" \
             [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::worst_slack -max]]
-        set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
-        ::orfs_repair_timing_helper -hold {*}$args
     }
 }
