@@ -16,6 +16,12 @@ foreach corner {WC BC} stem {SS FF} {
         }
         read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${stem}_nldm_*.lib] 0]
     }
+    # A top's macros: the partitions' views and the SRAMs' models for this corner (ECO_LIBS_WC, ECO_LIBS_BC)
+    if {[info exists ::env(ECO_LIBS_$corner)]} {
+        foreach lib $::env(ECO_LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]

@@ -176,7 +176,13 @@ Open (signoff/pending lists each with its figure):
   setup (+0.005 ps at WC), but its hold repair stalled at -35.3 ps on scan
   hops from gated queue words to column 2's flop tree, whose gate tree
   comes 94 ps early at FF, and it ended with this stop without a database
-  (runs/top-route-7.rst). The levels check failed with the
+  (runs/top-route-7.rst). That repair had in fact been visiting 9,501
+  endpoints below its 15 ps margin at about 15 a minute. top-route-8 puts
+  delay cells in front of each such endpoint in one step instead (7caa807,
+  1cda4ea): its global route ended without overflow, with hold -26.4 ps
+  (TNS -51.2 ps) and setup -1.7 ps on global-route parasitics
+  (runs/top-route-8.rst); its detailed route had not ended when this
+  commit landed. The levels check failed with the
   partition's report until port-signoff-7, and no top run has read it since. The partition's abstract now gives every obstruction
   the block's outline, so that a top routed before the partition's ECO
   stage keeps the same abstract.
