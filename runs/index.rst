@@ -514,6 +514,18 @@ reached. The records beside this table give the cause and the fix.
      - \-
      - \-
      - top-route-7
+   * - top-route-8 and top-early-2
+     - 1cda4ea's hook on top-route-7's clock tree (port-eco-3's views)
+     - echinus_a2a
+     - global route without overflow; hold cells at the endpoints; detailed route at 0 violations; fill and GDS
+     - -1.7 (after the global route's repair, both corners)
+     - \-
+     - -26.4 (TNS -51.2) after the hold cells, global-route parasitics
+     - 0
+     - 0 (router, after its eleventh iteration)
+     - 142,755 at the global route; 695,522 with fill
+     - \-
+     - top-route-8
 
 Mutant survivors
 ----------------

@@ -23,9 +23,11 @@ reads SIGNOFF PASS on its routed database (port-signoff-7, this commit's
 flow, runs/port-eco-3.rst), with setup +1.8 ps at SS and hold +0.7 ps at
 FF. The top is not signed off. The RTL of both levels is complete, passes
 both testbenches, and is frozen at commit f98651b. The top's constraint
-audit has run on a routed top (top-signoff-3); its next route (top-route-8)
-starts from top-route-7's clock tree with the signed-off partition's views
-and its own hold edits in the repair after the global route. The top's
+audit has run on a routed top (top-signoff-3); its next route (top-route-8),
+from top-route-7's clock tree with the signed-off partition's views and
+hold cells at the endpoints in the repair after the global route, ended its
+detailed route without violations and reached the GDS; it has not been
+signed off. The top's
 insertion, cell count, IR drop and a routed sign-off are open.
 
 ## Targets and results
@@ -181,8 +183,10 @@ Open (signoff/pending lists each with its figure):
   delay cells in front of each such endpoint in one step instead (7caa807,
   1cda4ea): its global route ended without overflow, with hold -26.4 ps
   (TNS -51.2 ps) and setup -1.7 ps on global-route parasitics
-  (runs/top-route-8.rst); its detailed route had not ended when this
-  commit landed. The levels check failed with the
+  (runs/top-route-8.rst); its detailed route ended at 0 violations after
+  2 h 10 min on fourteen threads, and fill and the GDS with the
+  partition's layout followed. No extraction or sign-off has read that
+  database yet. The levels check failed with the
   partition's report until port-signoff-7, and no top run has read it since. The partition's abstract now gives every obstruction
   the block's outline, so that a top routed before the partition's ECO
   stage keeps the same abstract.
