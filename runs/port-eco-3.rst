@@ -101,8 +101,9 @@ to this block).
      - 40,271, 5,956.6 um2, 5.84 mW (TT, link workload), 0.82 % VDD and
        0.76 % VSS
 
-The sign-off's figures match the timing sessions' estimates to the tenth
-of a ps at each worst endpoint, since the swaps change no wire and the
+The sign-off's worst hold (+0.7 ps at FF) equals the timing sessions'
+estimate; its worst setup at SS, on the same ``u_tx_credit`` path, reads
++1.8 ps where the sessions read +1.4 ps. The swaps change no wire, and the
 parasitics are the same extraction.
 
 The deck judges a draw of 36 of the block's 98 windows; the draws of
