@@ -95,8 +95,9 @@ while {[llength $level] < [llength $partitions]} {
     set level $next
 }
 
-# Connect each partition to its tap, and start two chains of delay stages there, one for the column's
-# clock gates and a longer one for its free flops, because each gate and its branch add their own delay
+# Connect each partition's core and scan clock pins to its tap, and start two chains of delay stages
+# there, one for the column's clock gates and a longer one for its free flops, because each gate and
+# its branch add their own delay
 set column_nets {}
 set column_x {}
 foreach node $level entry $partitions {
@@ -105,6 +106,7 @@ foreach node $level entry $partitions {
     $tap setNonDefaultRule $::trunk_rule
     lappend ::clock_trunk_nets [$tap getName]
     [$inst findITerm core_clk] connect $tap
+    [$inst findITerm scan_clk] connect $tap
     set index [llength $column_x]
     set pair {}
     foreach kind {gates flops} stages [list $::env(TRUNK_GATE_STAGES) $::env(TRUNK_FLOP_STAGES)] offset {-2 2} {

@@ -197,10 +197,12 @@ module echinus_a2a #(
     assign scan_out[7:4] = scan_in[7:4];
 
     // Link partitions
+    // Each partition takes its scan clock from the muxed root with its core clock, so that in shift
+    // mode its registers are clocked through the same balanced trunk as the top's own.
     a2a_port u_port0 (
         .core_clk          (clk),
         .rst_n             (column_reset_n[0]),
-        .scan_clk          (scan_clk),
+        .scan_clk          (clk),
         .scan_mode         (scan_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[0]),
@@ -242,7 +244,7 @@ module echinus_a2a #(
     a2a_port u_port1 (
         .core_clk          (clk),
         .rst_n             (column_reset_n[1]),
-        .scan_clk          (scan_clk),
+        .scan_clk          (clk),
         .scan_mode         (scan_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[1]),
@@ -284,7 +286,7 @@ module echinus_a2a #(
     a2a_port u_port2 (
         .core_clk          (clk),
         .rst_n             (column_reset_n[2]),
-        .scan_clk          (scan_clk),
+        .scan_clk          (clk),
         .scan_mode         (scan_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[2]),
@@ -326,7 +328,7 @@ module echinus_a2a #(
     a2a_port u_port3 (
         .core_clk          (clk),
         .rst_n             (column_reset_n[3]),
-        .scan_clk          (scan_clk),
+        .scan_clk          (clk),
         .scan_mode         (scan_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[3]),
@@ -368,7 +370,7 @@ module echinus_a2a #(
     a2a_port u_port4 (
         .core_clk          (clk),
         .rst_n             (column_reset_n[4]),
-        .scan_clk          (scan_clk),
+        .scan_clk          (clk),
         .scan_mode         (scan_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[4]),
@@ -410,7 +412,7 @@ module echinus_a2a #(
     a2a_port u_port5 (
         .core_clk          (clk),
         .rst_n             (column_reset_n[5]),
-        .scan_clk          (scan_clk),
+        .scan_clk          (clk),
         .scan_mode         (scan_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[5]),
@@ -452,7 +454,7 @@ module echinus_a2a #(
     a2a_port u_port6 (
         .core_clk          (clk),
         .rst_n             (column_reset_n[6]),
-        .scan_clk          (scan_clk),
+        .scan_clk          (clk),
         .scan_mode         (scan_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[6]),
@@ -494,7 +496,7 @@ module echinus_a2a #(
     a2a_port u_port7 (
         .core_clk          (clk),
         .rst_n             (column_reset_n[7]),
-        .scan_clk          (scan_clk),
+        .scan_clk          (clk),
         .scan_mode         (scan_mode),
         .scan_en           (scan_en),
         .scan_in           (chain[7]),
