@@ -9,6 +9,7 @@ module array_seq #(
 
     input  logic                     sweep_write,
     input  logic [6:0]               sweep_data,
+    input  logic                     credit_hold,
     input  logic [15:0]              owner_map,
     input  logic [31:0]              watchdog,
     output logic [1:0]               sweep_count,
@@ -40,6 +41,7 @@ module array_seq #(
     input  logic [31:0]              result_sum,
 
     input  logic [5:0]               peer_group_rel [8],
+    input  logic [7:0]               peer_live,
     input  logic [5:0]               local_group_rel,
     input  logic                     reduce_waiting,
     input  logic [7:0]               psum_pop_pulse,
@@ -173,6 +175,7 @@ module array_seq #(
 
     logic [3:0]  owner_field_next;
     logic [3:0]  owner_index_next;
+    logic        owner_live_next;
 
     always_ff @(posedge clk) begin
         for (int n = 0; n < 8; n++) begin
@@ -182,19 +185,33 @@ module array_seq #(
     end
 
     // Register the owner and its credits. The next test after a take comes a whole tile later,
-    // and credits only grow in between, so a value one cycle old is safe.
+    // and credits only grow in between, so a value one cycle old is safe. Credit lost with
+    // win_live arrives late, and the credit hold below covers it for this device's own writes.
     assign owner_field_next = owner_map[4*{sweep_pair, tile} +: 4];
     assign owner_index_next = owner_field_next[3] ? 4'd8 : {1'b0, owner_field_next[2:0]};
+    assign owner_live_next = owner_field_next[3] || peer_live[owner_field_next[2:0]];
 
     always_ff @(posedge clk) begin
         owner_field <= owner_field_next;
         owner_index <= owner_index_next;
-        group_credit <= 6'(group_sent[owner_index_next] - group_rel[owner_index_next]) < 6'd32;
+        group_credit <= 6'(group_sent[owner_index_next] - group_rel[owner_index_next]) < 6'd32 && owner_live_next;
         queue_room <= owner_field_next[3] || psum_free[owner_field_next[2:0]] >= 5'(GROUP_WORDS);
     end
 
     assign owner_local = owner_field[3];
     assign owner_port = owner_field[2:0];
+
+    // Take no credit for two cycles from a credit hold, because the owner and credit registers
+    // above show an OWNER_MAP or PCTRL write only from the third
+    logic hold_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_seen <= 1'b0;
+        end else begin
+            hold_seen <= credit_hold;
+        end
+    end
 
     // Issue a step when its data and credits are there
     always_comb begin
@@ -203,7 +220,7 @@ module array_seq #(
             go = go && slot_ready;
         end
         if (col == 4'd0 && chunk == LAST) begin
-            go = go && group_credit && queue_room && !result_pending;
+            go = go && group_credit && queue_room && !result_pending && !credit_hold && !hold_seen;
         end
     end
 

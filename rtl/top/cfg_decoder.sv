@@ -5,7 +5,6 @@ module cfg_decoder #(
     input  logic         clk,
     input  logic         rst_n,
     input  logic         pin_rst_n,
-    input  logic         flush,
 
     input  logic [127:0] s_axis_tdata,
     input  logic         s_axis_tvalid,
@@ -20,6 +19,8 @@ module cfg_decoder #(
     output logic [63:0]  bus_data_b,
 
     input  logic [5:0]   peer_slot_rel [8],
+    input  logic [7:0]   win_live,
+    output logic [7:0]   peer_live,
     input  logic [7:0]   data_pop_pulse,
     input  logic [1:0]   pair_busy,
 
@@ -33,6 +34,10 @@ module cfg_decoder #(
     output logic [11:0]  req_addr,
     output logic [31:0]  req_wdata,
     input  logic         resp_pop,
+    output logic         credit_hold,
+    output logic         flush,
+    output logic         sweep_write,
+    output logic [6:0]   sweep_data,
 
     input  logic [31:0]  wait_limit,
     output logic         discarding,
@@ -63,6 +68,9 @@ module cfg_decoder #(
     logic [8:0]  rows_written;
     logic        take_packet;
     logic        extra_row;
+    logic        config_beat;
+    logic        flush_beat;
+    logic        sweep_beat;
 
     // Window and queue space for each peer
     logic [5:0]  started [8];
@@ -81,7 +89,7 @@ module cfg_decoder #(
 
     always_comb begin
         for (int n = 0; n < 8; n++) begin
-            slot_credit[n] = 6'(started[n] - peer_rel[n]) < 6'd32;
+            slot_credit[n] = peer_live[n] && 6'(started[n] - peer_rel[n]) < 6'd32;
             queue_room[n] = free_words[n] >= 5'(PACKET_WORDS);
         end
     end
@@ -134,7 +142,7 @@ module cfg_decoder #(
             discard_pulse <= 1'b0;
         end else begin
             discard_pulse <= 1'b0;
-            if (flush) begin
+            if (flush_beat) begin
                 discarding <= 1'b0;
             end
             if (expired) begin
@@ -220,8 +228,6 @@ module cfg_decoder #(
     end
 
     // Pass CONFIG packets to the registers
-    logic config_beat;
-
     assign config_beat = beat && state == IDLE && beat_type == 4'd1 && s_axis_tlast;
 
     always_ff @(posedge clk) begin
@@ -237,6 +243,60 @@ module cfg_decoder #(
         req_addr <= s_axis_tdata[107:96];
         req_wdata <= s_axis_tdata[31:0];
     end
+
+    // Decode FLUSH and SWEEP writes at the beat, so that the next header sees their effect
+    assign flush_beat = config_beat && s_axis_tdata[123] && s_axis_tdata[107:96] == 12'h004;
+    assign sweep_beat = config_beat && s_axis_tdata[123] && s_axis_tdata[107:96] == 12'h003;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            flush <= 1'b0;
+            sweep_write <= 1'b0;
+        end else begin
+            flush <= flush_beat;
+            sweep_write <= sweep_beat;
+        end
+    end
+
+    assign sweep_data = {req_wdata[12:8], req_wdata[1:0]};
+
+    // Follow each port's win_live. A PCTRL write with a lane reset or retrain bit lowers win_live
+    // at the partition four cycles after req_valid, so the written port is held out until then,
+    // and a flush holds out every port.
+    logic       owner_write;
+    logic       control_write;
+    logic [7:0] written_port;
+    logic [1:0] hold_count;
+    logic [7:0] hold_ports;
+
+    assign owner_write = req_valid && req_write && req_addr == 12'h001;
+    assign control_write = req_valid && req_write && req_addr[11:7] == 5'b0001_0 && req_addr[3:0] == 4'd0
+                           && (req_wdata[4] || req_wdata[1:0] != 2'd0);
+    assign written_port = control_write ? 8'd1 << req_addr[6:4] : 8'd0;
+
+    // Keep every port written within the hold, since writes to two ports can follow each other
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_count <= '0;
+            hold_ports <= '0;
+        end else if (control_write) begin
+            hold_count <= 2'd3;
+            hold_ports <= written_port | (hold_count != 2'd0 ? hold_ports : 8'd0);
+        end else if (hold_count != 2'd0) begin
+            hold_count <= hold_count - 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            peer_live <= '0;
+        end else begin
+            peer_live <= win_live & ~written_port & ~(hold_count != 2'd0 ? hold_ports : 8'd0);
+        end
+    end
+
+    // Hold the sequencer's credit take across a flush, an owner change or a PCTRL write
+    assign credit_hold = flush || owner_write || control_write;
 
     // Reserve response space for each read
     always_ff @(posedge clk) begin

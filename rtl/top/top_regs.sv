@@ -16,9 +16,6 @@ module top_regs (
     output logic [3:0]  contrib,
     output logic [31:0] wait_limit,
     output logic [31:0] watchdog,
-    output logic        flush,
-    output logic        sweep_write,
-    output logic [6:0]  sweep_data,
 
     input  logic        stalled,
     input  logic        discarding,
@@ -74,21 +71,6 @@ module top_regs (
                 default: ;
             endcase
         end
-    end
-
-    // Issue flush and sweep writes one cycle later
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            flush <= 1'b0;
-            sweep_write <= 1'b0;
-        end else begin
-            flush <= top_write && req_addr[7:0] == 8'h04;
-            sweep_write <= top_write && req_addr[7:0] == 8'h03;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        sweep_data <= {req_wdata[12:8], req_wdata[1:0]};
     end
 
     // Count events
