@@ -57,7 +57,9 @@
       "+test=discard",
       "+test=linkerror",
       "+test=workload",
-      "+test=farretrain"
+      "+test=farretrain",
+      "+test=configorder",
+      "+test=winlive"
     ]
   },
   "spec": "doc/plan.rst",

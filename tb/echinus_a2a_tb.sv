@@ -16,6 +16,9 @@ module echinus_a2a_tb;
     localparam int LATE_WORD_GAP = 12;
     localparam int LATE_PORT_GAP = 1000;
 
+    // WAIT_LIMIT for packets that must wait for a held peer
+    localparam int HELD_WAIT_LIMIT = 100;
+
     // Cycles from queueing a one-word PSUM flit on every peer until the words are issued into the
     // reduction pipeline, one every two or three cycles, for about 16 cycles with one flit a peer
     localparam int STREAM_PULSE_DELAY = 22;
@@ -245,6 +248,7 @@ module echinus_a2a_tb;
     bit            peer_hold_act_credit [8];
     bit            peer_hold_psum_credit [8];
     bit            peer_flush_request [8];
+    int            peer_device_reset [8];
     int            peer_corrupt [8];
     int            peer_retrain_after_act [8];
     bit            peer_early_exit [8];
@@ -308,6 +312,10 @@ module echinus_a2a_tb;
                 u_peer.flush();
                 peer_flush_request[n] = 1'b0;
             end
+            if (peer_device_reset[n] != 0) begin
+                u_peer.device_reset(peer_device_reset[n]);
+                peer_device_reset[n] = 0;
+            end
             while (slot_commands[n].size() > 0) begin
                 slot_command = slot_commands[n].pop_front();
                 u_peer.send_slot(slot_command.words[0], slot_command.words[1],
@@ -354,8 +362,12 @@ module echinus_a2a_tb;
 
     // Host state mirrored by the bench
     logic [63:0]  reduce_source [8];
-    logic [128:0] ingress_queue [$];
+    // Ingress entries: beat (128:0), idle cycle in place of a beat (129), record its cycles (130)
+    logic [130:0] ingress_queue [$];
     longint       beats_accepted = 0;
+    bit           head_offered = 1'b0;
+    longint       marked_offers [$];
+    longint       marked_cycles [$];
     bit           reset_request = 1'b1;
     bit           rst_n_sampled = 1'b0;
     logic [15:0]  owner_map = 16'h8888;
@@ -421,14 +433,23 @@ module echinus_a2a_tb;
         if (s_axis_tvalid && s_axis_tready) begin
             if (!rst_n)
                 fail("s_axis accepted a beat while rst_n is low");
+            if (ingress_queue[0][130])
+                marked_cycles.push_back(cycle);
             void'(ingress_queue.pop_front());
+            head_offered = 1'b0;
             beats_accepted++;
         end
         if (cycle > 2 && (!rst_n || !rst_n_sampled) && s_axis_tready)
             fail("s_axis_tready high during reset or in the first cycle after it");
         rst_n_sampled = rst_n;
         rst_n <= !reset_request;
-        if (!reset_request && ingress_queue.size() > 0) begin
+        if (!reset_request && ingress_queue.size() > 0 && ingress_queue[0][129]) begin
+            void'(ingress_queue.pop_front());
+            s_axis_tvalid <= 1'b0;
+        end else if (!reset_request && ingress_queue.size() > 0) begin
+            if (ingress_queue[0][130] && !head_offered)
+                marked_offers.push_back(cycle);
+            head_offered = 1'b1;
             s_axis_tvalid <= 1'b1;
             s_axis_tdata <= ingress_queue[0][127:0];
             s_axis_tlast <= ingress_queue[0][128];
@@ -570,7 +591,23 @@ module echinus_a2a_tb;
 
     // Host operations
     task automatic push_beat(input logic [127:0] data, input logic last);
-        ingress_queue.push_back({last, data});
+        ingress_queue.push_back({2'b00, last, data});
+    endtask
+
+    // Leave s_axis idle for some cycles between the beats around it
+    task automatic push_idle(input int cycles);
+        for (int i = 0; i < cycles; i++)
+            ingress_queue.push_back({2'b01, 129'd0});
+    endtask
+
+    // Record the cycles in which the beat pushed last is first offered and taken
+    task automatic mark_last_beat();
+        ingress_queue[ingress_queue.size() - 1][130] = 1'b1;
+    endtask
+
+    task automatic clear_marks();
+        marked_offers.delete();
+        marked_cycles.delete();
     endtask
 
     task automatic wait_ingress();
@@ -1681,6 +1718,329 @@ module echinus_a2a_tb;
             check_read(port_reg(n, 2), 32'd0, $sformatf("CRC_ERRORS %0d after the far end trained", n));
     endtask
 
+    // Write rows 0 to count - 1 of one bank with the rows that the image gives another bank
+    task automatic load_rows(input int bank, input int source_bank, input int count);
+        push_beat({4'd2, 10'd0, 2'(bank), 8'd0, 8'd0, 96'd0}, 1'b0);
+        for (int row = 0; row < count; row++)
+            push_beat(weight_image[source_bank * 256 + row], row == count - 1);
+    endtask
+
+    // Wait a bounded time for the expected traffic, then report and forget what is missing
+    task automatic wait_traffic_within(input string name, input int cycles);
+        longint deadline;
+        phase = name;
+        deadline = cycle + cycles;
+        while (!traffic_done() && cycle < deadline)
+            @(posedge core_clk);
+        if (traffic_done())
+            return;
+        if (expected_sums.size() > 0)
+            fail($sformatf("%s: %0d SUM packets missing after %0d cycles", name,
+                           expected_sums.size(), cycles));
+        for (int n = 0; n < 8; n++) begin
+            if (expected_psums[n].size() > 0)
+                fail($sformatf("%s: peer %0d misses %0d PSUM groups after %0d cycles", name, n,
+                               expected_psums[n].size(), cycles));
+            if (expected_data[n].size() > 0)
+                fail($sformatf("%s: peer %0d misses %0d DATA slots after %0d cycles", name, n,
+                               expected_data[n].size(), cycles));
+        end
+        expected_sums.delete();
+        for (int n = 0; n < 8; n++) begin
+            expected_psums[n].delete();
+            expected_data[n].delete();
+        end
+    endtask
+
+    // Flush this device and every peer, and wait until every link is live again
+    task automatic flush_all();
+        cfg_write('h004, 32'd1);
+        flush_peers();
+        clear_host_state();
+        settle_flush();
+    endtask
+
+    // Check that a marked beat was offered the intended number of cycles after the write beat was taken
+    task automatic check_offset(input int write, input int packet, input int expected,
+                                input string what);
+        int offset;
+        offset = int'(marked_offers[packet] - marked_cycles[write]) + 1;
+        $display("write beat taken in cycle %0d, %s offered in cycle t+%0d", marked_cycles[write],
+                 what, offset);
+        if (offset != expected)
+            fail($sformatf("bench offered %s in cycle t+%0d, intended t+%0d", what, offset, expected));
+    endtask
+
+    // Offer one DATA packet for a port whose peer must not be given window credit. The packet must
+    // wait until WAIT_LIMIT starts the discard state, which drops and counts it. A FLUSH can follow.
+    task automatic expect_data_held(input int port, input string what, input bit flush_behind,
+                                    input logic [31:0] discarded);
+        logic [31:0] status;
+        int          waited;
+        send_data(port);
+        ingress_queue[ingress_queue.size() - 3][130] = 1'b1;
+        mark_last_beat();
+        expected_data[port].pop_back();
+        data_sequence[port]--;
+        if (flush_behind) begin
+            cfg_write('h004, 32'd1);
+            clear_host_state();
+        end
+        wait_ingress();
+        waited = int'(marked_cycles[marked_cycles.size() - 1] - marked_offers[marked_offers.size() - 2]);
+        $display("DATA packet for port %0d %s: last beat taken %0d cycles after the header", port,
+                 what, waited);
+        if (waited < HELD_WAIT_LIMIT)
+            fail($sformatf("DATA packet for port %0d %s taken %0d cycles after its header, before WAIT_LIMIT (%0d)",
+                           port, what, waited, HELD_WAIT_LIMIT));
+        cfg_read('h007, status);
+        if (!flush_behind && !status[1])
+            fail($sformatf("STATUS reads %08h after a DATA packet for port %0d %s, expected discarding",
+                           status, port, what));
+        check_read('h008, discarded + 1, $sformatf("DISCARDED after a DATA packet for port %0d %s", port, what));
+    endtask
+
+    // A SWEEP write for pair 0 with a WEIGHT packet for bank 0 right behind it. The sweep's slot
+    // data comes later, so the packet must wait, and the sum must use the rows from before it.
+    task automatic weight_behind_sweep(input int offset);
+        int     set;
+        longint data_sent;
+        phase = $sformatf("WEIGHT header in cycle t+%0d after a SWEEP write in cycle t", offset);
+        $display("%s, from cycle %0d", phase, cycle);
+        set = 10 + offset;
+        wait_ingress();
+        clear_marks();
+        slot_sets.push_back(set);
+        start_sweep(0, 1, 1);
+        mark_last_beat();
+        push_idle(offset - 1);
+        push_beat({4'd2, 10'd0, 2'd0, 8'd0, 8'd0, 96'd0}, 1'b0);
+        mark_last_beat();
+
+        // Send rows of another bank, so that a sum computed with them is wrong
+        for (int row = 0; row < 128; row++) begin
+            push_beat(weight_image[2 * 256 + row], row == 127);
+            if (row == 0)
+                mark_last_beat();
+        end
+        wait_cycles(200);
+        check_offset(0, 1, offset, "WEIGHT header");
+        if (marked_cycles.size() > 2)
+            fail($sformatf("first WEIGHT row for bank 0 taken %0d cycles after the SWEEP beat, while the sweep waits for its slot data",
+                           marked_cycles[2] - marked_cycles[0]));
+        data_sent = cycle;
+        send_set_ports(set, act_slot_sequence, 8'hFF);
+        act_slot_sequence++;
+        wait_traffic_within("sum of a sweep with a WEIGHT packet behind it", 2000);
+        wait_ingress();
+        $display("first WEIGHT row taken in cycle %0d, slot data sent in cycle %0d", marked_cycles[2],
+                 data_sent);
+
+        // Restore the rows of bank 0
+        load_rows(0, 0, 128);
+    endtask
+
+    // Enter the discard state by a DATA packet that waits past WAIT_LIMIT, then write FLUSH with
+    // a DATA or WEIGHT packet offset cycles behind it. The flush ends the discard state, so the
+    // packet must be taken.
+    task automatic packet_after_flush(input int offset, input bit weight);
+        logic [31:0] discarded;
+        string       kind;
+        kind = weight ? "WEIGHT" : "DATA";
+        phase = $sformatf("%s header in cycle t+%0d after a FLUSH write in cycle t", kind, offset);
+        $display("%s, from cycle %0d", phase, cycle);
+
+        // Give bank 0 wrong rows, which the packet under test must replace
+        if (weight)
+            load_rows(0, 2, 128);
+
+        // Fill port 2's window while its far end holds its releases, and send one packet more
+        cfg_write('h005, 32'(HELD_WAIT_LIMIT));
+        peer_hold_release[2] = 1'b1;
+        for (int i = 0; i < 33; i++)
+            send_data(2);
+        wait_ingress();
+        check_read('h007, 32'h0000_0002, "STATUS after a DATA packet waited past WAIT_LIMIT",
+                   32'h0000_0002);
+
+        // Allow the packet under test to wait for the links to retrain after the flush
+        cfg_write('h005, 32'd4096);
+        cfg_read('h008, discarded);
+
+        clear_marks();
+        peer_hold_release[2] = 1'b0;
+        flush_peers();
+        clear_host_state();
+        cfg_write('h004, 32'd1);
+        mark_last_beat();
+        push_idle(offset - 1);
+        if (weight) begin
+            load_rows(0, 0, 128);
+            ingress_queue[ingress_queue.size() - 129][130] = 1'b1;
+        end else begin
+            send_data(2);
+            ingress_queue[ingress_queue.size() - 3][130] = 1'b1;
+        end
+        settle_flush();
+        check_offset(0, 1, offset, $sformatf("%s header", kind));
+        if (weight) begin
+            send_sets(offset, 1);
+            start_sweep(0, 1, 1);
+        end
+        wait_traffic_within($sformatf("%s packet in cycle t+%0d after FLUSH", kind, offset), 2000);
+        check_read('h008, discarded,
+                   $sformatf("DISCARDED after a %s packet in cycle t+%0d after FLUSH", kind, offset));
+        check_read('h007, 32'd0, "STATUS after FLUSH", 32'h0000_0002);
+    endtask
+
+    // Packets right behind CONFIG writes that change what the decoder or the sequencer checks
+    task automatic test_config_order();
+        logic [31:0] discarded;
+        phase = "weights";
+        load_rows(0, 0, 128);
+        load_rows(1, 1, 128);
+
+        for (int offset = 1; offset <= 2; offset++)
+            weight_behind_sweep(offset);
+        check_read('h008, 32'd0, "DISCARDED after WEIGHT packets behind SWEEP");
+
+        // Hold both lanes of port 5 in reset with a DATA packet for it one cycle behind
+        phase = "DATA header in cycle t+1 after a PCTRL write in cycle t that holds both lanes of its port in reset";
+        $display("%s, from cycle %0d", phase, cycle);
+        cfg_write('h005, 32'(HELD_WAIT_LIMIT));
+        cfg_read('h008, discarded);
+        clear_marks();
+        cfg_write(port_reg(5, 0), 32'h3);
+        mark_last_beat();
+        expect_data_held(5, "behind the write that holds its lanes in reset", 1'b0, discarded);
+        check_offset(0, 1, 1, "DATA header");
+        cfg_write(port_reg(5, 0), 32'h0);
+        flush_all();
+
+        for (int offset = 1; offset <= 3; offset++)
+            packet_after_flush(offset, 1'b0);
+        for (int offset = 1; offset <= 3; offset++)
+            packet_after_flush(offset, 1'b1);
+    endtask
+
+    // Wait until a peer's link is up with the peer held, and check the port's PSTATUS flags
+    task automatic wait_port_held(input int port, input string what);
+        longint      deadline;
+        logic [31:0] status;
+        deadline = cycle + 3000;
+        while (!peer_held[port] && cycle < deadline)
+            @(posedge core_clk);
+        if (!peer_held[port])
+            fail($sformatf("peer %0d not held %s", port, what));
+        wait_cycles(20);
+        cfg_read(port_reg(port, 1), status);
+        $display("PSTATUS %0d reads %08h %s", port, status, what);
+        if (status[1:0] != 2'd2 || status[7:5] != 3'b100)
+            fail($sformatf("PSTATUS %0d reads %08h %s, expected link up, win_live 0, far win_flushed 1",
+                           port, status, what));
+    endtask
+
+    // No window credit for a peer that is held or in training
+    task automatic test_window_live();
+        logic [31:0] status;
+        logic [31:0] discarded;
+        int          released [8];
+        phase = "weights";
+        load_rows(0, 0, 128);
+        load_rows(1, 1, 128);
+        cfg_write('h005, 32'(HELD_WAIT_LIMIT));
+
+        // Port 3 with both lanes held in reset
+        phase = "DATA for a port with both lanes in reset";
+        $display("%s, from cycle %0d", phase, cycle);
+        cfg_write(port_reg(3, 0), 32'h3);
+        wait_ingress();
+        wait_cycles(40);
+        cfg_read(port_reg(3, 1), status);
+        if (status[1:0] == 2'd2 || status[5])
+            fail($sformatf("PSTATUS 3 reads %08h with both lanes in reset", status));
+        cfg_read('h008, discarded);
+        expect_data_held(3, "with both lanes in reset", 1'b0, discarded);
+        cfg_write(port_reg(3, 0), 32'h0);
+        flush_all();
+
+        // Port 6 facing a far end that alone was flushed
+        phase = "DATA for a port whose far end alone was flushed";
+        $display("%s, from cycle %0d", phase, cycle);
+        peer_flush_request[6] = 1'b1;
+        wait_port_held(6, "after a flush of its far end alone");
+        cfg_read('h008, discarded);
+        expect_data_held(6, "facing a flushed far end", 1'b0, discarded);
+        flush_all();
+
+        // The owner of the sweep's tile with both lanes in reset, once the slot is present
+        phase = "sweep for an owner with both lanes in reset";
+        $display("%s, from cycle %0d", phase, cycle);
+        set_owner_map(16'h8884);
+        send_sets(20, 1);
+        wait_ingress();
+        for (int n = 0; n < 8; n++)
+            while (peer_busy[n])
+                @(posedge core_clk);
+        wait_cycles(100);
+        cfg_write(port_reg(4, 0), 32'h3);
+        wait_ingress();
+        wait_cycles(40);
+        for (int n = 0; n < 8; n++)
+            released[n] = peer_far_slot_rel[n];
+        start_sweep(0, 1, 1);
+        wait_ingress();
+        wait_cycles(2 * SLOT_TILE_DOTS);
+        check_read('h00A, 32'd0, "RESULTS with the owner's lanes in reset");
+        check_read('h003, 32'd1, "SWEEP with the owner's lanes in reset", 32'h0000_001F);
+        for (int n = 0; n < 8; n++)
+            if (n != 4 && peer_far_slot_rel[n] != released[n])
+                fail($sformatf("peer %0d saw the slot released with the owner's lanes in reset", n));
+        cfg_write(port_reg(4, 0), 32'h0);
+        wait_traffic_within("result after the owner's lanes left reset", 2000);
+        check_read('h00A, 32'd1, "RESULTS after the owner's lanes left reset");
+
+        // The owner facing a far end that alone was flushed
+        phase = "sweep for an owner whose far end alone was flushed";
+        $display("%s, from cycle %0d", phase, cycle);
+        set_owner_map(16'h8881);
+        send_sets(21, 1);
+        for (int n = 0; n < 8; n++)
+            while (peer_busy[n])
+                @(posedge core_clk);
+        wait_cycles(100);
+        peer_flush_request[1] = 1'b1;
+        wait_port_held(1, "after a flush of its far end alone");
+        start_sweep(0, 1, 1);
+        wait_ingress();
+        wait_cycles(2 * SLOT_TILE_DOTS);
+        check_read('h00A, 32'd1, "RESULTS with the owner's far end flushed");
+        flush_all();
+
+        // The far end's device reset after 43 DATA slots, then the flush that the recovery rule asks for
+        phase = "DATA for a port whose far end's device was reset";
+        $display("%s, from cycle %0d", phase, cycle);
+        for (int i = 0; i < 43; i++)
+            send_data(5);
+        wait_traffic_within("43 DATA slots to port 5", 3000);
+        peer_allow_errors[5] = 1'b1;
+        ignore_peer_traffic = 1'b1;
+        peer_device_reset[5] = 80;
+        wait_cycles(100);
+        wait_port_held(5, "after a device reset of its far end");
+        cfg_read('h008, discarded);
+        expect_data_held(5, "facing a reset far end", 1'b1, discarded);
+        settle_flush();
+        ignore_peer_traffic = 1'b0;
+        peer_allow_errors[5] = 1'b0;
+
+        // Every port takes DATA again
+        phase = "DATA to every port after the flush";
+        for (int n = 0; n < 8; n++)
+            send_data(n);
+        wait_traffic_within(phase, 3000);
+    endtask
+
     // Sustained workload: throughput of the array and of the links
     task automatic test_workload();
         longint first_cycle;
@@ -1786,6 +2146,7 @@ module echinus_a2a_tb;
             peer_hold_act_credit[n] = 1'b0;
             peer_hold_psum_credit[n] = 1'b0;
             peer_flush_request[n] = 1'b0;
+            peer_device_reset[n] = 0;
             peer_corrupt[n] = 0;
             peer_retrain_after_act[n] = 0;
             peer_early_exit[n] = 1'b0;
@@ -1807,6 +2168,8 @@ module echinus_a2a_tb;
             "linkerror": watchdog_cycles = 8000;
             "workload": watchdog_cycles = 12000;
             "farretrain": watchdog_cycles = 4000;
+            "configorder": watchdog_cycles = 24000;
+            "winlive": watchdog_cycles = 10000;
             default: watchdog_cycles = 24000;
         endcase
         fork
@@ -1831,6 +2194,8 @@ module echinus_a2a_tb;
             "linkerror": test_link_error();
             "workload": test_workload();
             "farretrain": test_far_retrain();
+            "configorder": test_config_order();
+            "winlive": test_window_live();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         check_link_credits();
