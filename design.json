@@ -46,7 +46,7 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=config",
+      "+test=config +then=configorder",
       "+test=sweep",
       "+test=reduce",
       "+test=backpressure",
@@ -54,12 +54,10 @@
       "+test=reset",
       "+test=lanereset",
       "+test=flush",
-      "+test=discard",
+      "+test=discard +then=winlive",
       "+test=linkerror",
       "+test=workload",
-      "+test=farretrain",
-      "+test=configorder",
-      "+test=winlive"
+      "+test=farretrain"
     ]
   },
   "spec": "doc/plan.rst",

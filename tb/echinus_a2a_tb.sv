@@ -39,6 +39,7 @@ module echinus_a2a_tb;
     // Clocks, reset and test inputs
     real          period_ns = 0.888;
     string        test_name = "sweep";
+    string        next_test = "";
     logic         core_clk = 1'b0;
     logic         rst_n = 1'b0;
     logic         scan_clk = 1'b0;
@@ -408,13 +409,13 @@ module echinus_a2a_tb;
         $error("%s", message);
     endtask
 
-    // Count core cycles and stop a run that hangs
+    // Count core cycles and stop a test that hangs
     string phase = "start";
-    longint watchdog_cycles = 24000;
+    longint watchdog_end = 24000;
 
     always @(posedge core_clk) begin
         cycle++;
-        if (cycle > watchdog_cycles) begin
+        if (cycle > watchdog_end) begin
             $display("watchdog expired in phase '%s'", phase);
 
             // Show what is still awaited
@@ -628,15 +629,20 @@ module echinus_a2a_tb;
         push_beat(config_beat(addr, 1'b1, data), 1'b1);
     endtask
 
-    task automatic cfg_read(input int addr, output logic [31:0] data);
+    // Wait for the response to a read that is already queued
+    task automatic take_response(input int addr, output logic [31:0] data);
         logic [43:0] response;
-        push_beat(config_beat(addr, 1'b0, 32'd0), 1'b1);
         while (responses.size() == 0)
             @(posedge core_clk);
         response = responses.pop_front();
         if (response[43:32] != 12'(addr))
             fail($sformatf("read response for %03h, expected %03h", response[43:32], addr));
         data = response[31:0];
+    endtask
+
+    task automatic cfg_read(input int addr, output logic [31:0] data);
+        push_beat(config_beat(addr, 1'b0, 32'd0), 1'b1);
+        take_response(addr, data);
     endtask
 
     task automatic check_read(input int addr, input logic [31:0] expected, input string name,
@@ -830,7 +836,23 @@ module echinus_a2a_tb;
             peer_allow_errors[n] = allow;
     endtask
 
-    // Reset the device from the first cycle of the run
+    // Withdraw every request and fault of the bench to the peers
+    task automatic clear_peer_controls();
+        for (int n = 0; n < 8; n++) begin
+            peer_allow_errors[n] = 1'b0;
+            peer_hold_release[n] = 1'b0;
+            peer_hold_act_credit[n] = 1'b0;
+            peer_hold_psum_credit[n] = 1'b0;
+            peer_flush_request[n] = 1'b0;
+            peer_device_reset[n] = 0;
+            peer_corrupt[n] = 0;
+            peer_retrain_after_act[n] = 0;
+            peer_early_exit[n] = 1'b0;
+            peer_retrain_delay[n] = 0;
+        end
+    endtask
+
+    // Reset the device from the first cycle of the run, or before a second test
     task automatic start_up();
         for (int n = 0; n < 8; n++)
             peer_running[n] = 1'b1;
@@ -840,6 +862,31 @@ module echinus_a2a_tb;
         reset_request = 1'b0;
         m_ready_mode = 0;
         wait_links();
+    endtask
+
+    // Reset the device and every peer together, so that a second test starts as from power-up
+    task automatic restart();
+        phase = "restart";
+        reset_request = 1'b1;
+        @(posedge core_clk);
+        ingress_queue.delete();
+        responses.delete();
+        clear_marks();
+        head_offered = 1'b0;
+        ignore_sums = 1'b0;
+        sums_seen = 0;
+        sum_cycles.delete();
+        owner_map = 16'h8888;
+        contrib = 1;
+        clear_peer_controls();
+        for (int n = 0; n < 8; n++)
+            peer_device_reset[n] = 24;
+
+        // Drop what the peers received before the reset
+        ignore_peer_traffic = 1'b1;
+        wait_cycles(2);
+        ignore_peer_traffic = 1'b0;
+        start_up();
     endtask
 
     // Registers by CONFIG packets
@@ -1502,7 +1549,9 @@ module echinus_a2a_tb;
         wait_traffic("traffic after the lane reset");
         check_read('h00A, 32'd6, "RESULTS after the lane reset");
 
-        // Reset every other lane alone, with DATA for its port offered in the first cycle after
+        // Reset every other lane alone. Read PSTATUS in the first cycle after the reset ends and
+        // offer DATA for the port right behind the read. The packet waits while the port trains,
+        // so a read behind it would come too late.
         phase = "every lane reset";
         for (int n = 0; n < 8; n++) begin
             for (int l = 0; l < 2; l++) begin
@@ -1511,9 +1560,16 @@ module echinus_a2a_tb;
                     cfg_write(port_reg(n, 0), 32'(1 << l));
                     wait_ingress();
                     wait_cycles(40);
+                    clear_marks();
                     cfg_write(port_reg(n, 0), 32'h0);
+                    mark_last_beat();
+                    push_beat(config_beat(port_reg(n, 1), 1'b0, 32'd0), 1'b1);
+                    mark_last_beat();
                     send_data(n);
-                    cfg_read(port_reg(n, 1), value);
+                    take_response(port_reg(n, 1), value);
+                    if (marked_cycles[1] != marked_cycles[0] + 1)
+                        fail($sformatf("PSTATUS %0d read taken %0d cycles after the write that ends its lane %0d reset",
+                                       n, marked_cycles[1] - marked_cycles[0], l));
                     if (value[1:0] == 2'd2)
                         fail($sformatf("port %0d link up in the cycle after its lane %0d reset ended", n, l));
                     wait_links();
@@ -2127,61 +2183,39 @@ module echinus_a2a_tb;
         end
     endtask
 
-    initial begin
-        real value;
-        if ($value$plusargs("period_ns=%f", value))
-            period_ns = value;
-        void'($value$plusargs("test=%s", test_name));
-
-        $readmemh("tests/cases/top_weights.hex", weight_image);
-        $readmemh("tests/cases/top_acts.hex", act_image);
-        $readmemh("tests/cases/top_expect.hex", expect_image);
-        $readmemh("tests/cases/top_reduce.hex", reduce_image);
-        $readmemh("tests/cases/top_round.hex", round_image);
-        $readmemh("tests/cases/top_flits.hex", flit_image);
-        for (int n = 0; n < 8; n++) begin
-            peer_running[n] = 1'b0;
-            peer_allow_errors[n] = 1'b0;
-            peer_hold_release[n] = 1'b0;
-            peer_hold_act_credit[n] = 1'b0;
-            peer_hold_psum_credit[n] = 1'b0;
-            peer_flush_request[n] = 1'b0;
-            peer_device_reset[n] = 0;
-            peer_corrupt[n] = 0;
-            peer_retrain_after_act[n] = 0;
-            peer_early_exit[n] = 1'b0;
-            peer_retrain_delay[n] = 0;
-        end
-        $display("test %s, core clock period %0.3f ns", test_name, period_ns);
-
-        // Set the watchdog to about twice each run's length, so that a hung run ends early
-        case (test_name)
-            "config": watchdog_cycles = 4000;
-            "sweep": watchdog_cycles = 20000;
-            "reduce": watchdog_cycles = 8000;
-            "backpressure": watchdog_cycles = 15000;
-            "wrap": watchdog_cycles = 24000;
-            "reset": watchdog_cycles = 12000;
-            "lanereset": watchdog_cycles = 12000;
-            "flush": watchdog_cycles = 9000;
-            "discard": watchdog_cycles = 4000;
-            "linkerror": watchdog_cycles = 8000;
-            "workload": watchdog_cycles = 12000;
-            "farretrain": watchdog_cycles = 4000;
-            "configorder": watchdog_cycles = 24000;
-            "winlive": watchdog_cycles = 10000;
-            default: watchdog_cycles = 24000;
+    // Set the watchdog to about twice each test's length, so that a hung test ends early
+    function automatic int watchdog_cycles(input string name);
+        case (name)
+            "config": return 4000;
+            "sweep": return 20000;
+            "reduce": return 8000;
+            "backpressure": return 15000;
+            "wrap": return 24000;
+            "reset": return 12000;
+            "lanereset": return 12000;
+            "flush": return 9000;
+            "discard": return 4000;
+            "linkerror": return 8000;
+            "workload": return 12000;
+            "farretrain": return 4000;
+            "configorder": return 24000;
+            "winlive": return 10000;
+            default: return 24000;
         endcase
-        fork
-            forever begin
-                #(period_ns / 2.0);
-                core_clk = ~core_clk;
-            end
-        join_none
-        check_bench_crc();
-        start_up();
+    endfunction
+
+    // Run one test from reset, the second of a run after a reset of the device and its peers
+    task automatic run_test(input string name, input bit second);
+        int errors_before;
+        errors_before = errors;
+        watchdog_end = cycle + watchdog_cycles(name);
+        $display("test %s, core clock period %0.3f ns, from cycle %0d", name, period_ns, cycle);
+        if (second)
+            restart();
+        else
+            start_up();
         $display("links up at cycle %0d", cycle);
-        case (test_name)
+        case (name)
             "config": test_config();
             "sweep": test_sweep();
             "reduce": test_reduce();
@@ -2196,13 +2230,41 @@ module echinus_a2a_tb;
             "farretrain": test_far_retrain();
             "configorder": test_config_order();
             "winlive": test_window_live();
-            default: fail($sformatf("unknown test %s", test_name));
+            default: fail($sformatf("unknown test %s", name));
         endcase
         check_link_credits();
         for (int n = 0; n < 8; n++)
             if (peer_crc_errors[n] != 0 && !peer_allow_errors[n])
                 $display("peer %0d saw %0d bad flits", n, peer_crc_errors[n]);
-        $display("test %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
+        $display("test %s finished at cycle %0d with %0d errors", name, cycle, errors - errors_before);
+    endtask
+
+    initial begin
+        real value;
+        if ($value$plusargs("period_ns=%f", value))
+            period_ns = value;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("then=%s", next_test));
+
+        $readmemh("tests/cases/top_weights.hex", weight_image);
+        $readmemh("tests/cases/top_acts.hex", act_image);
+        $readmemh("tests/cases/top_expect.hex", expect_image);
+        $readmemh("tests/cases/top_reduce.hex", reduce_image);
+        $readmemh("tests/cases/top_round.hex", round_image);
+        $readmemh("tests/cases/top_flits.hex", flit_image);
+        for (int n = 0; n < 8; n++)
+            peer_running[n] = 1'b0;
+        clear_peer_controls();
+        fork
+            forever begin
+                #(period_ns / 2.0);
+                core_clk = ~core_clk;
+            end
+        join_none
+        check_bench_crc();
+        run_test(test_name, 1'b0);
+        if (next_test != "")
+            run_test(next_test, 1'b1);
         if (errors == 0)
             $display("BENCH PASS");
         else

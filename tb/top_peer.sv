@@ -243,6 +243,9 @@ module top_peer #(
         group_rel = '0;
         far_slot_rel = '0;
         far_group_rel = '0;
+        act_credit_held = 0;
+        psum_credit_held = 0;
+        retrain_wait = 0;
         last_header_counts = '0;
         far_flushed = 1'b0;
         held = 1'b0;
