@@ -172,9 +172,7 @@ total                                                       57
 At one word a cycle the sender needs 57 / 4, so about 15 flits in flight,
 and the pool is rounded up to 16. PSUM words arrive at most 8 a group from
 each contributor, a few percent of the link, so 4 PSUM flits cover the same
-loop with room to spare. Each lane FIFO holds 8 words, which covers the
-synchronizer's latency and the idle word that the far end sends once in
-2,048 cycles against a 100 ppm faster lane clock.
+loop with room to spare.
 
 Window credits: the sender of DATA holds, for each peer, the count of free
 reorder slots at that peer for this device's source port. The sequencer
@@ -242,6 +240,34 @@ bit on its own forwarded clock. One 64-bit link word moves each core cycle:
 lane 0 carries bits 31:0 and lane 1 bits 63:32. A word with valid low is an
 idle word and is not written into the lane FIFO.
 
+Each lane FIFO holds 16 words. It passes its write pointer into ``core_clk``
+and its read pointer back into the lane clock in Gray code, each through two
+flops, and its write side drops a word that finds it full. The write side
+counts a word from its write until the read pointer that passed it has come
+back. For a lane that is popped in the first cycle in which its word can be
+seen, that round trip is 4 cycles at any phase between the clocks: 1 to 2
+cycles into ``core_clk``, the cycle of the pop, and 1 to 2 cycles back, the
+two phase parts adding up to one cycle. The lane FIFO must hold:
+
+===========================================================  =====
+cause                                                        words
+===========================================================  =====
+the word being written                                       1
+the round trip                                               4
+a synchronizer that resolves a changing bit a cycle late     1
+the wait of the lane ahead for two word periods of skew      2
+a late synchronizer on the other lane, which adds to it      1
+a slip of a lane clock 100 ppm faster than ``core_clk``      1
+total                                                        10
+===========================================================  =====
+
+The slip is one word in 10,000 cycles, and the far end's idle word (once in
+2,048 cycles) takes it out again, so only one is ever outstanding. While the
+receiver hunts (Training), a lane holds at most 6 words that can be seen, and
+so 11 entries with the round trip and a late synchronizer. The 16 entries
+leave 5 words to spare. 8 entries would already be full with one word period
+of skew, a late synchronizer on each lane and a slip.
+
 A flit is four link words. Word 0 carries the header in bits 31:0 and the
 CRC in bits 63:32. Words 1 to 3 are payload. Payload words that the count
 does not cover are sent as zero and are covered by the CRC, but are neither
@@ -306,14 +332,28 @@ lane   bits     field                   meaning
 Training
 ~~~~~~~~
 
-A port in training sends only ALIGN words. Its receiver pops each lane FIFO
-alone until both heads are ALIGN words with the same ``seq``; a lane whose
-head is not an ALIGN word, or is behind the other (by ``seq``, mod 16), is
-popped. Once the heads have matched in four pairs in a row, with ``seq``
-rising by one each pair, the lanes are aligned and pop together. A payload
-word can look like an ALIGN word, but lane 0 carries at most three such
-words in a row, because a flit header never does, so four pairs cannot
-align on payload.
+A port in training sends only ALIGN words. Its receiver hunts: it pops each
+lane FIFO alone until both heads are ALIGN words with the same ``seq``. It
+holds a lane only while that lane's head is an ALIGN word ahead of the other
+lane's (by ``seq``, mod 16), and pops it in every other case, so only the
+lane ahead waits, and only for the skew between the lanes. Once the heads
+have matched in four pairs in a row, with ``seq`` rising by one each pair,
+the lanes are aligned. Both lanes pop together from the first matching pair
+on. A payload word can look like an ALIGN word, but lane 0 carries at most
+three such words in a row, because a flit header never does, so four pairs
+cannot align on payload.
+
+The receiver absorbs a skew of up to two word periods between the two lanes
+of a port, at any phase of either lane clock. Because the lanes are written
+and read at the same rate, a lane keeps each word that it gains while it is
+held until the far end's next idle word. The receiver therefore also pops a
+hunting lane whenever more than 4 of its words can be seen (the synchronized
+write pointer less the read pointer), even where the hunt would hold it. The
+lane behind shows 1 word, or 2 after a slip, and the lane ahead up to 3 more
+for two word periods of skew and a late synchronizer, so the limit never
+stops an alignment within that skew. The pop costs one ALIGN word at most,
+which the far end repeats, and it bounds the FIFO level (Lanes and words)
+after any number of trainings, hunts and slips.
 
 Each port numbers its trainings. ``rst_n`` sets ``session`` to 0, and every
 entry into training and every exit from it advances it (1 to 7, then 1

@@ -61,6 +61,7 @@ module a2a_port (
     logic        capture_valid [2];
     logic [31:0] fifo_head [2];
     logic        fifo_not_empty [2];
+    logic [4:0]  fifo_level [2];
     logic [1:0]  fifo_pop;
     logic        aligned;
     logic [63:0] rx_word;
@@ -209,7 +210,8 @@ module a2a_port (
             .core_rst_n (lane_acked[lane]),
             .pop        (fifo_pop[lane]),
             .head       (fifo_head[lane]),
-            .not_empty  (fifo_not_empty[lane])
+            .not_empty  (fifo_not_empty[lane]),
+            .level      (fifo_level[lane])
         );
     end
 
@@ -219,8 +221,10 @@ module a2a_port (
         .realign   (lane_hold),
         .head0     (fifo_head[0]),
         .not_empty0(fifo_not_empty[0]),
+        .level0    (fifo_level[0]),
         .head1     (fifo_head[1]),
         .not_empty1(fifo_not_empty[1]),
+        .level1    (fifo_level[1]),
         .pop0      (fifo_pop[0]),
         .pop1      (fifo_pop[1]),
         .aligned   (aligned),

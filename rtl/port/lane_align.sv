@@ -5,14 +5,21 @@ module lane_align (
     input  logic        realign,
     input  logic [31:0] head0,
     input  logic        not_empty0,
+    input  logic [4:0]  level0,
     input  logic [31:0] head1,
     input  logic        not_empty1,
+    input  logic [4:0]  level1,
     output logic        pop0,
     output logic        pop1,
     output logic        aligned,
     output logic [63:0] word,
     output logic        word_valid
 );
+
+    // A hunting lane that is behind shows one visible word, or two after a slip of a faster lane
+    // clock. The lane ahead shows up to three more for two word periods of skew and one write
+    // pointer that its synchronizer takes a cycle late.
+    localparam logic [4:0] LEVEL_LIMIT = 5'd4;
 
     logic       align0;
     logic       align1;
@@ -26,10 +33,8 @@ module lane_align (
     logic       next_match;
     logic [1:0] match_count;
     logic       confirmed;
-    logic       waiting0;
-    logic       waiting1;
-    logic [2:0] wait_count;
-    logic       stale;
+    logic       crowded0;
+    logic       crowded1;
     logic       hold;
     logic       aligned_state;
     logic       word_ready;
@@ -55,8 +60,8 @@ module lane_align (
     assign heads_match = both && align0 && align1 && (seq_ahead == 4'd0);
 
     // A distance of exactly 8 is ambiguous, so lane 0 is popped then
-    assign lane0_behind = both && align0 && align1 && (seq_ahead != 4'd0) && !seq_ahead[3];
     assign lane1_behind = both && align0 && align1 && seq_ahead[3] && (seq_ahead != 4'd8);
+    assign lane0_behind = both && align0 && align1 && (seq_ahead != 4'd0) && !lane1_behind;
 
     // A payload word can look like an ALIGN word, but lane 0 carries at most three such words in a row,
     // because a flit header is never one. A match therefore counts only after four pairs in a row
@@ -64,32 +69,28 @@ module lane_align (
     assign next_match = candidate && heads_match && (head0[23:20] == candidate_seq + 4'd1);
     assign confirmed = next_match && (match_count == 2'd3);
 
-    // A lane that has waited four cycles for an ALIGN word on the other lane holds a stale word
-    // (a payload word that looks like an ALIGN word), and is popped before its FIFO overflows
-    assign waiting0 = !aligned_state && !candidate && both && align0 && !align1;
-    assign waiting1 = !aligned_state && !candidate && both && align1 && !align0;
-    assign stale = (wait_count == 3'd4);
+    // Pop a crowded lane while hunting, even where the hunt would hold it. A lane held while its
+    // FIFO fills keeps each added word until the far end's next idle word. The pop costs the hunt
+    // one ALIGN word at most, because the far end repeats them until this end is aligned.
+    assign crowded0 = (level0 > LEVEL_LIMIT);
+    assign crowded1 = (level1 > LEVEL_LIMIT);
 
     // Drain both lanes while realigning, so that a lane kept out of reset holds no stale words.
-    // While hunting, pop a lane whenever the other is empty. A lane that waited there would keep the
-    // added delay until the far end sends an idle, and at full rate its FIFO has only one or two
-    // words to spare, so it would overflow.
+    // While hunting, hold a lane only while its ALIGN word is ahead of the other lane's, and pop
+    // it in every other case, the confirming cycle included.
     always_comb begin
         if (hold) begin
             pop0 = not_empty0;
             pop1 = not_empty1;
-        end else if (aligned_state) begin
+        end else if (aligned_state || candidate) begin
             pop0 = both;
             pop1 = both;
-        end else if (candidate) begin
-            pop0 = both && !confirmed;
-            pop1 = both && !confirmed;
         end else if (heads_match) begin
             pop0 = 1'b1;
             pop1 = 1'b1;
         end else begin
-            pop0 = not_empty0 && (!align0 || !not_empty1 || lane0_behind || (seq_ahead == 4'd8 && both && align1) || (waiting0 && stale));
-            pop1 = not_empty1 && (!align1 || !not_empty0 || lane1_behind || (waiting1 && stale));
+            pop0 = not_empty0 && (!lane1_behind || crowded0);
+            pop1 = not_empty1 && (!lane0_behind || crowded1);
         end
     end
 
@@ -97,7 +98,6 @@ module lane_align (
         if (!rst_n || hold) begin
             aligned_state <= 1'b0;
             candidate     <= 1'b0;
-            wait_count    <= '0;
             candidate_seq <= '0;
             match_count   <= '0;
             word_ready    <= 1'b0;
@@ -112,11 +112,6 @@ module lane_align (
                 candidate     <= 1'b1;
                 candidate_seq <= head0[23:20];
                 match_count   <= 2'd1;
-            end
-            if ((waiting0 || waiting1) && !stale) begin
-                wait_count <= wait_count + 3'd1;
-            end else begin
-                wait_count <= '0;
             end
             word_ready <= aligned_state && both;
         end
