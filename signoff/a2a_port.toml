@@ -110,13 +110,13 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # Lane data into core_clk through the lane FIFOs
-# The top bit of a four-bit Gray count equals the top bit of its binary count, so synthesis keeps one
-# register (write_pointer[3], read_pointer[3]) for both. Each sync_cell takes the synchronous clear
+# The top bit of a five-bit Gray count equals the top bit of its binary count, so synthesis keeps one
+# register (write_pointer[4], read_pointer[4]) for both. Each sync_cell takes the synchronous clear
 # of its own domain, the lane's acknowledge register on core_clk for the write pointer and the lane
 # domain's reset from reset_sync for the read pointer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane_fifo*.u_lane_fifo.write_gray*", "g_lane_fifo*.u_lane_fifo.write_pointer[3]"]
+from = ["g_lane_fifo*.u_lane_fifo.write_gray*", "g_lane_fifo*.u_lane_fifo.write_pointer[4]"]
 to = ["g_lane_fifo*.u_lane_fifo.u_write_sync.stage1*"]
 gated_by = ["g_lane_reset*.u_lane_reset.acknowledged"]
 modes = ["func"]
@@ -124,7 +124,7 @@ reason = "the lane FIFO's Gray write pointer enters core_clk through the two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane_fifo*.u_lane_fifo.read_gray*", "g_lane_fifo*.u_lane_fifo.read_pointer[3]"]
+from = ["g_lane_fifo*.u_lane_fifo.read_gray*", "g_lane_fifo*.u_lane_fifo.read_pointer[4]"]
 to = ["g_lane_fifo*.u_lane_fifo.u_read_sync.stage1*"]
 gated_by = ["g_lane_reset*.u_lane_reset.u_lane_reset_sync.rst_n"]
 modes = ["func"]
