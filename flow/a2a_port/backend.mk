@@ -14,11 +14,10 @@ $(port_results)/4_cts.odb: $(port_results)/3_place.odb $(port_cts_scripts)
 		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/shift_hold.tcl
 
 # Global and detailed routing with fill cells. The detailed router's result depends on its thread
-# count, so the route runs on six threads whatever FLOW_THREADS is: port-route-3 reached one violation
-# after its 11th iteration on six. Between the route and the fill, eco_drc.tcl takes the double-spacing
-# rule off the clock nets whose rule spacing to a rail the router could not meet, and fails on any
-# other violation.
-PORT_ROUTE_THREADS := 6
+# count, so the route runs on twelve threads whatever FLOW_THREADS is. Between the route and the fill,
+# eco_drc.tcl takes the double-spacing rule off the clock nets whose rule spacing to a rail the router
+# could not meet, and fails on any other violation.
+PORT_ROUTE_THREADS := 12
 $(port_results)/5_3_fillcell.odb: $(port_results)/4_cts.odb flow/a2a_port/pre_global_route.tcl flow/common/eco_drc.tcl
 	$(call orfs,a2a_port) NUM_CORES=$(PORT_ROUTE_THREADS) do-5_1_grt do-5_2_route
 	DRC_DB=$(port_results)/5_2_route.odb DRC_REPORT=$(FLOW_BUILD)/a2a_port/reports/asap7/a2a_port/base/5_route_drc.rpt \
@@ -44,7 +43,7 @@ port_eco_work := $(FLOW_BUILD)/a2a_port/eco
 port_eco_scripts := flow/a2a_port/eco_edits.tcl flow/a2a_port/eco_edits_func.tcl flow/a2a_port/eco_finish.tcl flow/common/eco_vias.tcl flow/common/eco_timing.tcl flow/common/extract_corners.tcl flow/common/pdn_single_v1.tcl \
 	flow/common/edit_db.tcl flow/a2a_port/pre_global_route.tcl flow/a2a_port/flow.sdc flow/a2a_port/flow_shift.sdc
 
-# Each round routes on the route's six threads, as port-eco-1 and port-eco-2 were made.
+# Each round routes on the route's threads.
 # (1) constraints, (2) input database, (3) output database, (4) 1 to route, (5) slew margin,
 # (6) the level's edits ahead of the repairs, (7) setup margin, (8) hold margin, (9) the record of cells
 # and nets that the round compares against, so that it routes what changed since that record was written
