@@ -134,7 +134,7 @@ Egress (``m_axis``)
 ~~~~~~~~~~~~~~~~~~~
 
 ===============  ====  ====================================  ====================================
-type             code  header fields                        beats that follow
+type             code  header fields                         beats that follow
 ===============  ====  ====================================  ====================================
 CONFIG response  1     bits 107:96: register address;        none
                        bits 31:0: read data
@@ -188,7 +188,10 @@ means this device, as 8 does.
 reduction group has waited longer than ``WATCHDOG`` cycles, each with its
 own counter, and a flush clears it. ``WAIT_LIMIT`` counts only the cycles in
 which the packet at the head of ``s_axis`` waits for window credit, queue
-space or a free weight pair. ``RESULTS`` counts a slot-and-tile result when
+space or a free weight pair. A DATA packet for a peer whose port is held or
+in training waits for window credit, and a flush retrains every port, so
+``WAIT_LIMIT`` must cover a training if DATA packets are to follow a flush
+directly. ``RESULTS`` counts a slot-and-tile result when
 its group credit and queue space are taken, at the first column of its last
 chunk.
 

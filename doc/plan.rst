@@ -70,7 +70,10 @@ when the last tile of that slot has been issued to the array. It starts a
 slot only when all 32 words of that slot are present in all eight banks, and
 it needs a reduction-group credit and PSUM queue space for the tile's owner
 (below). Consecutive slots, tiles and sweeps are issued without idle cycles
-when their data and credits are there.
+when their data and credits are there. The one exception is the two cycles
+after a ``FLUSH`` or ``OWNER_MAP`` write, or a ``PCTRL`` write that resets a
+lane or retrains, in which the sequencer takes no credit, because its owner
+and credit registers show the write only from the third cycle.
 
 A tile's results go to its owner, given by ``OWNER_MAP``: a port number 0
 to 7, or 8 for this device. Every device of the complex runs the same sweep
@@ -276,19 +279,19 @@ written nor counted at the receiver.
 Header
 ~~~~~~
 
-=======  =============  ======================================================
-bits     field          meaning
-=======  =============  ======================================================
-31:30    ``type``       1 ACT, 2 PSUM, 3 CREDIT (0 marks an ALIGN word)
-29:28    ``count``      payload words, 1 to 3 (0 for CREDIT)
-27:20    ``addr``       ACT: reorder address of the first word (bit 27 is 0);
-                        PSUM: reduction address of the first word;
-                        CREDIT: 0
-19:15    ``act_freed``  running count, mod 32
-14:12    ``psum_freed`` running count, mod 8
-11:6     ``slot_rel``   running count, mod 64
-5:0      ``group_rel``  running count, mod 64
-=======  =============  ======================================================
+=======  ==============  ======================================================
+bits     field           meaning
+=======  ==============  ======================================================
+31:30    ``type``        1 ACT, 2 PSUM, 3 CREDIT (0 marks an ALIGN word)
+29:28    ``count``       payload words, 1 to 3 (0 for CREDIT)
+27:20    ``addr``        ACT: reorder address of the first word (bit 27 is 0);
+                         PSUM: reduction address of the first word;
+                         CREDIT: 0
+19:15    ``act_freed``   running count, mod 32
+14:12    ``psum_freed``  running count, mod 8
+11:6     ``slot_rel``    running count, mod 64
+5:0      ``group_rel``   running count, mod 64
+=======  ==============  ======================================================
 
 An ACT flit never crosses a token slot's four words, and a PSUM flit never
 crosses a group's eight words, so a slot is sent as 3 + 1 words and a group
@@ -432,19 +435,19 @@ not use the counts that it holds. Each port therefore keeps a flag
 ``win_flushed``, set by ``rst_n`` and by a window flush, and reports it in
 its ALIGN words. When training completes:
 
-===================  ==================  ===========================================
-own ``win_flushed``  far ``win_flushed``  result
-===================  ==================  ===========================================
-0                    0                   counts kept; ACT and PSUM flits flow
-1                    1                   both ends restart at zero: credits full,
-                                         last seen counts 0; flag cleared; flits
-                                         flow
-0                    1                   ACT and PSUM flits held (``STATUS``
-                                         shows ``peer_flushed``) until this
-                                         device is flushed as well
-1                    0                   ACT and PSUM flits held until the far
-                                         end is flushed
-===================  ==================  ===========================================
+===================  ===================  ===========================================
+own ``win_flushed``  far ``win_flushed``   result
+===================  ===================  ===========================================
+0                    0                    counts kept; ACT and PSUM flits flow
+1                    1                    both ends restart at zero: credits full,
+                                          last seen counts 0; flag cleared; flits
+                                          flow
+0                    1                    ACT and PSUM flits held (``STATUS``
+                                          shows ``peer_flushed``) until this
+                                          device is flushed as well
+1                    0                    ACT and PSUM flits held until the far
+                                          end is flushed
+===================  ===================  ===========================================
 
 A held port still carries CREDIT flits. It drops any ACT or PSUM flit that
 it receives and advances its freed count for it. While a port is held or in
