@@ -1,5 +1,5 @@
 top-cts-1: the top's first clock tree and global route
-=====================================================
+======================================================
 
 The top's first clock tree was built on top-place-7's repaired database
 (RTL of f268af2, hooks of fb1ebe6) with the partition's clock-tree views.

@@ -79,16 +79,16 @@ found 26,191 scan enable endpoints below zero (-303.8 ps).
     before placement repair:   worst slack max -114.59
     after placement repair:    worst slack max -5.53    tns max -24.94
 
-==========================  ===========  ===========  ===========  ===========  =====================
-figure                      top-place-3  top-place-4  top-place-5  top-place-6  top-place-7
-==========================  ===========  ===========  ===========  ===========  =====================
-top's own worst (ps)        -143.8       -117.5       -62.6        -134.5       -114.6, -5.5 repaired
-endpoints below -44 ps      254          311          62           1,014        34, none repaired
-whole design WNS (ps)       -1800 (view) \-           -205.9       -224.7       -114.6, -5.5 repaired
-whole design TNS (ps)       \-           \-           -31,468      -113,064     -5,059, -24.9 repaired
-worst hold (ps)             \-           \-           18.6         24.3         24.2 repaired
-cells placed                156,888      \-           106,704      106,955      107,100
-==========================  ===========  ===========  ===========  ===========  =====================
+==========================  ============  ===========  ===========  ===========  =====================
+figure                      top-place-3   top-place-4  top-place-5  top-place-6  top-place-7
+==========================  ============  ===========  ===========  ===========  =====================
+top's own worst (ps)        -143.8        -117.5       -62.6        -134.5       -114.6, -5.5 repaired
+endpoints below -44 ps      254           311          62           1,014        34, none repaired
+whole design WNS (ps)       -1800 (view)  \-           -205.9       -224.7       -114.6, -5.5 repaired
+whole design TNS (ps)       \-            \-           -31,468      -113,064     -5,059, -24.9 repaired
+worst hold (ps)             \-            \-           18.6         24.3         24.2 repaired
+cells placed                156,888       \-           106,704      106,955      107,100
+==========================  ============  ===========  ===========  ===========  =====================
 
 Not checked at placement: clock trees, routing, extraction and the fast
 corner. The partition's views are estimates (its clock tree with placement

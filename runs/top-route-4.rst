@@ -1,5 +1,5 @@
 top-route-4 and top-signoff-1: the top routed to GDS, and its first sign-off
-===========================================================================
+============================================================================
 
 The top ``echinus_a2a`` was routed in detail from top-route-3's global route
 (floorplan of 08f325b, the partition's clock-tree views of the frozen RTL),
