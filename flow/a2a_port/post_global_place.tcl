@@ -1,5 +1,17 @@
 # a2a_port after global placement
 
+source $::env(LEVEL_SCRIPTS)/regions.tcl
+
+# Launch flops and the forwarded-clock buffer of each TX lane
+# These fences are made after global placement and filled by the detailed placer. Their few cells
+# fit from the first iteration, so the global placer's divergence test compared the wire length of
+# the spreading core against its start and stopped the run (GPL-0307).
+foreach lane {tx0 tx1} {
+    set cells [get_fanin -to [get_ports [list ${lane}_data[*] ${lane}_valid]] -flat -only_cells -startpoints_only]
+    set cells [concat $cells [get_fanin -to [get_ports ${lane}_fclk] -flat -only_cells -levels 1]]
+    region_under_lane ${lane}_launch [lane_ports $lane ${lane}_fclk] $cells
+}
+
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Buffer the scan ports

@@ -49,16 +49,3 @@ proc lane_ports {lane clock} {
     }
     return $names
 }
-
-# Capture flops and FIFO write sides: every register on the lane clock
-foreach lane {rx0 rx1} {
-    set cells [all_registers -clock [get_clocks ${lane}_lclk] -edge_triggered -cells]
-    region_under_lane ${lane}_capture [lane_ports $lane ${lane}_lclk] $cells
-}
-
-# Launch flops and the forwarded-clock buffer of each TX lane
-foreach lane {tx0 tx1} {
-    set cells [get_fanin -to [get_ports [list ${lane}_data[*] ${lane}_valid]] -flat -only_cells -startpoints_only]
-    set cells [concat $cells [get_fanin -to [get_ports ${lane}_fclk] -flat -only_cells -levels 1]]
-    region_under_lane ${lane}_launch [lane_ports $lane ${lane}_fclk] $cells
-}
