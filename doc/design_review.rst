@@ -316,3 +316,52 @@ Later findings
      - Top bench run ``farretrain`` (fails on the RTL of f268af2, passes
        after the fix).
      - fixed
+   * - L15
+     - The aligner held a lane without popping it while its FIFO kept
+       filling (the confirming cycle, the wait for an ALIGN word on the
+       other lane, a lane ahead), and only the far end's idle word took
+       the extra word out again. After a retrain with the lanes a core
+       cycle apart, a slip after a flush, or a flush under traffic, a lane
+       FIFO overflowed, dropped words and the port looped in training.
+     - serious
+     - A hunting lane is held only while its ALIGN word is ahead of the
+       other lane's and is popped whenever more than 4 of its words can
+       be seen; the lane FIFOs hold 16 words (Lanes and words, Training).
+     - Partition bench tests ``lane_skew``, ``retrain_burst``,
+       ``lane_slip`` and ``flush_traffic`` (fail on the RTL of 7461f11).
+     - fixed
+   * - L16
+     - A CONFIG write reached the state that the decoder and the
+       sequencer check three edges after its beat, so a DATA or WEIGHT
+       header one or two cycles after a ``FLUSH`` was still discarded,
+       and a WEIGHT header one cycle after a ``SWEEP`` overwrote the
+       rows of the queued sweep.
+     - serious
+     - The decoder decodes ``FLUSH`` and ``SWEEP`` writes at the beat, a
+       ``FLUSH`` beat ends the discard state, and the sequencer takes no
+       credit in the two cycles after a ``FLUSH``, ``OWNER_MAP`` or
+       resetting ``PCTRL`` write.
+     - Top bench test ``configorder`` (fails on the RTL of 7461f11).
+     - fixed
+   * - L17
+     - The partitions' ``win_live`` outputs were unconnected, so the
+       decoder took reorder credit and the sequencer group credit for a
+       peer whose port was held or in training.
+     - serious
+     - ``win_live`` gates the decoder's slot credit and the sequencer's
+       group credit for each peer; a resetting ``PCTRL`` write or a
+       flush holds the port out until its ``win_live`` has fallen.
+     - Top bench test ``winlive`` (fails on the RTL of 7461f11).
+     - fixed
+   * - L18
+     - In shift mode each partition clocked its flops from the
+       ``scan_clk`` port over a plain net, while the top's flops took
+       ``scan_clk`` through the balanced trunk, so flat timing read shift
+       hold misses of up to 246.5 ps from partition registers to top
+       registers.
+     - serious
+     - Each partition's ``scan_clk`` pin joins its ``core_clk`` pin on the
+       trunk's tap.
+     - Flat timing across the hierarchy on a routed top.
+     - fixed in the RTL and the trunk script; not yet timed on a routed top
+
