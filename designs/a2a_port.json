@@ -52,7 +52,11 @@
       "+test=retrain",
       "+test=flush",
       "+test=psum_starve",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=lane_skew",
+      "+test=retrain_burst",
+      "+test=lane_slip",
+      "+test=flush_traffic"
     ],
     "timescale": "1ns/1fs"
   },

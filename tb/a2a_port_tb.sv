@@ -11,6 +11,11 @@ module a2a_port_tb;
     localparam int FLITS_FROM_MODEL = 64;
     localparam int ALIGNS_FROM_MODEL = 32;
 
+    // Training time allowed after a retrain, a lane reset or a flush. The specification gives no
+    // figure. The far end's first answer and the echo of this port's session take two trips
+    // round the 57-cycle credit loop, and 8 counted ALIGN words each way fit in the rest.
+    localparam int TRAINING_LIMIT = 200;
+
     localparam logic [3:0] PCTRL = 4'd0;
     localparam logic [3:0] PSTATUS = 4'd1;
     localparam logic [3:0] CRC_ERRORS = 4'd2;
@@ -767,6 +772,8 @@ module a2a_port_tb;
     endtask
 
     // Reset, with a register write and an egress offer in the first cycle after it
+    int          first_training = 0;
+
     task automatic start(input int ppm);
         logic [31:0] value;
         phase = "reset";
@@ -793,7 +800,9 @@ module a2a_port_tb;
         check_register(RETRAINS, 32'h0, 32'hFFFF_FFFF, "RETRAINS after reset");
         cfg_write(PCTRL, 32'h0);
         phase = "training";
+        first_training = int'(cycle);
         wait_link(1500);
+        first_training = int'(cycle) - first_training;
         wait_cycles(40);
         if (!win_live)
             fail("win_live low after both flushed ends trained");
@@ -1778,6 +1787,353 @@ module a2a_port_tb;
         check_idle_status(0, 0);
     endtask
 
+    // Lane clock edges that cross a core_clk edge, so that one core cycle carries two words of
+    // that lane (a lane clock faster than core_clk) or none
+    real         core_edge_time = 0.0;
+    real         lane_offset [2] = '{-1.0, -1.0};
+    longint      lane_crossing [2] = '{-1, -1};
+    bit          show_crossings = 1'b0;
+
+    always @(posedge core_clk)
+        core_edge_time = $realtime;
+
+    task automatic lane_edge(input int lane);
+        real offset;
+        offset = $realtime - core_edge_time;
+        if (lane_offset[lane] >= 0.0 && (offset - lane_offset[lane] > period_ns / 2.0
+                                         || lane_offset[lane] - offset > period_ns / 2.0)) begin
+            lane_crossing[lane] = cycle;
+            if (show_crossings)
+                $display("cycle %0d: lane %0d clock edge crossed core_clk (%.1f ps, then %.1f ps after it)",
+                         cycle, lane, 1000.0 * lane_offset[lane], 1000.0 * offset);
+        end
+        lane_offset[lane] = offset;
+    endtask
+
+    always @(posedge rx0_lclk)
+        lane_edge(0);
+
+    always @(posedge rx1_lclk)
+        lane_edge(1);
+
+    // Keep traffic queued at both ends at full rate while feeding is set
+    bit          feeding = 1'b0;
+
+    task automatic feed_traffic(input bit with_psum);
+        feeding = 1'b1;
+        fork
+            begin
+                while (feeding) begin
+                    if (u_peer.act_queue.size() < 8)
+                        peer_slots(4);
+                    if (with_psum && u_peer.psum_queue.size() < 6)
+                        peer_groups(2);
+                    if (act_out.size() < 8)
+                        queue_slots(4);
+                    if (with_psum && psum_out.size() < 6)
+                        queue_groups(2);
+                    @(posedge core_clk);
+                end
+            end
+        join_none
+    endtask
+
+    // Queue token slots and reduction groups at both ends
+    task automatic exchange(input int slots, input int groups);
+        peer_slots(slots);
+        peer_groups(groups);
+        queue_slots(slots);
+        queue_groups(groups);
+    endtask
+
+    typedef enum int {
+        RETRAIN_WRITE,
+        BAD_CRC,
+        LANE0_RESET,
+        LANE1_RESET,
+        WINDOW_FLUSH
+    } retrain_cause_t;
+
+    function automatic string cause_name(input retrain_cause_t cause);
+        case (cause)
+            RETRAIN_WRITE: return "PCTRL retrain";
+            BAD_CRC:       return "bad CRC on a CREDIT flit";
+            LANE0_RESET:   return "lane 0 reset";
+            LANE1_RESET:   return "lane 1 reset";
+            default:       return "FLUSH";
+        endcase
+    endfunction
+
+    // Retrain the link by one cause, and expect it up again within TRAINING_LIMIT cycles,
+    // counted once in RETRAINS, with neither end held. A link that stays down is brought back by
+    // a reset of both lanes, so that the next case still runs.
+    task automatic retrain_once(input retrain_cause_t cause, input bit with_traffic,
+                                output bit trained);
+        logic [31:0] errors_before;
+        logic [31:0] retrains_before;
+        logic [31:0] value;
+        int          trainings;
+        longint      begun;
+        longint      deadline;
+        string       name;
+        name = cause_name(cause);
+        phase = name;
+        cfg_read(CRC_ERRORS, errors_before);
+        cfg_read(RETRAINS, retrains_before);
+        trainings = u_peer.trainings;
+
+        // Start the retrain
+        case (cause)
+            RETRAIN_WRITE: begin
+                u_peer.mark_recent(4 * LATENCY);
+                mark_egress_undelivered();
+                cfg_write(PCTRL, 32'h10);
+                quiet_window(trainings, 1'b0, 3);
+            end
+            BAD_CRC: begin
+                u_peer.corrupt_type = 3;
+                deadline = cycle + 200;
+                while (u_peer.corrupt_type != 0 && cycle < deadline)
+                    @(posedge core_clk);
+                if (u_peer.corrupt_type != 0)
+                    fail("peer sent no CREDIT flit to corrupt");
+                u_peer.corrupt_type = 0;
+            end
+            LANE0_RESET, LANE1_RESET: begin
+                u_peer.mark_recent(4 * LATENCY);
+                mark_egress_undelivered();
+                cfg_write(PCTRL, cause == LANE0_RESET ? 32'h1 : 32'h2);
+                quiet_window(trainings, 1'b0, 3);
+                wait_cycles(40);
+                cfg_write(PCTRL, 32'h0);
+            end
+            default: begin
+                // Hold both core-side streams through the flush, because a word that moves in
+                // the pulse's cycle is discarded while the bench would count it. Let the egress
+                // flit in progress end first, so that the port holds no part of a flit.
+                egr_enable = 1'b0;
+                while (current_active)
+                    @(posedge core_clk);
+                ing_mode = '{0, 0};
+                @(posedge core_clk);
+                flush_both();
+                ing_mode = '{1, 1};
+                egr_enable = 1'b1;
+            end
+        endcase
+        begun = cycle;
+
+        // Wait for the far end to train, then for both ends to leave training
+        while (u_peer.trainings == trainings && cycle < begun + TRAINING_LIMIT)
+            @(posedge core_clk);
+        if (u_peer.trainings == trainings)
+            fail($sformatf("%s: far end not returned to training", name));
+        deadline = begun + TRAINING_LIMIT - cycle;
+        wait_link(deadline < 3 ? 3 : int'(deadline));
+        cfg_read(PSTATUS, value);
+        trained = value[1:0] == 2'd2 && u_peer.in_link && !u_peer.retrain_pending;
+
+        // Measure a late training for the log, up to ten times the limit
+        while (!(value[1:0] == 2'd2 && u_peer.in_link && !u_peer.retrain_pending)
+               && cycle < begun + 10 * TRAINING_LIMIT)
+            cfg_read(PSTATUS, value);
+        $display("cycle %0d: %s: link %s %0d cycles after the retrain began (first training %0d), PSTATUS %08h, peer trainings +%0d",
+                 cycle, name, value[1:0] == 2'd2 ? "up" : "still down", cycle - begun,
+                 first_training, value, u_peer.trainings - trainings);
+
+        // Bring a link that stays down back by a reset of both lanes
+        if (value[1:0] != 2'd2 || !u_peer.in_link) begin
+            phase = {"reset of both lanes after ", name};
+            u_peer.mark_recent(4 * LATENCY);
+            mark_egress_undelivered();
+            cfg_write(PCTRL, 32'h3);
+            wait_cycles(40);
+            cfg_write(PCTRL, 32'h0);
+            wait_link(1500);
+            return;
+        end
+
+        // Check the registers and that neither end is held
+        wait_cycles(20);
+        cfg_read(PSTATUS, value);
+        if (value[7:5] !== 3'b001 || u_peer.held)
+            fail($sformatf("%s: PSTATUS %08h and peer held %0b after training", name, value,
+                           u_peer.held));
+        check_register(CRC_ERRORS, errors_before + 32'(cause == BAD_CRC), 32'hFFFF_FFFF,
+                       {"CRC_ERRORS after ", name});
+        check_register(RETRAINS, retrains_before + 32'd1, 32'hFFFF_FFFF,
+                       {"RETRAINS after ", name});
+
+        // Send traffic both ways
+        if (with_traffic) begin
+            phase = {"traffic after ", name};
+            exchange(4, 2);
+            drain(2000);
+            check_window_counts();
+        end
+    endtask
+
+    // Lanes a core cycle apart: lane 0 rises 600 ps after core_clk and lane 1 610 ps after
+    // lane 0, so lane 1 delivers each word in the core cycle after lane 0
+    task automatic skew_lanes();
+        u_peer.word_every_cycle = 1'b1;
+        u_peer.lane0_phase = 0.600 / period_ns;
+        u_peer.lane1_phase = 1.210 / period_ns;
+    endtask
+
+    task automatic test_lane_skew();
+        bit trained;
+        int up;
+        skew_lanes();
+        start(0);
+        $display("cycle %0d: first training took %0d cycles", cycle, first_training);
+        phase = "traffic after the first training";
+        exchange(4, 2);
+        drain(2000);
+
+        // Retrain by each cause in turn
+        up = 0;
+        for (int c = 0; c <= int'(WINDOW_FLUSH); c++) begin
+            retrain_once(retrain_cause_t'(c), 1'b1, trained);
+            up += int'(trained);
+        end
+        $display("cycle %0d: link came up after %0d of 5 retrains", cycle, up);
+        check_idle_status(1, 5);
+    endtask
+
+    // Ten retrains by bad CRCs between two of the far end's idle words
+    task automatic test_retrain_burst();
+        bit     trained;
+        longint begun;
+        longint idles;
+        skew_lanes();
+        u_peer.idle_interval = 2045;
+        start(0);
+
+        // Begin just after the far end's idle word, so that none reaches the port in the burst
+        phase = "wait for the far end's idle word";
+        idles = u_peer.idles_sent;
+        while (u_peer.idles_sent == idles)
+            @(posedge core_clk);
+        wait_cycles(2 * LATENCY);
+        begun = cycle;
+        idles = u_peer.idles_sent;
+        for (int r = 1; r <= 10; r++) begin
+            retrain_once(BAD_CRC, 1'b0, trained);
+            $display("cycle %0d: retrain %0d of 10 %s, %0d cycles into the burst", cycle, r,
+                     trained ? "done" : "failed", cycle - begun);
+        end
+        if (cycle - begun > 2000 || u_peer.idles_sent != idles)
+            fail($sformatf("burst took %0d cycles and %0d idle words", cycle - begun,
+                           u_peer.idles_sent - idles));
+        phase = "traffic after the burst";
+        exchange(8, 4);
+        drain(3000);
+        check_window_counts();
+        check_idle_status(10, 10);
+    endtask
+
+    // Check a slip of one lane between a retrain and the far end's next idle word
+    task automatic slip_after(input int lane, input longint trained_at, input int retrains);
+        longint idles;
+        longint deadline;
+        int     trainings;
+        phase = $sformatf("lane %0d slip", lane);
+        trainings = u_peer.trainings;
+        idles = u_peer.idles_sent;
+        deadline = cycle + 2100;
+        while (u_peer.idles_sent == idles && cycle < deadline)
+            @(posedge core_clk);
+        if (lane_crossing[lane] <= trained_at || lane_crossing[lane] >= cycle)
+            fail($sformatf("lane %0d crossed core_clk at cycle %0d, outside cycles %0d to %0d",
+                           lane, lane_crossing[lane], trained_at, cycle));
+        wait_cycles(3 * LATENCY);
+        $display("cycle %0d: far end's idle word sent; peer trainings +%0d", cycle,
+                 u_peer.trainings - trainings);
+        check_register(CRC_ERRORS, 32'd0, 32'hFFFF_FFFF,
+                       $sformatf("CRC_ERRORS after the lane %0d slip", lane));
+        check_register(RETRAINS, 32'(retrains), 32'hFFFF_FFFF,
+                       $sformatf("RETRAINS after the lane %0d slip", lane));
+    endtask
+
+    // Every lane 100 ppm fast and an idle word every 2,048 words from the far end. A lane edge
+    // moves 0.0888 ps a core cycle against core_clk, so a lane phase of k * 1e-4 of a period
+    // crosses a core_clk edge about k cycles after the clocks start.
+    task automatic test_lane_slip();
+        bit trained;
+        u_peer.lane0_phase = 900.0e-4;
+        u_peer.lane1_phase = 3000.0e-4;
+        u_peer.idle_interval = 2045;
+        u_peer.word_every_cycle = 1'b1;
+        show_crossings = 1'b1;
+        start(100);
+        phase = "traffic";
+        feed_traffic(1'b1);
+        while (cycle < 300)
+            @(posedge core_clk);
+
+        // Retrain, then lane 0 crosses core_clk near cycle 900
+        retrain_once(RETRAIN_WRITE, 1'b0, trained);
+        slip_after(0, cycle, 1);
+
+        // Flush, then lane 1 crosses core_clk near cycle 3000
+        wait_cycles(150);
+        retrain_once(WINDOW_FLUSH, 1'b0, trained);
+        slip_after(1, cycle, 2);
+        feeding = 1'b0;
+        drain(4000);
+        check_window_counts();
+        check_idle_status(0, 2);
+    endtask
+
+    // A flush with ACT traffic in flight at full rate, lanes at random phases and rates
+    task automatic test_flush_traffic();
+        bit     trained;
+        int     ppm [2];
+        real    lane_phase [2];
+        int     up;
+        longint act_in;
+        longint act_out_before;
+        for (int l = 0; l < 2; l++) begin
+            ppm[l] = int'($urandom_range(200)) - 100;
+            lane_phase[l] = real'($urandom_range(999)) / 1000.0;
+        end
+        $display("lane 0 at %0d ppm and phase %.3f, lane 1 at %0d ppm and phase %.3f", ppm[0],
+                 lane_phase[0], ppm[1], lane_phase[1]);
+        u_peer.own_lane_rates = 1'b1;
+        u_peer.word_every_cycle = 1'b1;
+        u_peer.lane_ppm = ppm;
+        u_peer.lane0_phase = lane_phase[0];
+        u_peer.lane1_phase = lane_phase[1];
+        show_crossings = 1'b1;
+        start(ppm[0] > ppm[1] ? ppm[0] : ppm[1]);
+
+        // Payload words whose lane 0 looks like an ALIGN word
+        lookalike_payload = 1;
+        phase = "traffic";
+        feed_traffic(1'b0);
+        up = 0;
+        for (int f = 1; f <= 6; f++) begin
+            wait_cycles(150 + int'($urandom_range(450)));
+            retrain_once(WINDOW_FLUSH, 1'b0, trained);
+            up += int'(trained);
+
+            // Expect ACT flits both ways after the flush
+            act_in = ing_act_flits;
+            act_out_before = u_peer.act_flits_received;
+            wait_cycles(200);
+            $display("cycle %0d: flush %0d, then %0d ACT flits in and %0d out in 200 cycles",
+                     cycle, f, ing_act_flits - act_in, u_peer.act_flits_received - act_out_before);
+            if (ing_act_flits - act_in < 20 || u_peer.act_flits_received - act_out_before < 20)
+                fail($sformatf("flush %0d: traffic not flowing after the flush", f));
+        end
+        $display("cycle %0d: link came up after %0d of 6 flushes", cycle, up);
+        feeding = 1'b0;
+        drain(4000);
+        check_window_counts();
+        check_idle_status(0, 6);
+    endtask
+
     initial begin
         for (int s = 0; s < WINDOW; s++) begin
             slot_present[s] = '0;
@@ -1789,19 +2145,23 @@ module a2a_port_tb;
         end
         wait_cycles(1);
         case (test_name)
-            "link":        test_link();
-            "traffic":     test_traffic();
-            "credit":      test_credit();
-            "crc_error":   test_crc_error();
-            "valid_slip":  test_valid_slip();
-            "reset_core":  test_reset_core();
-            "reset_lane0": test_reset_lane(0);
-            "reset_lane1": test_reset_lane(1);
-            "retrain":     test_retrain();
-            "flush":       test_flush();
-            "psum_starve": test_psum_starve();
-            "saturate":    test_saturate();
-            default:       fail($sformatf("unknown test '%s'", test_name));
+            "link":          test_link();
+            "traffic":       test_traffic();
+            "credit":        test_credit();
+            "crc_error":     test_crc_error();
+            "valid_slip":    test_valid_slip();
+            "reset_core":    test_reset_core();
+            "reset_lane0":   test_reset_lane(0);
+            "reset_lane1":   test_reset_lane(1);
+            "retrain":       test_retrain();
+            "flush":         test_flush();
+            "psum_starve":   test_psum_starve();
+            "saturate":      test_saturate();
+            "lane_skew":     test_lane_skew();
+            "retrain_burst": test_retrain_burst();
+            "lane_slip":     test_lane_slip();
+            "flush_traffic": test_flush_traffic();
+            default:         fail($sformatf("unknown test '%s'", test_name));
         endcase
         errors += u_peer.errors;
         $display("test %s finished at cycle %0d with %0d errors", test_name, cycle, errors);

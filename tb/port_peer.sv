@@ -47,7 +47,17 @@ module port_peer (
     bit          clock_enable = 1'b0;
     real         period_ns = 0.888;
     int          clock_ppm = 100;
+    real         lane0_phase = 0.125;
     real         lane1_phase = 0.37;
+
+    // Lane clocks at the peer clock's rate, unless own_lane_rates gives each its own
+    bit          own_lane_rates = 1'b0;
+    int          lane_ppm [2] = '{0, 0};
+    int          idle_interval = IDLE_INTERVAL;
+
+    // Send a word every cycle in the link state, with CREDIT flits when nothing else waits
+    bit          word_every_cycle = 1'b0;
+
     int          lane1_skew = 0;
     bit          lane_stopped [2] = '{1'b0, 1'b0};
     bit          running = 1'b0;
@@ -78,6 +88,7 @@ module port_peer (
     bit          own_flushed = 1'b1;
     bit          far_flushed = 1'b0;
     bit          held = 1'b0;
+    bit          flush_pending = 1'b0;
     bit [3:0]    tx_seq = '0;
     int          align_ok_count = 0;
     int          aligned_words_sent = 0;
@@ -137,6 +148,7 @@ module port_peer (
     logic [19:0] last_header_counts = '0;
     int          words_since_header = 0;
     int          words_since_idle = 0;
+    longint      idles_sent = 0;
 
     // Windows held for the far end's traffic
     bit   [3:0]  slot_present [WINDOW];
@@ -278,6 +290,7 @@ module port_peer (
         psum_held = 0;
         own_flushed = 1'b1;
         retrain_pending = 1'b1;
+        flush_pending = 1'b1;
         mark_recent(1000000);
     endtask
 
@@ -327,6 +340,7 @@ module port_peer (
     task automatic enter_training();
         in_link = 1'b0;
         retrain_pending = 1'b0;
+        flush_pending = 1'b0;
         align_ok_count = 0;
         aligned_words_sent = 0;
         exit_wait = 0;
@@ -528,8 +542,9 @@ module port_peer (
         end
 
         // Idle now and then for a receiver on a slower clock
-        if (words_since_idle >= IDLE_INTERVAL) begin
+        if (words_since_idle >= idle_interval) begin
             words_since_idle = 0;
+            idles_sent++;
             return;
         end
         if (retrain_pending)
@@ -613,7 +628,8 @@ module port_peer (
             valid = 1'b1;
             return;
         end
-        if (header_counts() != last_header_counts || words_since_header >= 32) begin
+        if (header_counts() != last_header_counts || words_since_header >= 32
+            || word_every_cycle) begin
             entry.addr = '0;
             entry.count = 0;
             entry.payload = '{64'd0, 64'd0, 64'd0};
@@ -698,8 +714,9 @@ module port_peer (
         for (int w = 0; w < 4; w++)
             rx_log.push_back(rx_flit[w]);
 
-        // Drop ACT and PSUM flits while held, and free their entries at once
-        if (held && flit_type != 2'd3) begin
+        // Drop ACT and PSUM flits while held, or flushed and not yet in training, and free
+        // their entries at once
+        if ((held || flush_pending) && flit_type != 2'd3) begin
             $display("%0.3f ns: peer drops flit %08h while held", $realtime, header);
             if (flit_type == 2'd1)
                 act_freed++;
@@ -845,6 +862,7 @@ module port_peer (
     // Generate the peer clock and its two lane clocks
     initial begin
         real half;
+        real lane_half [2];
         rx0_lclk = 1'b0;
         rx1_lclk = 1'b0;
         rx0_data = '0;
@@ -864,6 +882,11 @@ module port_peer (
             launch_line1[i] = '0;
         wait (clock_enable);
         half = period_ns * (1.0 - real'(clock_ppm) * 1.0e-6) / 2.0;
+        lane_half[0] = half;
+        lane_half[1] = half;
+        if (own_lane_rates)
+            for (int l = 0; l < 2; l++)
+                lane_half[l] = period_ns * (1.0 - real'(lane_ppm[l]) * 1.0e-6) / 2.0;
         fork
             forever begin
                 peer_clk = 1'b1;
@@ -872,21 +895,21 @@ module port_peer (
                 #(half);
             end
             begin
-                #(0.25 * half);
+                #(lane0_phase * 2.0 * lane_half[0]);
                 forever begin
                     rx0_lclk = !lane_stopped[0];
-                    #(half);
+                    #(lane_half[0]);
                     rx0_lclk = 1'b0;
-                    #(half);
+                    #(lane_half[0]);
                 end
             end
             begin
-                #(lane1_phase * 2.0 * half);
+                #(lane1_phase * 2.0 * lane_half[1]);
                 forever begin
                     rx1_lclk = !lane_stopped[1];
-                    #(half);
+                    #(lane_half[1]);
                     rx1_lclk = 1'b0;
-                    #(half);
+                    #(lane_half[1]);
                 end
             end
         join
