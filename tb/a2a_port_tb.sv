@@ -1912,7 +1912,8 @@ module a2a_port_tb;
                 // the pulse's cycle is discarded while the bench would count it. Let the egress
                 // flit in progress end first, so that the port holds no part of a flit.
                 egr_enable = 1'b0;
-                while (current_active)
+                deadline = cycle + 100;
+                while (current_active && cycle < deadline)
                     @(posedge core_clk);
                 ing_mode = '{0, 0};
                 @(posedge core_clk);

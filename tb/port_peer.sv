@@ -119,6 +119,8 @@ module port_peer (
     int          rx_word_index = 0;
     bit          seq_known = 1'b0;
     bit [3:0]    last_seq = '0;
+    int          match_count = 0;
+    bit [3:0]    match_seq = '0;
     int          crc_errors = 0;
     longint      act_flits_received = 0;
     longint      psum_flits_received = 0;
@@ -348,6 +350,7 @@ module port_peer (
         rx_framing = 1'b0;
         rx_word_index = 0;
         seq_known = 1'b0;
+        match_count = 0;
         hunt_enabled = 1'b0;
         drop_window = 1'b0;
         tx_word_index = 4;
@@ -833,18 +836,33 @@ module port_peer (
 
             // Hunt only after the first ALIGN word of this training has gone out
             if (!rx_aligned && (!hunt_enabled || in_link)) begin
+                match_count = 0;
                 void'(lane_queue0.pop_front());
                 void'(lane_queue1.pop_front());
             end else if (!rx_aligned) begin
                 if (!is_align_lane(head0)) begin
+                    match_count = 0;
                     void'(lane_queue0.pop_front());
                 end else if (!is_align_lane(head1)) begin
+                    match_count = 0;
                     void'(lane_queue1.pop_front());
                 end else if (head0[23:20] == head1[23:20]) begin
-                    rx_aligned = 1'b1;
-                    rx_framing = 1'b0;
-                    rx_word_index = 0;
+                    // Align after four matching pairs with rising seq, because payload on the
+                    // lanes can look like ALIGN words
+                    if (match_count > 0 && head0[23:20] != 4'(match_seq + 1))
+                        match_count = 0;
+                    match_seq = head0[23:20];
+                    match_count++;
+                    void'(lane_queue0.pop_front());
+                    void'(lane_queue1.pop_front());
+                    if (match_count == 4) begin
+                        match_count = 0;
+                        rx_aligned = 1'b1;
+                        rx_framing = 1'b0;
+                        rx_word_index = 0;
+                    end
                 end else begin
+                    match_count = 0;
                     ahead = head1[23:20] - head0[23:20];
                     if (ahead < 4'd8)
                         void'(lane_queue0.pop_front());
