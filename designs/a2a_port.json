@@ -44,19 +44,15 @@
       "+test=link",
       "+test=traffic",
       "+test=credit",
-      "+test=crc_error",
-      "+test=valid_slip",
+      "+test=crc_error +then=retrain_burst",
+      "+test=valid_slip +then=lane_slip",
       "+test=reset_core",
       "+test=reset_lane0",
       "+test=reset_lane1",
-      "+test=retrain",
-      "+test=flush",
+      "+test=retrain +then=lane_skew",
+      "+test=flush +then=flush_traffic",
       "+test=psum_starve",
-      "+test=saturate",
-      "+test=lane_skew",
-      "+test=retrain_burst",
-      "+test=lane_slip",
-      "+test=flush_traffic"
+      "+test=saturate"
     ],
     "timescale": "1ns/1fs"
   },

@@ -33,6 +33,7 @@ module a2a_port_tb;
     // Clocks, reset and test inputs
     real          period_ns = 0.888;
     string        test_name = "traffic";
+    string        next_test = "";
     logic         core_clk = 1'b0;
     logic         rst_n = 1'b0;
     bit           reset_request = 1'b1;
@@ -42,7 +43,7 @@ module a2a_port_tb;
     logic [3:0]   scan_in = '0;
     logic [3:0]   scan_out;
     longint       cycle = 0;
-    longint       cycle_limit = 60000;
+    longint       watchdog_end = 60000;
     int           errors = 0;
     string        phase = "start";
 
@@ -237,8 +238,8 @@ module a2a_port_tb;
     // Core clock and cycle count
     initial begin
         real value;
-        if ($value$plusargs("test=%s", test_name))
-            $display("test %s", test_name);
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("then=%s", next_test));
         if ($value$plusargs("period_ns=%f", value))
             period_ns = value;
         u_peer.period_ns = period_ns;
@@ -256,8 +257,8 @@ module a2a_port_tb;
             $display("cycle %0d: %s", cycle, phase);
             shown_phase = phase;
         end
-        if (cycle > cycle_limit) begin
-            $display("watchdog expired after %0d cycles in phase '%s'", cycle, phase);
+        if (cycle > watchdog_end) begin
+            $display("watchdog expired at cycle %0d in phase '%s'", cycle, phase);
             $display("BENCH FAIL");
             $finish;
         end
@@ -773,12 +774,14 @@ module a2a_port_tb;
 
     // Reset, with a register write and an egress offer in the first cycle after it
     int          first_training = 0;
+    longint      clocks_started = 0;
 
     task automatic start(input int ppm);
         logic [31:0] value;
         phase = "reset";
         u_peer.clock_ppm = ppm;
         u_peer.clock_enable = 1'b1;
+        clocks_started = cycle;
         u_peer.running = 1'b1;
         reset_request = 1'b1;
         wait_cycles(16);
@@ -1748,7 +1751,6 @@ module a2a_port_tb;
         real figure;
         real data_share;
         longint data_flits;
-        cycle_limit = 40000;
         u_peer.hold_release = 1'b0;
         start(100);
         phase = "saturate";
@@ -2070,14 +2072,14 @@ module a2a_port_tb;
         start(100);
         phase = "traffic";
         feed_traffic(1'b1);
-        while (cycle < 300)
+        while (cycle < clocks_started + 300)
             @(posedge core_clk);
 
-        // Retrain, then lane 0 crosses core_clk near cycle 900
+        // Retrain, then lane 0 crosses core_clk about 900 cycles after the clocks start
         retrain_once(RETRAIN_WRITE, 1'b0, trained);
         slip_after(0, cycle, 1);
 
-        // Flush, then lane 1 crosses core_clk near cycle 3000
+        // Flush, then lane 1 crosses core_clk about 3000 cycles after the clocks start
         wait_cycles(150);
         retrain_once(WINDOW_FLUSH, 1'b0, trained);
         slip_after(1, cycle, 2);
@@ -2135,17 +2137,94 @@ module a2a_port_tb;
         check_idle_status(0, 6);
     endtask
 
-    initial begin
-        for (int s = 0; s < WINDOW; s++) begin
-            slot_present[s] = '0;
-            group_present[s] = '0;
-        end
+    // Clear the bench's own state, at the start and before a second test
+    task automatic clear_bench();
+        reset_egress();
+        egr_act_log.delete();
+        egr_psum_log.delete();
+        egr_enable = 1'b1;
+        psum_turn = 1'b0;
+        egr_flits = 0;
+        reset_windows();
+        ing_mode = '{1, 1};
+        ing_act_flits = 0;
+        ing_psum_flits = 0;
+        hold_slot_release = 1'b0;
         for (int i = 0; i < 128; i++) begin
             slot_rel_history[i] = '0;
             group_rel_history[i] = '0;
         end
-        wait_cycles(1);
-        case (test_name)
+        counts_valid_from = 0;
+        freed_check = 1'b1;
+        valid_run = '{0, 0};
+        count_words = 1'b0;
+        lane_words = '{0, 0};
+        counted_cycles = 0;
+        quiet = 1'b0;
+        first_training = 0;
+        peer_slot_number = 0;
+        peer_group_number = 0;
+        lookalike_payload = 0;
+        lane_offset = '{-1.0, -1.0};
+        lane_crossing = '{-1, -1};
+        show_crossings = 1'b0;
+    endtask
+
+    // Reset the port and stop the far end's clocks, so that a second test starts from power-up.
+    // Stop the forked checkers and feeders of the first test first, because they read state
+    // that the restart clears.
+    task automatic restart();
+        phase = "restart";
+        feeding = 1'b0;
+        disable fork;
+        @(posedge core_clk);
+        rst_n <= 1'b0;
+        reset_request = 1'b1;
+        cfg_wr <= 1'b0;
+        cfg_addr <= '0;
+        cfg_wdata <= '0;
+        win_flush <= 1'b0;
+        u_peer.clock_enable = 1'b0;
+        while (u_peer.clocks_running)
+            @(posedge core_clk);
+        u_peer.power_up();
+        u_peer.period_ns = period_ns;
+        clear_bench();
+        wait_cycles(8);
+    endtask
+
+    // Set the watchdog to about twice each test's length, so that a hung test ends early
+    function automatic int watchdog_cycles(input string name);
+        case (name)
+            "link":          return 3000;
+            "traffic":       return 5000;
+            "credit":        return 6000;
+            "crc_error":     return 6000;
+            "valid_slip":    return 4000;
+            "reset_core":    return 4000;
+            "reset_lane0":   return 3000;
+            "reset_lane1":   return 2000;
+            "retrain":       return 4000;
+            "flush":         return 6000;
+            "psum_starve":   return 2000;
+            "saturate":      return 40000;
+            "lane_skew":     return 6000;
+            "retrain_burst": return 8000;
+            "lane_slip":     return 9000;
+            "flush_traffic": return 12000;
+            default:         return 1000;
+        endcase
+    endfunction
+
+    // Run one test, the second of a run after a restart of both ends
+    task automatic run_test(input string name, input bit second);
+        int errors_before;
+        errors_before = errors;
+        if (second)
+            restart();
+        watchdog_end = cycle + watchdog_cycles(name);
+        $display("test %s from cycle %0d, watchdog at cycle %0d", name, cycle, watchdog_end);
+        case (name)
             "link":          test_link();
             "traffic":       test_traffic();
             "credit":        test_credit();
@@ -2162,10 +2241,20 @@ module a2a_port_tb;
             "retrain_burst": test_retrain_burst();
             "lane_slip":     test_lane_slip();
             "flush_traffic": test_flush_traffic();
-            default:         fail($sformatf("unknown test '%s'", test_name));
+            default:         fail($sformatf("unknown test '%s'", name));
         endcase
         errors += u_peer.errors;
-        $display("test %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
+        u_peer.errors = 0;
+        $display("test %s finished at cycle %0d with %0d errors", name, cycle,
+                 errors - errors_before);
+    endtask
+
+    initial begin
+        clear_bench();
+        wait_cycles(1);
+        run_test(test_name, 1'b0);
+        if (next_test != "")
+            run_test(next_test, 1'b1);
         if (errors == 0)
             $display("BENCH PASS");
         else

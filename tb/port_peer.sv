@@ -44,119 +44,119 @@ module port_peer (
     } flit_record_t;
 
     // Bench controls
-    bit          clock_enable = 1'b0;
+    bit          clock_enable;
     real         period_ns = 0.888;
-    int          clock_ppm = 100;
-    real         lane0_phase = 0.125;
-    real         lane1_phase = 0.37;
+    int          clock_ppm;
+    real         lane0_phase;
+    real         lane1_phase;
 
     // Lane clocks at the peer clock's rate, unless own_lane_rates gives each its own
-    bit          own_lane_rates = 1'b0;
-    int          lane_ppm [2] = '{0, 0};
-    int          idle_interval = IDLE_INTERVAL;
+    bit          own_lane_rates;
+    int          lane_ppm [2];
+    int          idle_interval;
 
     // Send a word every cycle in the link state, with CREDIT flits when nothing else waits
-    bit          word_every_cycle = 1'b0;
+    bit          word_every_cycle;
 
-    int          lane1_skew = 0;
-    bit          lane_stopped [2] = '{1'b0, 1'b0};
-    bit          running = 1'b0;
-    bit          allow_errors = 1'b0;
-    bit          hold_free = 1'b0;
-    bit          hold_release = 1'b0;
-    int          corrupt_type = 0;
-    bit          illegal_credit = 1'b0;
-    int          flip_lane = -1;
-    int          extra_lane = -1;
-    bit          illegal_act = 1'b0;
-    bit          drop_window = 1'b0;
-    int          expect_act_free = -1;
-    int          expect_psum_free = -1;
-    int          exit_delay = 0;
-    bit          early_exit = 1'b0;
+    int          lane1_skew;
+    bit          lane_stopped [2];
+    bit          running;
+    bit          allow_errors;
+    bit          hold_free;
+    bit          hold_release;
+    int          corrupt_type;
+    bit          illegal_credit;
+    int          flip_lane;
+    int          extra_lane;
+    bit          illegal_act;
+    bit          drop_window;
+    int          expect_act_free;
+    int          expect_psum_free;
+    int          exit_delay;
+    bit          early_exit;
     // Illegal header to send: 1 ACT count 0, 2 PSUM count 0, 3 ACT across a slot,
     // 4 PSUM across a group
-    int          illegal_kind = 0;
-    bit          send_while_held = 1'b0;
-    bit          psum_follows = 1'b0;
-    bit          corrupt_first_credit = 1'b0;
-    int          errors = 0;
+    int          illegal_kind;
+    bit          send_while_held;
+    bit          psum_follows;
+    bit          corrupt_first_credit;
+    int          errors;
 
     // Training and link state
-    bit          in_link = 1'b0;
-    bit          retrain_pending = 1'b1;
-    bit          own_flushed = 1'b1;
-    bit          far_flushed = 1'b0;
-    bit          held = 1'b0;
-    bit          flush_pending = 1'b0;
-    bit [3:0]    tx_seq = '0;
-    int          align_ok_count = 0;
-    int          aligned_words_sent = 0;
-    logic [63:0] last_align = '0;
-    int          trainings = 0;
-    int          link_ups = 0;
-    bit [2:0]    session = '0;
-    bit [2:0]    echo = '0;
-    bit          first_training = 1'b1;
-    bit          hunt_enabled = 1'b0;
-    int          exit_wait = 0;
-    int          ignore_left = RESET_IGNORE;
-    int          reset_left = 0;
-    bit          credit_after_exit = 1'b0;
-    bit          far_aligned = 1'b0;
-    bit          align_echoed_session = 1'b0;
-    int          hunt_wait = 0;
-    int          restart_after = 0;
+    bit          in_link;
+    bit          retrain_pending;
+    bit          own_flushed;
+    bit          far_flushed;
+    bit          held;
+    bit          flush_pending;
+    bit [3:0]    tx_seq;
+    int          align_ok_count;
+    int          aligned_words_sent;
+    logic [63:0] last_align;
+    int          trainings;
+    int          link_ups;
+    bit [2:0]    session;
+    bit [2:0]    echo;
+    bit          first_training;
+    bit          hunt_enabled;
+    int          exit_wait;
+    int          ignore_left;
+    int          reset_left;
+    bit          credit_after_exit;
+    bit          far_aligned;
+    bit          align_echoed_session;
+    int          hunt_wait;
+    int          restart_after;
 
     // Receiver state
     logic [32:0] capture_line0 [LATENCY];
     logic [32:0] capture_line1 [LATENCY];
     logic [31:0] lane_queue0 [$];
     logic [31:0] lane_queue1 [$];
-    bit          rx_aligned = 1'b0;
-    bit          rx_framing = 1'b0;
+    bit          rx_aligned;
+    bit          rx_framing;
     logic [63:0] rx_flit [4];
-    int          rx_word_index = 0;
-    bit          seq_known = 1'b0;
-    bit [3:0]    last_seq = '0;
-    int          match_count = 0;
-    bit [3:0]    match_seq = '0;
-    int          crc_errors = 0;
-    longint      act_flits_received = 0;
-    longint      psum_flits_received = 0;
-    longint      credit_flits_received = 0;
-    longint      align_words_received = 0;
-    int          header_gap = 0;
-    int          longest_header_gap = 0;
+    int          rx_word_index;
+    bit          seq_known;
+    bit [3:0]    last_seq;
+    int          match_count;
+    bit [3:0]    match_seq;
+    int          crc_errors;
+    longint      act_flits_received;
+    longint      psum_flits_received;
+    longint      credit_flits_received;
+    longint      align_words_received;
+    int          header_gap;
+    int          longest_header_gap;
     logic [63:0] rx_log [$];
-    int          act_held = 0;
-    int          psum_held = 0;
+    int          act_held;
+    int          psum_held;
 
     // Counts from the far end
-    bit [4:0]    far_act_freed = '0;
-    bit [2:0]    far_psum_freed = '0;
-    bit [5:0]    far_slot_rel = '0;
-    bit [5:0]    far_group_rel = '0;
+    bit [4:0]    far_act_freed;
+    bit [2:0]    far_psum_freed;
+    bit [5:0]    far_slot_rel;
+    bit [5:0]    far_group_rel;
 
     // Own sent and freed counts
-    bit [4:0]    act_sent = '0;
-    bit [2:0]    psum_sent = '0;
-    bit [5:0]    slots_started = '0;
-    bit [5:0]    groups_started = '0;
-    bit [4:0]    act_freed = '0;
-    bit [2:0]    psum_freed = '0;
-    bit [5:0]    slot_rel = '0;
-    bit [5:0]    group_rel = '0;
-    logic [19:0] last_header_counts = '0;
-    int          words_since_header = 0;
-    int          words_since_idle = 0;
-    longint      idles_sent = 0;
+    bit [4:0]    act_sent;
+    bit [2:0]    psum_sent;
+    bit [5:0]    slots_started;
+    bit [5:0]    groups_started;
+    bit [4:0]    act_freed;
+    bit [2:0]    psum_freed;
+    bit [5:0]    slot_rel;
+    bit [5:0]    group_rel;
+    logic [19:0] last_header_counts;
+    int          words_since_header;
+    int          words_since_idle;
+    longint      idles_sent;
 
     // Windows held for the far end's traffic
     bit   [3:0]  slot_present [WINDOW];
-    int          slot_ring = 0;
+    int          slot_ring;
     bit   [7:0]  group_present [WINDOW];
-    int          group_ring = 0;
+    int          group_ring;
 
     // Transmitter state
     flit_entry_t act_queue [$];
@@ -164,16 +164,17 @@ module port_peer (
     flit_record_t act_log [$];
     flit_record_t psum_log [$];
     logic [63:0] tx_flit [4];
-    int          tx_word_index = 4;
-    bit          psum_turn = 1'b0;
-    longint      tick = 0;
-    longint      act_flits_sent = 0;
-    longint      psum_flits_sent = 0;
+    int          tx_word_index;
+    bit          psum_turn;
+    longint      tick;
+    longint      act_flits_sent;
+    longint      psum_flits_sent;
     logic [32:0] lane_out0 [$];
     logic [32:0] lane_out1 [$];
     logic [32:0] launch_line0 [LATENCY];
     logic [32:0] launch_line1 [LATENCY + 1];
-    logic        peer_clk = 1'b0;
+    logic        peer_clk;
+
 
     task automatic fail(input string message);
         errors++;
@@ -326,6 +327,103 @@ module port_peer (
         lane_queue1.delete();
         reset_left = cycles;
         ignore_left = cycles + RESET_IGNORE;
+    endtask
+
+    // Set the power-up state, at time 0 and again when the bench restarts the link
+    task automatic power_up();
+        // Restart the windows, counts and link state as a device reset does
+        device_reset(0);
+
+        // Clear the bench controls
+        clock_enable = 1'b0;
+        clock_ppm = 100;
+        lane0_phase = 0.125;
+        lane1_phase = 0.37;
+        own_lane_rates = 1'b0;
+        lane_ppm = '{0, 0};
+        idle_interval = IDLE_INTERVAL;
+        word_every_cycle = 1'b0;
+        lane1_skew = 0;
+        lane_stopped = '{1'b0, 1'b0};
+        running = 1'b0;
+        allow_errors = 1'b0;
+        hold_free = 1'b0;
+        hold_release = 1'b0;
+        corrupt_type = 0;
+        illegal_credit = 1'b0;
+        flip_lane = -1;
+        extra_lane = -1;
+        illegal_act = 1'b0;
+        drop_window = 1'b0;
+        expect_act_free = -1;
+        expect_psum_free = -1;
+        exit_delay = 0;
+        early_exit = 1'b0;
+        illegal_kind = 0;
+        send_while_held = 1'b0;
+        psum_follows = 1'b0;
+        corrupt_first_credit = 1'b0;
+        errors = 0;
+
+        // Leave the flush that the device reset makes
+        flush_pending = 1'b0;
+        align_ok_count = 0;
+        aligned_words_sent = 0;
+        last_align = '0;
+        trainings = 0;
+        link_ups = 0;
+        exit_wait = 0;
+        credit_after_exit = 1'b0;
+        far_aligned = 1'b0;
+        align_echoed_session = 1'b0;
+        hunt_wait = 0;
+        restart_after = 0;
+
+        // Empty the receiver
+        rx_framing = 1'b0;
+        rx_word_index = 0;
+        seq_known = 1'b0;
+        last_seq = '0;
+        match_count = 0;
+        match_seq = '0;
+        crc_errors = 0;
+        act_flits_received = 0;
+        psum_flits_received = 0;
+        credit_flits_received = 0;
+        align_words_received = 0;
+        header_gap = 0;
+        longest_header_gap = 0;
+        for (int i = 0; i < LATENCY; i++) begin
+            capture_line0[i] = '0;
+            capture_line1[i] = '0;
+        end
+        rx_log.delete();
+
+        // Zero the counts
+        words_since_header = 0;
+        words_since_idle = 0;
+        idles_sent = 0;
+
+        // Empty the transmitter and the lanes
+        psum_turn = 1'b0;
+        tick = 0;
+        act_flits_sent = 0;
+        psum_flits_sent = 0;
+        act_log.delete();
+        psum_log.delete();
+        lane_out0.delete();
+        lane_out1.delete();
+        for (int i = 0; i < LATENCY; i++)
+            launch_line0[i] = '0;
+        for (int i = 0; i <= LATENCY; i++)
+            launch_line1[i] = '0;
+        peer_clk = 1'b0;
+        rx0_lclk = 1'b0;
+        rx1_lclk = 1'b0;
+        rx0_data = '0;
+        rx1_data = '0;
+        rx0_valid = 1'b0;
+        rx1_valid = 1'b0;
     endtask
 
     function automatic logic [63:0] align_word();
@@ -877,60 +975,51 @@ module port_peer (
         end
     endtask
 
-    // Generate the peer clock and its two lane clocks
+    // Generate the peer clock and its two lane clocks, starting again from each clock_enable
+    bit          clocks_running;
+
     initial begin
         real half;
         real lane_half [2];
-        rx0_lclk = 1'b0;
-        rx1_lclk = 1'b0;
-        rx0_data = '0;
-        rx1_data = '0;
-        rx0_valid = 1'b0;
-        rx1_valid = 1'b0;
-        for (int s = 0; s < WINDOW; s++) begin
-            slot_present[s] = '0;
-            group_present[s] = '0;
-        end
-        for (int i = 0; i < LATENCY; i++) begin
-            capture_line0[i] = '0;
-            capture_line1[i] = '0;
-            launch_line0[i] = '0;
-        end
-        for (int i = 0; i <= LATENCY; i++)
-            launch_line1[i] = '0;
-        wait (clock_enable);
-        half = period_ns * (1.0 - real'(clock_ppm) * 1.0e-6) / 2.0;
-        lane_half[0] = half;
-        lane_half[1] = half;
-        if (own_lane_rates)
-            for (int l = 0; l < 2; l++)
-                lane_half[l] = period_ns * (1.0 - real'(lane_ppm[l]) * 1.0e-6) / 2.0;
-        fork
-            forever begin
-                peer_clk = 1'b1;
-                #(half);
-                peer_clk = 1'b0;
-                #(half);
-            end
-            begin
-                #(lane0_phase * 2.0 * lane_half[0]);
-                forever begin
-                    rx0_lclk = !lane_stopped[0];
-                    #(lane_half[0]);
-                    rx0_lclk = 1'b0;
-                    #(lane_half[0]);
+        clocks_running = 1'b0;
+        power_up();
+        forever begin
+            wait (clock_enable);
+            clocks_running = 1'b1;
+            half = period_ns * (1.0 - real'(clock_ppm) * 1.0e-6) / 2.0;
+            lane_half[0] = half;
+            lane_half[1] = half;
+            if (own_lane_rates)
+                for (int l = 0; l < 2; l++)
+                    lane_half[l] = period_ns * (1.0 - real'(lane_ppm[l]) * 1.0e-6) / 2.0;
+            fork
+                while (clock_enable) begin
+                    peer_clk = 1'b1;
+                    #(half);
+                    peer_clk = 1'b0;
+                    #(half);
                 end
-            end
-            begin
-                #(lane1_phase * 2.0 * lane_half[1]);
-                forever begin
-                    rx1_lclk = !lane_stopped[1];
-                    #(lane_half[1]);
-                    rx1_lclk = 1'b0;
-                    #(lane_half[1]);
+                begin
+                    #(lane0_phase * 2.0 * lane_half[0]);
+                    while (clock_enable) begin
+                        rx0_lclk = !lane_stopped[0];
+                        #(lane_half[0]);
+                        rx0_lclk = 1'b0;
+                        #(lane_half[0]);
+                    end
                 end
-            end
-        join
+                begin
+                    #(lane1_phase * 2.0 * lane_half[1]);
+                    while (clock_enable) begin
+                        rx1_lclk = !lane_stopped[1];
+                        #(lane_half[1]);
+                        rx1_lclk = 1'b0;
+                        #(lane_half[1]);
+                    end
+                end
+            join
+            clocks_running = 1'b0;
+        end
     end
 
     // Make one link word a peer cycle and hand each half to its lane
