@@ -1544,6 +1544,19 @@ module a2a_port_tb;
         drain(3000);
         check_window_counts();
         check_idle_status(0, 3);
+
+        // The far end returns to training with its ALIGN word right behind an ACT flit's last
+        // word. The port must still check and commit that flit.
+        phase = "far end retrains behind an ACT flit";
+        u_peer.retrain_after_act = 1'b1;
+        peer_slots(2);
+        wait_cycles(40);
+        wait_link(2000);
+        if (u_peer.retrain_after_act)
+            fail("peer never returned to training behind an ACT flit");
+        drain(3000);
+        check_window_counts();
+        check_idle_status(0, 4);
     endtask
 
     task automatic test_flush();
@@ -2204,7 +2217,7 @@ module a2a_port_tb;
             "reset_core":    return 4000;
             "reset_lane0":   return 3000;
             "reset_lane1":   return 2000;
-            "retrain":       return 4000;
+            "retrain":       return 4500;
             "flush":         return 6000;
             "psum_starve":   return 2000;
             "saturate":      return 40000;

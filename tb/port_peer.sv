@@ -28,6 +28,12 @@ module port_peer (
     // Ignore received words for this many cycles after the peer's reset
     localparam int RESET_IGNORE = 64;
 
+    // Words sent, by tick, for the check of the far end's alignment
+    localparam int SENT_HISTORY = 256;
+    localparam logic [1:0] SENT_NONE = 2'd0;
+    localparam logic [1:0] SENT_ALIGN = 2'd1;
+    localparam logic [1:0] SENT_FLIT = 2'd2;
+
     typedef struct {
         logic [7:0]  addr;
         int          count;
@@ -80,6 +86,7 @@ module port_peer (
     bit          send_while_held;
     bit          psum_follows;
     bit          corrupt_first_credit;
+    bit          retrain_after_act;
     int          errors;
 
     // Training and link state
@@ -104,6 +111,9 @@ module port_peer (
     int          reset_left;
     bit          credit_after_exit;
     bit          far_aligned;
+    longint      far_unaligned_tick;
+    logic [1:0]  sent_kind [SENT_HISTORY];
+    logic [1:0]  word_kind;
     bit          align_echoed_session;
     int          hunt_wait;
     int          restart_after;
@@ -363,6 +373,7 @@ module port_peer (
         send_while_held = 1'b0;
         psum_follows = 1'b0;
         corrupt_first_credit = 1'b0;
+        retrain_after_act = 1'b0;
         errors = 0;
 
         // Leave the flush that the device reset makes
@@ -378,6 +389,9 @@ module port_peer (
         align_echoed_session = 1'b0;
         hunt_wait = 0;
         restart_after = 0;
+        far_unaligned_tick = 0;
+        for (int i = 0; i < SENT_HISTORY; i++)
+            sent_kind[i] = SENT_NONE;
 
         // Empty the receiver
         rx_framing = 1'b0;
@@ -633,12 +647,19 @@ module port_peer (
         flit_entry_t entry;
         word = '0;
         valid = 1'b0;
+        word_kind = SENT_FLIT;
         words_since_header++;
         words_since_idle++;
         if (tx_word_index < 4) begin
             word = tx_flit[tx_word_index];
             valid = 1'b1;
             tx_word_index++;
+
+            // Return to training right behind an ACT flit, when the bench asks for it
+            if (tx_word_index == 4 && retrain_after_act && tx_flit[0][31:30] == 2'd1) begin
+                retrain_after_act = 1'b0;
+                retrain_pending = 1'b1;
+            end
             return;
         end
 
@@ -668,6 +689,7 @@ module port_peer (
         if (!in_link) begin
             word = align_word();
             valid = 1'b1;
+            word_kind = SENT_ALIGN;
             if (rx_aligned)
                 aligned_words_sent++;
 
@@ -856,6 +878,25 @@ module port_peer (
         release_entries();
     endtask
 
+    // The far end aligns only on four ALIGN words of this end in a row. After it showed
+    // rx_aligned clear, they must have been sent in time to reach it and come back, so look for
+    // them from two round trips before that word up to one round trip before this one.
+    function automatic bit aligned_on_align_words();
+        int run;
+        run = 0;
+        for (longint t = far_unaligned_tick - 2 * 2 * LATENCY; t <= tick - 2 * LATENCY; t++) begin
+            if (t >= 0 && t > tick - SENT_HISTORY) begin
+                if (sent_kind[t % SENT_HISTORY] == SENT_ALIGN)
+                    run++;
+                else if (sent_kind[t % SENT_HISTORY] == SENT_FLIT)
+                    run = 0;
+            end
+            if (run >= 4)
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
     // Take one aligned link word
     task automatic take_word(input logic [63:0] word);
         if (rx_word_index == 0 && is_align_lane(word[31:0])) begin
@@ -875,6 +916,11 @@ module port_peer (
             if (word[32 + 7:32 + 5] != echo)
                 aligned_words_sent = 0;
             echo = word[32 + 7:32 + 5];
+            if (word[19] && !far_aligned && !aligned_on_align_words())
+                fail($sformatf("far end aligned %0d cycles after it showed rx_aligned clear, without four ALIGN words of this end in a row",
+                               tick - far_unaligned_tick));
+            if (!word[19])
+                far_unaligned_tick = tick;
             far_aligned = word[19];
             align_echoed_session = !in_link && !retrain_pending && word[32 + 4:32 + 2] == session;
             if (in_link && !retrain_pending && !word[19]) begin
@@ -1036,6 +1082,7 @@ module port_peer (
             reset_left--;
         else if (running)
             next_word(word, valid);
+        sent_kind[tick % SENT_HISTORY] = !valid ? SENT_NONE : word_kind;
         lane_valid = '{valid, valid};
 
         // Drop one word of one lane in mid-flit, which slips that lane
