@@ -44,13 +44,13 @@
       "+test=link",
       "+test=traffic",
       "+test=credit",
-      "+test=crc_error",
-      "+test=valid_slip",
+      "+test=crc_error +then=retrain_burst",
+      "+test=valid_slip +then=lane_slip",
       "+test=reset_core",
       "+test=reset_lane0",
       "+test=reset_lane1",
-      "+test=retrain",
-      "+test=flush",
+      "+test=retrain +then=lane_skew",
+      "+test=flush +then=flush_traffic",
       "+test=psum_starve",
       "+test=saturate"
     ],

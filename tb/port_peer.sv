@@ -28,6 +28,12 @@ module port_peer (
     // Ignore received words for this many cycles after the peer's reset
     localparam int RESET_IGNORE = 64;
 
+    // Words sent, by tick, for the check of the far end's alignment
+    localparam int SENT_HISTORY = 256;
+    localparam logic [1:0] SENT_NONE = 2'd0;
+    localparam logic [1:0] SENT_ALIGN = 2'd1;
+    localparam logic [1:0] SENT_FLIT = 2'd2;
+
     typedef struct {
         logic [7:0]  addr;
         int          count;
@@ -44,105 +50,123 @@ module port_peer (
     } flit_record_t;
 
     // Bench controls
-    bit          clock_enable = 1'b0;
+    bit          clock_enable;
     real         period_ns = 0.888;
-    int          clock_ppm = 100;
-    real         lane1_phase = 0.37;
-    int          lane1_skew = 0;
-    bit          lane_stopped [2] = '{1'b0, 1'b0};
-    bit          running = 1'b0;
-    bit          allow_errors = 1'b0;
-    bit          hold_free = 1'b0;
-    bit          hold_release = 1'b0;
-    int          corrupt_type = 0;
-    bit          illegal_credit = 1'b0;
-    int          flip_lane = -1;
-    int          extra_lane = -1;
-    bit          illegal_act = 1'b0;
-    bit          drop_window = 1'b0;
-    int          expect_act_free = -1;
-    int          expect_psum_free = -1;
-    int          exit_delay = 0;
-    bit          early_exit = 1'b0;
+    int          clock_ppm;
+    real         lane0_phase;
+    real         lane1_phase;
+
+    // Lane clocks at the peer clock's rate, unless own_lane_rates gives each its own
+    bit          own_lane_rates;
+    int          lane_ppm [2];
+    int          idle_interval;
+
+    // Send a word every cycle in the link state, with CREDIT flits when nothing else waits
+    bit          word_every_cycle;
+
+    int          lane1_skew;
+    bit          lane_stopped [2];
+    bit          running;
+    bit          allow_errors;
+    bit          hold_free;
+    bit          hold_release;
+    int          corrupt_type;
+    bit          illegal_credit;
+    int          flip_lane;
+    int          extra_lane;
+    bit          illegal_act;
+    bit          drop_window;
+    int          expect_act_free;
+    int          expect_psum_free;
+    int          exit_delay;
+    bit          early_exit;
     // Illegal header to send: 1 ACT count 0, 2 PSUM count 0, 3 ACT across a slot,
     // 4 PSUM across a group
-    int          illegal_kind = 0;
-    bit          send_while_held = 1'b0;
-    bit          psum_follows = 1'b0;
-    bit          corrupt_first_credit = 1'b0;
-    int          errors = 0;
+    int          illegal_kind;
+    bit          send_while_held;
+    bit          psum_follows;
+    bit          corrupt_first_credit;
+    bit          retrain_after_act;
+    int          errors;
 
     // Training and link state
-    bit          in_link = 1'b0;
-    bit          retrain_pending = 1'b1;
-    bit          own_flushed = 1'b1;
-    bit          far_flushed = 1'b0;
-    bit          held = 1'b0;
-    bit [3:0]    tx_seq = '0;
-    int          align_ok_count = 0;
-    int          aligned_words_sent = 0;
-    logic [63:0] last_align = '0;
-    int          trainings = 0;
-    int          link_ups = 0;
-    bit [2:0]    session = '0;
-    bit [2:0]    echo = '0;
-    bit          first_training = 1'b1;
-    bit          hunt_enabled = 1'b0;
-    int          exit_wait = 0;
-    int          ignore_left = RESET_IGNORE;
-    int          reset_left = 0;
-    bit          credit_after_exit = 1'b0;
-    bit          far_aligned = 1'b0;
-    bit          align_echoed_session = 1'b0;
-    int          hunt_wait = 0;
-    int          restart_after = 0;
+    bit          in_link;
+    bit          retrain_pending;
+    bit          own_flushed;
+    bit          far_flushed;
+    bit          held;
+    bit          flush_pending;
+    bit [3:0]    tx_seq;
+    int          align_ok_count;
+    int          aligned_words_sent;
+    logic [63:0] last_align;
+    int          trainings;
+    int          link_ups;
+    bit [2:0]    session;
+    bit [2:0]    echo;
+    bit          first_training;
+    bit          hunt_enabled;
+    int          exit_wait;
+    int          ignore_left;
+    int          reset_left;
+    bit          credit_after_exit;
+    bit          far_aligned;
+    longint      far_unaligned_tick;
+    logic [1:0]  sent_kind [SENT_HISTORY];
+    logic [1:0]  word_kind;
+    bit          align_echoed_session;
+    int          hunt_wait;
+    int          restart_after;
 
     // Receiver state
     logic [32:0] capture_line0 [LATENCY];
     logic [32:0] capture_line1 [LATENCY];
     logic [31:0] lane_queue0 [$];
     logic [31:0] lane_queue1 [$];
-    bit          rx_aligned = 1'b0;
-    bit          rx_framing = 1'b0;
+    bit          rx_aligned;
+    bit          rx_framing;
     logic [63:0] rx_flit [4];
-    int          rx_word_index = 0;
-    bit          seq_known = 1'b0;
-    bit [3:0]    last_seq = '0;
-    int          crc_errors = 0;
-    longint      act_flits_received = 0;
-    longint      psum_flits_received = 0;
-    longint      credit_flits_received = 0;
-    longint      align_words_received = 0;
-    int          header_gap = 0;
-    int          longest_header_gap = 0;
+    int          rx_word_index;
+    bit          seq_known;
+    bit [3:0]    last_seq;
+    int          match_count;
+    bit [3:0]    match_seq;
+    int          crc_errors;
+    longint      act_flits_received;
+    longint      psum_flits_received;
+    longint      credit_flits_received;
+    longint      align_words_received;
+    int          header_gap;
+    int          longest_header_gap;
     logic [63:0] rx_log [$];
-    int          act_held = 0;
-    int          psum_held = 0;
+    int          act_held;
+    int          psum_held;
 
     // Counts from the far end
-    bit [4:0]    far_act_freed = '0;
-    bit [2:0]    far_psum_freed = '0;
-    bit [5:0]    far_slot_rel = '0;
-    bit [5:0]    far_group_rel = '0;
+    bit [4:0]    far_act_freed;
+    bit [2:0]    far_psum_freed;
+    bit [5:0]    far_slot_rel;
+    bit [5:0]    far_group_rel;
 
     // Own sent and freed counts
-    bit [4:0]    act_sent = '0;
-    bit [2:0]    psum_sent = '0;
-    bit [5:0]    slots_started = '0;
-    bit [5:0]    groups_started = '0;
-    bit [4:0]    act_freed = '0;
-    bit [2:0]    psum_freed = '0;
-    bit [5:0]    slot_rel = '0;
-    bit [5:0]    group_rel = '0;
-    logic [19:0] last_header_counts = '0;
-    int          words_since_header = 0;
-    int          words_since_idle = 0;
+    bit [4:0]    act_sent;
+    bit [2:0]    psum_sent;
+    bit [5:0]    slots_started;
+    bit [5:0]    groups_started;
+    bit [4:0]    act_freed;
+    bit [2:0]    psum_freed;
+    bit [5:0]    slot_rel;
+    bit [5:0]    group_rel;
+    logic [19:0] last_header_counts;
+    int          words_since_header;
+    int          words_since_idle;
+    longint      idles_sent;
 
     // Windows held for the far end's traffic
     bit   [3:0]  slot_present [WINDOW];
-    int          slot_ring = 0;
+    int          slot_ring;
     bit   [7:0]  group_present [WINDOW];
-    int          group_ring = 0;
+    int          group_ring;
 
     // Transmitter state
     flit_entry_t act_queue [$];
@@ -150,16 +174,17 @@ module port_peer (
     flit_record_t act_log [$];
     flit_record_t psum_log [$];
     logic [63:0] tx_flit [4];
-    int          tx_word_index = 4;
-    bit          psum_turn = 1'b0;
-    longint      tick = 0;
-    longint      act_flits_sent = 0;
-    longint      psum_flits_sent = 0;
+    int          tx_word_index;
+    bit          psum_turn;
+    longint      tick;
+    longint      act_flits_sent;
+    longint      psum_flits_sent;
     logic [32:0] lane_out0 [$];
     logic [32:0] lane_out1 [$];
     logic [32:0] launch_line0 [LATENCY];
     logic [32:0] launch_line1 [LATENCY + 1];
-    logic        peer_clk = 1'b0;
+    logic        peer_clk;
+
 
     task automatic fail(input string message);
         errors++;
@@ -278,6 +303,7 @@ module port_peer (
         psum_held = 0;
         own_flushed = 1'b1;
         retrain_pending = 1'b1;
+        flush_pending = 1'b1;
         mark_recent(1000000);
     endtask
 
@@ -313,6 +339,107 @@ module port_peer (
         ignore_left = cycles + RESET_IGNORE;
     endtask
 
+    // Set the power-up state, at time 0 and again when the bench restarts the link
+    task automatic power_up();
+        // Restart the windows, counts and link state as a device reset does
+        device_reset(0);
+
+        // Clear the bench controls
+        clock_enable = 1'b0;
+        clock_ppm = 100;
+        lane0_phase = 0.125;
+        lane1_phase = 0.37;
+        own_lane_rates = 1'b0;
+        lane_ppm = '{0, 0};
+        idle_interval = IDLE_INTERVAL;
+        word_every_cycle = 1'b0;
+        lane1_skew = 0;
+        lane_stopped = '{1'b0, 1'b0};
+        running = 1'b0;
+        allow_errors = 1'b0;
+        hold_free = 1'b0;
+        hold_release = 1'b0;
+        corrupt_type = 0;
+        illegal_credit = 1'b0;
+        flip_lane = -1;
+        extra_lane = -1;
+        illegal_act = 1'b0;
+        drop_window = 1'b0;
+        expect_act_free = -1;
+        expect_psum_free = -1;
+        exit_delay = 0;
+        early_exit = 1'b0;
+        illegal_kind = 0;
+        send_while_held = 1'b0;
+        psum_follows = 1'b0;
+        corrupt_first_credit = 1'b0;
+        retrain_after_act = 1'b0;
+        errors = 0;
+
+        // Leave the flush that the device reset makes
+        flush_pending = 1'b0;
+        align_ok_count = 0;
+        aligned_words_sent = 0;
+        last_align = '0;
+        trainings = 0;
+        link_ups = 0;
+        exit_wait = 0;
+        credit_after_exit = 1'b0;
+        far_aligned = 1'b0;
+        align_echoed_session = 1'b0;
+        hunt_wait = 0;
+        restart_after = 0;
+        far_unaligned_tick = 0;
+        for (int i = 0; i < SENT_HISTORY; i++)
+            sent_kind[i] = SENT_NONE;
+
+        // Empty the receiver
+        rx_framing = 1'b0;
+        rx_word_index = 0;
+        seq_known = 1'b0;
+        last_seq = '0;
+        match_count = 0;
+        match_seq = '0;
+        crc_errors = 0;
+        act_flits_received = 0;
+        psum_flits_received = 0;
+        credit_flits_received = 0;
+        align_words_received = 0;
+        header_gap = 0;
+        longest_header_gap = 0;
+        for (int i = 0; i < LATENCY; i++) begin
+            capture_line0[i] = '0;
+            capture_line1[i] = '0;
+        end
+        rx_log.delete();
+
+        // Zero the counts
+        words_since_header = 0;
+        words_since_idle = 0;
+        idles_sent = 0;
+
+        // Empty the transmitter and the lanes
+        psum_turn = 1'b0;
+        tick = 0;
+        act_flits_sent = 0;
+        psum_flits_sent = 0;
+        act_log.delete();
+        psum_log.delete();
+        lane_out0.delete();
+        lane_out1.delete();
+        for (int i = 0; i < LATENCY; i++)
+            launch_line0[i] = '0;
+        for (int i = 0; i <= LATENCY; i++)
+            launch_line1[i] = '0;
+        peer_clk = 1'b0;
+        rx0_lclk = 1'b0;
+        rx1_lclk = 1'b0;
+        rx0_data = '0;
+        rx1_data = '0;
+        rx0_valid = 1'b0;
+        rx1_valid = 1'b0;
+    endtask
+
     function automatic logic [63:0] align_word();
         return pack_align(tx_seq, rx_aligned && !early_exit, own_flushed, ACT_POOL - act_held,
                           act_freed, PSUM_POOL - psum_held, psum_freed, slot_rel, group_rel,
@@ -327,6 +454,7 @@ module port_peer (
     task automatic enter_training();
         in_link = 1'b0;
         retrain_pending = 1'b0;
+        flush_pending = 1'b0;
         align_ok_count = 0;
         aligned_words_sent = 0;
         exit_wait = 0;
@@ -334,6 +462,7 @@ module port_peer (
         rx_framing = 1'b0;
         rx_word_index = 0;
         seq_known = 1'b0;
+        match_count = 0;
         hunt_enabled = 1'b0;
         drop_window = 1'b0;
         tx_word_index = 4;
@@ -518,18 +647,26 @@ module port_peer (
         flit_entry_t entry;
         word = '0;
         valid = 1'b0;
+        word_kind = SENT_FLIT;
         words_since_header++;
         words_since_idle++;
         if (tx_word_index < 4) begin
             word = tx_flit[tx_word_index];
             valid = 1'b1;
             tx_word_index++;
+
+            // Return to training right behind an ACT flit, when the bench asks for it
+            if (tx_word_index == 4 && retrain_after_act && tx_flit[0][31:30] == 2'd1) begin
+                retrain_after_act = 1'b0;
+                retrain_pending = 1'b1;
+            end
             return;
         end
 
         // Idle now and then for a receiver on a slower clock
-        if (words_since_idle >= IDLE_INTERVAL) begin
+        if (words_since_idle >= idle_interval) begin
             words_since_idle = 0;
+            idles_sent++;
             return;
         end
         if (retrain_pending)
@@ -552,6 +689,7 @@ module port_peer (
         if (!in_link) begin
             word = align_word();
             valid = 1'b1;
+            word_kind = SENT_ALIGN;
             if (rx_aligned)
                 aligned_words_sent++;
 
@@ -613,7 +751,8 @@ module port_peer (
             valid = 1'b1;
             return;
         end
-        if (header_counts() != last_header_counts || words_since_header >= 32) begin
+        if (header_counts() != last_header_counts || words_since_header >= 32
+            || word_every_cycle) begin
             entry.addr = '0;
             entry.count = 0;
             entry.payload = '{64'd0, 64'd0, 64'd0};
@@ -698,8 +837,9 @@ module port_peer (
         for (int w = 0; w < 4; w++)
             rx_log.push_back(rx_flit[w]);
 
-        // Drop ACT and PSUM flits while held, and free their entries at once
-        if (held && flit_type != 2'd3) begin
+        // Drop ACT and PSUM flits while held, or flushed and not yet in training, and free
+        // their entries at once
+        if ((held || flush_pending) && flit_type != 2'd3) begin
             $display("%0.3f ns: peer drops flit %08h while held", $realtime, header);
             if (flit_type == 2'd1)
                 act_freed++;
@@ -738,6 +878,25 @@ module port_peer (
         release_entries();
     endtask
 
+    // The far end aligns only on four ALIGN words of this end in a row. After it showed
+    // rx_aligned clear, they must have been sent in time to reach it and come back, so look for
+    // them from two round trips before that word up to one round trip before this one.
+    function automatic bit aligned_on_align_words();
+        int run;
+        run = 0;
+        for (longint t = far_unaligned_tick - 2 * 2 * LATENCY; t <= tick - 2 * LATENCY; t++) begin
+            if (t >= 0 && t > tick - SENT_HISTORY) begin
+                if (sent_kind[t % SENT_HISTORY] == SENT_ALIGN)
+                    run++;
+                else if (sent_kind[t % SENT_HISTORY] == SENT_FLIT)
+                    run = 0;
+            end
+            if (run >= 4)
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
     // Take one aligned link word
     task automatic take_word(input logic [63:0] word);
         if (rx_word_index == 0 && is_align_lane(word[31:0])) begin
@@ -757,6 +916,11 @@ module port_peer (
             if (word[32 + 7:32 + 5] != echo)
                 aligned_words_sent = 0;
             echo = word[32 + 7:32 + 5];
+            if (word[19] && !far_aligned && !aligned_on_align_words())
+                fail($sformatf("far end aligned %0d cycles after it showed rx_aligned clear, without four ALIGN words of this end in a row",
+                               tick - far_unaligned_tick));
+            if (!word[19])
+                far_unaligned_tick = tick;
             far_aligned = word[19];
             align_echoed_session = !in_link && !retrain_pending && word[32 + 4:32 + 2] == session;
             if (in_link && !retrain_pending && !word[19]) begin
@@ -816,18 +980,33 @@ module port_peer (
 
             // Hunt only after the first ALIGN word of this training has gone out
             if (!rx_aligned && (!hunt_enabled || in_link)) begin
+                match_count = 0;
                 void'(lane_queue0.pop_front());
                 void'(lane_queue1.pop_front());
             end else if (!rx_aligned) begin
                 if (!is_align_lane(head0)) begin
+                    match_count = 0;
                     void'(lane_queue0.pop_front());
                 end else if (!is_align_lane(head1)) begin
+                    match_count = 0;
                     void'(lane_queue1.pop_front());
                 end else if (head0[23:20] == head1[23:20]) begin
-                    rx_aligned = 1'b1;
-                    rx_framing = 1'b0;
-                    rx_word_index = 0;
+                    // Align after four matching pairs with rising seq, because payload on the
+                    // lanes can look like ALIGN words
+                    if (match_count > 0 && head0[23:20] != 4'(match_seq + 1))
+                        match_count = 0;
+                    match_seq = head0[23:20];
+                    match_count++;
+                    void'(lane_queue0.pop_front());
+                    void'(lane_queue1.pop_front());
+                    if (match_count == 4) begin
+                        match_count = 0;
+                        rx_aligned = 1'b1;
+                        rx_framing = 1'b0;
+                        rx_word_index = 0;
+                    end
                 end else begin
+                    match_count = 0;
                     ahead = head1[23:20] - head0[23:20];
                     if (ahead < 4'd8)
                         void'(lane_queue0.pop_front());
@@ -842,54 +1021,51 @@ module port_peer (
         end
     endtask
 
-    // Generate the peer clock and its two lane clocks
+    // Generate the peer clock and its two lane clocks, starting again from each clock_enable
+    bit          clocks_running;
+
     initial begin
         real half;
-        rx0_lclk = 1'b0;
-        rx1_lclk = 1'b0;
-        rx0_data = '0;
-        rx1_data = '0;
-        rx0_valid = 1'b0;
-        rx1_valid = 1'b0;
-        for (int s = 0; s < WINDOW; s++) begin
-            slot_present[s] = '0;
-            group_present[s] = '0;
-        end
-        for (int i = 0; i < LATENCY; i++) begin
-            capture_line0[i] = '0;
-            capture_line1[i] = '0;
-            launch_line0[i] = '0;
-        end
-        for (int i = 0; i <= LATENCY; i++)
-            launch_line1[i] = '0;
-        wait (clock_enable);
-        half = period_ns * (1.0 - real'(clock_ppm) * 1.0e-6) / 2.0;
-        fork
-            forever begin
-                peer_clk = 1'b1;
-                #(half);
-                peer_clk = 1'b0;
-                #(half);
-            end
-            begin
-                #(0.25 * half);
-                forever begin
-                    rx0_lclk = !lane_stopped[0];
+        real lane_half [2];
+        clocks_running = 1'b0;
+        power_up();
+        forever begin
+            wait (clock_enable);
+            clocks_running = 1'b1;
+            half = period_ns * (1.0 - real'(clock_ppm) * 1.0e-6) / 2.0;
+            lane_half[0] = half;
+            lane_half[1] = half;
+            if (own_lane_rates)
+                for (int l = 0; l < 2; l++)
+                    lane_half[l] = period_ns * (1.0 - real'(lane_ppm[l]) * 1.0e-6) / 2.0;
+            fork
+                while (clock_enable) begin
+                    peer_clk = 1'b1;
                     #(half);
-                    rx0_lclk = 1'b0;
+                    peer_clk = 1'b0;
                     #(half);
                 end
-            end
-            begin
-                #(lane1_phase * 2.0 * half);
-                forever begin
-                    rx1_lclk = !lane_stopped[1];
-                    #(half);
-                    rx1_lclk = 1'b0;
-                    #(half);
+                begin
+                    #(lane0_phase * 2.0 * lane_half[0]);
+                    while (clock_enable) begin
+                        rx0_lclk = !lane_stopped[0];
+                        #(lane_half[0]);
+                        rx0_lclk = 1'b0;
+                        #(lane_half[0]);
+                    end
                 end
-            end
-        join
+                begin
+                    #(lane1_phase * 2.0 * lane_half[1]);
+                    while (clock_enable) begin
+                        rx1_lclk = !lane_stopped[1];
+                        #(lane_half[1]);
+                        rx1_lclk = 1'b0;
+                        #(lane_half[1]);
+                    end
+                end
+            join
+            clocks_running = 1'b0;
+        end
     end
 
     // Make one link word a peer cycle and hand each half to its lane
@@ -906,6 +1082,7 @@ module port_peer (
             reset_left--;
         else if (running)
             next_word(word, valid);
+        sent_kind[tick % SENT_HISTORY] = !valid ? SENT_NONE : word_kind;
         lane_valid = '{valid, valid};
 
         // Drop one word of one lane in mid-flit, which slips that lane
