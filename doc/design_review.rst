@@ -237,10 +237,10 @@ Later findings
      - passes (4f92085)
    * - L6
      - A CRC error during the flush handshake can leave one end flushed and
-       the other showing ``peer_flushed``, both held.
+       the other showing far ``win_flushed``, both held.
      - serious
      - Software reads ``PSTATUS`` after every flush and flushes again each
-       device with a port that shows ``peer_flushed``.
+       device with a port that shows far ``win_flushed``.
      - Rumur link model (variant REFLUSH_PEER_FLUSHED deadlocks); partition
        bench ``flush``; top bench ``flush``.
      - passes; the re-flush branch was needed only for the peers, never for the device
@@ -298,8 +298,9 @@ Later findings
        sign-off size check.
      - open
    * - L13
-     - With four register reads outstanding and ``m_axis`` held, the decoder
-       takes no header, so a ``FLUSH`` waits behind the reads.
+     - With ``m_axis`` held and six register reads outstanding (four
+       waiting behind local egress's output and skid registers), the
+       decoder takes no header, so a ``FLUSH`` waits behind the reads.
      - minor
      - None: the host that holds ``m_axis`` is the one that must read it.
      - Not tested.

@@ -120,15 +120,18 @@ port. The decoder takes the next slot of its ring for that peer, so it waits
 (``s_axis_tready`` low) until it holds a reorder credit for the peer and the
 port's DATA queue has room for the slot's two flits. A WEIGHT packet waits
 while its bank's pair is used by a running or queued sweep. A packet of
-another type, or one whose ``tlast`` does not fall where its type puts it,
-is dropped up to its ``tlast`` and counted in ``DISCARDED``. A DATA
-packet whose third beat lacks ``tlast`` takes no reorder slot. A WEIGHT
-packet of more than 256 rows writes the first 256 and is counted in
-``DISCARDED``.
+another type is dropped up to its ``tlast`` and counted in ``DISCARDED``. A
+packet whose ``tlast`` falls early or late waits like a well-formed packet
+of its type until the beat that shows it, and is then dropped up to its
+``tlast`` and counted. A DATA packet whose third beat lacks ``tlast`` takes
+no reorder slot. A WEIGHT packet of more than 256 rows writes the first 256
+and is counted in ``DISCARDED``.
 
-The decoder holds up to four register reads whose responses have not left
-on ``m_axis``. With four outstanding, ``s_axis_tready`` stays low for every
-header beat, so a held ``m_axis`` can stop a ``FLUSH`` behind a read.
+The decoder takes a register read while fewer than four responses wait
+behind local egress's output register and its skid register. With four
+waiting, ``s_axis_tready`` stays low for every header beat, so up to six
+reads can be outstanding behind a held ``m_axis``, and a ``FLUSH`` behind
+them waits.
 
 Egress (``m_axis``)
 ~~~~~~~~~~~~~~~~~~~
@@ -151,7 +154,8 @@ Registers
 
 Registers are 32 bits wide and reached by CONFIG packets. Addresses 0x000 to
 0x0FF are the top's; ``0x100 + 0x10*N + R`` is register ``R`` of port ``N``.
-Reading an unused address returns 0, and writing one has no effect.
+Reading an unused address returns 0, and writing one has no effect. Bits
+that a table does not list read 0, and ``FLUSH`` reads 0.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -171,7 +175,8 @@ address  name              access  reset        fields
                                                 the discard state
 0x006    ``WATCHDOG``      RW      65536        cycles before a waiting slot or group sets ``stalled``
 0x007    ``STATUS``        RO      0            stalled (0), discarding (1), sweep queue full (2),
-                                                sequencer busy (3), sweep dropped (4, sticky)
+                                                sequencer busy (3), sweep dropped (4, sticky until
+                                                ``rst_n``, kept by a flush)
 0x008    ``DISCARDED``     RO      0            packets discarded
 0x009    ``RED_STALLS``    RO      0            reduction issue stalls
 0x00A    ``RESULTS``       RO      0            slot-and-tile results issued
@@ -179,21 +184,30 @@ address  name              access  reset        fields
 =======  ================  ======  ===========  =========================================================
 
 Counters wrap at 2^32. A ``SWEEP`` write while two sweeps are queued or
-running is dropped and sets ``STATUS`` bit 4. A ``SWEEP`` slot count of 0 is
+running is dropped and sets ``STATUS`` bit 4. A sweep counts as running until
+its last chunk has been issued to the array. A ``SWEEP`` slot count of 0 is
 taken as 1, and one above 16 as 16. A ``CONTRIB`` value outside 1 to 9 is
-taken as 9 when larger and 1 when zero. An ``OWNER_MAP`` field of 9 to 15
-means this device, as 8 does.
+taken as 9 when larger and 1 when zero, and reads back as taken. An
+``OWNER_MAP`` field of 9 to 15 means this device, as 8 does.
 
 ``STATUS.stalled`` is not sticky. It is set while a token slot or a
 reduction group has waited longer than ``WATCHDOG`` cycles, each with its
-own counter, and a flush clears it. ``WAIT_LIMIT`` counts only the cycles in
-which the packet at the head of ``s_axis`` waits for window credit, queue
-space or a free weight pair. A DATA packet for a peer whose port is held or
-in training waits for window credit, and a flush retrains every port, so
-``WAIT_LIMIT`` must cover a training if DATA packets are to follow a flush
-directly. ``RESULTS`` counts a slot-and-tile result when
-its group credit and queue space are taken, at the first column of its last
+own counter, and a flush clears it. A slot waits in every cycle in which a
+sweep is queued and the sequencer issues no step (for want of slot data,
+group credit or PSUM queue space, or while the previous result is sent). A
+group waits while the oldest group has a contribution and is not complete.
+``RED_STALLS`` counts each cycle in which the crossbar is held by a
+reduction stall (two for an access 1 cycle after another to the same word,
+one for 2 cycles after). ``RESULTS`` counts a slot-and-tile result when its
+group credit and queue space are taken, at the first column of its last
 chunk.
+
+``WAIT_LIMIT`` counts only the cycles in which the packet at the head of
+``s_axis`` waits for window credit, queue space or a free weight pair,
+whether or not the host offers a beat in that cycle. A DATA packet for a
+peer whose port is held or in training waits for window credit, and a flush
+retrains every port, so ``WAIT_LIMIT`` must cover a training if DATA packets
+are to follow a flush directly.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -203,13 +217,20 @@ R    name             access  reset  fields
 ===  ===============  ======  =====  =========================================================
 0    ``PCTRL``        RW      0      lane 0 reset (0), lane 1 reset (1), retrain (4, reads 0)
 1    ``PSTATUS``      RO             link state (1:0: 0 waiting for lane reset acknowledge,
-                                     1 training, 2 link up), receiver aligned (2), lane reset
-                                     acknowledges (4:3), ``win_live`` (5), own
-                                     ``win_flushed`` (6), far ``win_flushed`` (7),
-                                     ACT credits (12:8), PSUM credits (15:13)
+                                     1 training, 2 link up), receiver aligned (2), lane 0 (3)
+                                     and lane 1 (4) reset acknowledged (1 when acknowledged),
+                                     ``win_live`` (5), own ``win_flushed`` (6), far
+                                     ``win_flushed`` (7), ACT credits (12:8), PSUM credits
+                                     (15:13)
 2    ``CRC_ERRORS``   RO      0      flits dropped for a bad CRC or header
-3    ``RETRAINS``     RO      0      entries into training after the first
+3    ``RETRAINS``     RO      0      entries into training
 ===  ===============  ======  =====  =========================================================
+
+A lane's reset acknowledge is low while its reset bit in ``PCTRL`` is set,
+so the link state reads 0 then. ``RETRAINS`` counts each change of the link
+state to training from link up or from waiting for a lane reset
+acknowledge, after the first training after ``rst_n``. A retrain request
+while the port trains is not counted.
 
 Where requests meet
 -------------------
@@ -229,7 +250,13 @@ a register write against traffic            takes effect at the cycle after the 
                                             only between sweeps
 ``FLUSH`` against traffic                   state is discarded in the cycle of the write;
                                             flits arriving before retraining ends are dropped
-                                            as ACT and PSUM are held
+                                            as ACT and PSUM are held. A SUM packet whose drain
+                                            has started is completed on ``m_axis`` from the
+                                            bank and counted in ``SUMS``. Its group is not
+                                            released, and no other SUM packet of the flushed
+                                            window follows. A word of it that a contribution
+                                            after the flush writes before the drain reads it
+                                            carries the new sum.
 ``win_flush`` against ``egr_*``             the port registers the pulse and acts on it one
                                             cycle later; a word that moves on ``egr_*`` in
                                             the pulse's cycle is accepted and discarded, and

@@ -98,9 +98,11 @@ by a reset, a flush or power-up are therefore never added to a new result.
 The contribution that completes a word writes the finished sum back to the
 bank and marks the word complete. When all eight words of the oldest group
 in the ring are complete, the drain reads them in order and passes them to
-local egress as one ``SUM`` packet, and only then releases the group and
-clears its counters. A stalled ``m_axis`` therefore never loses a sum: it
-only delays releases, and the contributors run out of group credits.
+local egress as one ``SUM`` packet. It releases the group and clears its
+counters when the last word enters local egress's output or skid register,
+which can be before ``m_axis`` accepts that beat. A stalled ``m_axis``
+therefore never loses a sum: it only delays releases, and the contributors
+run out of group credits.
 
 Pipeline
 ^^^^^^^^
@@ -360,12 +362,14 @@ after any number of trainings, hunts and slips.
 
 Each port numbers its trainings. ``rst_n`` sets ``session`` to 0, and every
 entry into training and every exit from it advances it (1 to 7, then 1
-again). A port in training counts an ALIGN word, and keeps it as the last
-one received, only when its ``echo`` equals the port's own ``session``. Such
-a word was sent after the far end had seen this training, so it reflects
-every flit that this port sent before the training began. The receiver
-starts to hunt only after the port has sent its first ALIGN word of the
-training, so the far end always sees ``rx_aligned`` clear first. For 64
+again). The ``echo`` that a port sends is the ``session`` of the last ALIGN
+word received, counted or not. A port in training counts an ALIGN word only
+when its ``echo`` equals the port's own ``session``, and only counted words
+load the credit and count fields. Such a word was sent after the far end
+had seen this training, so it reflects every flit that this port sent before
+the training began. The receiver starts to hunt only after the port has sent
+its first ALIGN word of the training, so the far end always sees
+``rx_aligned`` clear first. For 64
 cycles after ``rst_n`` the receiver ignores every word, because words that
 the far end sent before it saw the reset can echo session 0 as well.
 
@@ -417,14 +421,14 @@ CREDIT flits and idles
 
 A CREDIT flit (header only, zero payload) is sent when a running count has
 changed since the last header sent, and no waiting flit can be sent now,
-that is, none has link credit. A port that has nothing else to send sends
-CREDIT flits at least once every 64 cycles, so that counts are refreshed
-even after a header has been lost.
+that is, none has link credit. A port with nothing to send sends idle
+words, and a CREDIT flit at least once every 64 cycles, so that counts are
+refreshed even after a header has been lost.
 
 The TX framer sends one idle word (valid low on both lanes) at least once in
 every 2,048 cycles, so that a peer whose clock is up to 100 ppm faster
-cannot fill a lane FIFO. Otherwise, a port in the link state sends a flit
-word every cycle.
+cannot fill a lane FIFO. Otherwise, a port whose link is up sends a flit
+word in every cycle in which it has one.
 
 Windows across a reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -442,8 +446,8 @@ own ``win_flushed``  far ``win_flushed``   result
 1                    1                    both ends restart at zero: credits full,
                                           last seen counts 0; flag cleared; flits
                                           flow
-0                    1                    ACT and PSUM flits held (``STATUS``
-                                          shows ``peer_flushed``) until this
+0                    1                    ACT and PSUM flits held (``PSTATUS``
+                                          shows far ``win_flushed``) until this
                                           device is flushed as well
 1                    0                    ACT and PSUM flits held until the far
                                           end is flushed
@@ -457,9 +461,9 @@ retrains every port, so two flushed ends meet in training.
 
 A CRC error or a lane reset can end the training of one end after the other
 end has already left it and cleared its flag. The first end then still
-shows ``win_flushed`` and the second shows ``peer_flushed``, and both are
-held. Software therefore reads ``PSTATUS`` after every flush and flushes
-again each device with a port that shows ``peer_flushed``. The same rule
+shows own ``win_flushed`` and the second shows far ``win_flushed``, and both
+are held. Software therefore reads ``PSTATUS`` after every flush and flushes
+again each device with a port that shows far ``win_flushed``. The same rule
 recovers a running peer after a device reset.
 
 Window flush
@@ -555,18 +559,19 @@ centre, before it reaches the top's logic and the partitions, because one
 net to every flop takes most of a cycle. The device therefore enters and
 leaves reset one cycle after ``rst_n`` changes. Only ``s_axis_tready`` also
 follows the pin directly. Each rx lane domain has its own reset, made from
-``rst_n`` and the lane's reset bit in the port's ``CTRL`` register by
+``rst_n`` and the lane's reset bit in the port's ``PCTRL`` register by
 ``reset_sync``. The same bit resets the core side of the lane's FIFO. The
 lane's reset acknowledge is synchronized back into ``core_clk``, and the port
-stays in training until it has returned. A lane whose clock is absent never
-acknowledges, and ``PSTATUS`` shows it.
+waits in link state 0, not in training, until it has returned. A lane whose
+clock is absent never acknowledges, and ``PSTATUS`` shows it.
 
 ================================  ==============================================
 reset                             effect
 ================================  ==============================================
-``rst_n``                         everything: registers to their reset values,
-                                  windows flushed, links in training
-lane reset bit (port ``CTRL``)    that lane's capture flops and FIFO (both sides);
+``rst_n``                         registers to their reset values, windows
+                                  flushed, links retrained. The weight store's
+                                  contents are kept (unknown after power-up).
+lane reset bit (port ``PCTRL``)   that lane's capture flops and FIFO (both sides);
                                   the port returns to training; window counts,
                                   RX buffer contents and registers are kept
 ================================  ==============================================

@@ -203,7 +203,7 @@ Open (signoff/pending lists each with its figure):
   eighth periods with fixed phases between them (only their 100 ppm drift
   against `core_clk` moves them), so the partition bench carries the wider
   phase cases; the lane FIFOs run with one or two words to spare;
-  four outstanding register reads behind a held `m_axis` stop a `FLUSH`;
+  six outstanding register reads behind a held `m_axis` stop a `FLUSH`;
   the top's reset and flush runs aim their pulses with a fixed delay of 22
   cycles into the reduction pipeline, so a change of that latency by about
   7 cycles would let them pass without testing anything in flight;
