@@ -572,8 +572,9 @@ reset                             effect
                                   flushed, links retrained. The weight store's
                                   contents are kept (unknown after power-up).
 lane reset bit (port ``PCTRL``)   that lane's capture flops and FIFO (both sides);
-                                  the port returns to training; window counts,
-                                  RX buffer contents and registers are kept
+                                  the port trains again once the acknowledge
+                                  returns; window counts, RX buffer contents
+                                  and registers are kept
 ================================  ==============================================
 
 No port accepts a transfer while the logic behind it is in reset:
