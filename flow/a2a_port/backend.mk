@@ -25,22 +25,16 @@ $(port_results)/5_3_fillcell.odb: $(port_results)/4_cts.odb flow/a2a_port/pre_gl
 	$(call orfs,a2a_port) NUM_CORES=$(PORT_ROUTE_THREADS) do-5_3_fillcell do-5_route.sdc
 
 # Timing ECO on the routed block with extracted parasitics: the level's edits and a hold round in scan
-# shift, a round in the functional mode for slew, setup and hold, which routes what both rounds
-# changed, and a last functional round on that route with edits of its own. Each round reads
-# parasitics extracted in a session before it. Single V1 cuts go into the grid's via stacks after
-# each detailed route. Hold is repaired to 2 ps in the first two rounds: at 5 ps the shift round put
-# 996 hold buffers into the RX buffer for 57 ps of hold TNS, and the functional round's legalisation
-# then failed there. The second round times the nets that the shift round left without wires by their
-# pin loads alone: it read +6.2 ps of setup on the paths from ing_ready[1] where port-signoff-4 read
-# -24.1 ps. A third round with repairs alone (setup to 0 ps, hold to 2 ps) reached -7.6 ps there and
-# put 76 hold buffers into the RX buffer, whose route had 721 violations left after 40 minutes; one with
-# setup to 30 ps and hold to 8 ps failed to legalise. So the last round makes the edits of
-# eco_edits_func.tcl on that path's structure, and repairs setup to 5 ps and hold to 1 ps. The last
-# misses of that round's sign-off (port-signoff-5: 0.3 ps of setup, 0.6 ps of hold, one via's enclosure)
-# are mended without routing by eco_finish.tcl: threshold-voltage swaps that keep each footprint, and
-# one via of the router's replaced by the technology's.
+# shift, then a round in the functional mode for slew, setup and hold, which routes what both rounds
+# changed. Each round reads parasitics extracted in a session before it. Single V1 cuts then go into
+# the grid's via stacks, and the signal nets' uses of the grid's via become the technology's. Hold is
+# repaired to 3 ps: the routed block before the ECO missed hold at 109 endpoints in shift, by 15.6 ps
+# at worst at FF, and at 25 in func, and the port skew of the 64 registers behind the RX buffer's
+# output clock gate (76.5 ps at SS) that eco_edits.tcl mends.
+# eco_edits_func.tcl and eco_finish.tcl name cells of port-eco-2's layout (commit a929047) and are not
+# run on later layouts.
 port_eco_work := $(FLOW_BUILD)/a2a_port/eco
-port_eco_scripts := flow/a2a_port/eco_edits.tcl flow/a2a_port/eco_edits_func.tcl flow/a2a_port/eco_finish.tcl flow/common/eco_vias.tcl flow/common/eco_timing.tcl flow/common/extract_corners.tcl flow/common/pdn_single_v1.tcl \
+port_eco_scripts := flow/a2a_port/eco_edits.tcl flow/a2a_port/eco_signal_vias.tcl flow/common/eco_vias.tcl flow/common/eco_timing.tcl flow/common/extract_corners.tcl flow/common/pdn_single_v1.tcl \
 	flow/common/edit_db.tcl flow/a2a_port/pre_global_route.tcl flow/a2a_port/flow.sdc flow/a2a_port/flow_shift.sdc
 
 # Each round routes on the route's threads.
@@ -61,14 +55,11 @@ endef
 $(port_results)/5_route.odb: $(port_results)/5_3_fillcell.odb $(port_eco_scripts)
 	rm -rf $(port_eco_work)
 	mkdir -p $(port_eco_work)
-	$(call port_eco_round,flow/a2a_port/flow_shift.sdc,$<,$(port_eco_work)/5_4_eco_shift.odb,0,,flow/a2a_port/eco_edits.tcl,0,2,before_eco.txt)
-	$(call port_eco_round,flow/a2a_port/flow.sdc,$(port_eco_work)/5_4_eco_shift.odb,$(port_eco_work)/5_5_eco_func.odb,1,20,,0,2,before_eco.txt)
-	EDIT_DB=$(port_eco_work)/5_5_eco_func.odb EDIT_TCL=flow/common/pdn_single_v1.tcl \
-		openroad -no_splash -exit flow/common/edit_db.tcl
-	$(call port_eco_round,flow/a2a_port/flow.sdc,$(port_eco_work)/5_5_eco_func.odb,$@,1,20,flow/a2a_port/eco_edits_func.tcl,5,1,before_last.txt)
+	$(call port_eco_round,flow/a2a_port/flow_shift.sdc,$<,$(port_eco_work)/5_4_eco_shift.odb,0,,flow/a2a_port/eco_edits.tcl,0,3,before_eco.txt)
+	$(call port_eco_round,flow/a2a_port/flow.sdc,$(port_eco_work)/5_4_eco_shift.odb,$@,1,20,,0,3,before_eco.txt)
 	EDIT_DB=$@ EDIT_TCL=flow/common/pdn_single_v1.tcl \
 		openroad -no_splash -exit flow/common/edit_db.tcl
-	PROJECT_ROOT=$(CURDIR) EDIT_DB=$@ EDIT_TCL=flow/a2a_port/eco_finish.tcl \
+	PROJECT_ROOT=$(CURDIR) EDIT_DB=$@ EDIT_TCL=flow/a2a_port/eco_signal_vias.tcl \
 		openroad -no_splash -exit flow/common/edit_db.tcl
 
 # Final report, extraction and GDS
