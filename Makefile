@@ -61,7 +61,8 @@ model:
 # Stage files carry the dependencies here, and ORFS runs each stage unconditionally.
 port_results := $(FLOW_BUILD)/a2a_port/results/asap7/a2a_port/base
 port_sources := $(wildcard rtl/common/*.sv rtl/port/*.sv) flow/a2a_port/config.mk flow/a2a_port/flow.sdc sdc/a2a_port.func.sdc
-port_floorplan_scripts := $(wildcard flow/a2a_port/*.tcl) $(addprefix flow/common/,keep_cells.tcl scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
+# The ECO scripts act on the routed block only, so they do not start the flow again from the floorplan.
+port_floorplan_scripts := $(filter-out flow/a2a_port/eco_%.tcl,$(wildcard flow/a2a_port/*.tcl)) $(addprefix flow/common/,keep_cells.tcl scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
 
 $(port_results)/1_synth.odb: $(call content,port_sources,$(port_sources))
 	$(call orfs,a2a_port,$(SYNTH_DONT_USE)) synth
