@@ -106,23 +106,25 @@ top_sources := $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/top/*.sv) flow/echinu
 top_floorplan_scripts := $(wildcard flow/echinus_a2a/*.tcl) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
 
 # Synthesis needs only the partition's ports, so the placed partition's views serve it, as an
-# order-only prerequisite. The later stages read the routed partition's views, so that the top's
-# clock tree is balanced against the partition's final insertion.
+# order-only prerequisite. Floorplan and placement read the views of the partition's clock tree, whose
+# abstract is the routed one's, so that the top can be placed while the partition is routed. The clock
+# tree and the later stages read the routed partition's views, so that the top's tree is balanced
+# against the partition's final insertion.
 $(top_results)/1_synth.odb: $(call content,top_sources,$(top_sources)) | $(port_views)/a2a_port.lef
 	$(call orfs,echinus_a2a,$(SYNTH_DONT_USE)) PORT_VIEWS=$(port_views) synth
 
 # The floorplan step places the partitions and SRAMs by script, so the stock macro placer is skipped.
 # The database holds the partition's abstract, so it is read again from the netlist before the floorplan.
-$(top_results)/2_floorplan.odb: $(top_results)/1_synth.odb $(call content,top_floorplan_scripts,$(top_floorplan_scripts)) $(FLOW_BUILD)/a2a_port/views_final/a2a_port.lef
-	$(call orfs,echinus_a2a) do-1_synth do-2_1_floorplan
+$(top_results)/2_floorplan.odb: $(top_results)/1_synth.odb $(call content,top_floorplan_scripts,$(top_floorplan_scripts)) $(port_views_cts)/a2a_port.lef
+	$(call orfs,echinus_a2a) PORT_VIEWS=$(port_views_cts) do-1_synth do-2_1_floorplan
 	cp $(top_results)/2_1_floorplan.odb $(top_results)/2_2_floorplan_macro.odb
-	$(call orfs,echinus_a2a) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call orfs,echinus_a2a) PORT_VIEWS=$(port_views_cts) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(top_results)/3_3_place_gp.odb: $(top_results)/2_floorplan.odb
-	$(call orfs,echinus_a2a) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,echinus_a2a) PORT_VIEWS=$(port_views_cts) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb
-	$(call orfs,echinus_a2a) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,echinus_a2a) PORT_VIEWS=$(port_views_cts) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-synth: $(top_results)/1_synth.odb
 top-floorplan: $(top_results)/2_floorplan.odb
@@ -151,7 +153,7 @@ port-timing: $(port_results)/3_place.odb
 
 top-timing: $(top_results)/3_place.odb
 	FLOW_HOME=$(FLOW_HOME) PLACED_DB=$< MODE_SDC=sdc/echinus_a2a.func.sdc \
-		EXTRA_LIBS="$(FLOW_BUILD)/a2a_port/views_final/a2a_port_WC.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" \
+		EXTRA_LIBS="$(port_views_cts)/a2a_port_WC.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" \
 		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/report_placed.tcl
 
 # Partition back end and the project's own checks

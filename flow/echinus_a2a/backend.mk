@@ -7,7 +7,7 @@ top_cts_scripts := $(addprefix flow/echinus_a2a/,pre_cts.tcl clock_trunk.tcl pos
 # Clock tree: the placed trunk, the tree below its column nets, the columns padded to the partitions'
 # insertion, a buffer for each SRAM beside the nearest register leaf's driver, and the timing repair in
 # the post-tree hook
-$(top_results)/4_cts.odb: $(top_results)/3_place.odb $(call content,top_cts_scripts,$(top_cts_scripts))
+$(top_results)/4_cts.odb: $(top_results)/3_place.odb $(call content,top_cts_scripts,$(top_cts_scripts)) $(port_views_final)/a2a_port.lef
 	$(call orfs,echinus_a2a) do-cts
 
 # Global and detailed routing
