@@ -38,6 +38,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Partition clock pins
+# Each partition's timing view carries its shift-mode arcs from scan_clk beside its functional arcs
+# from core_clk, and the trunk drives both pins from one tap, so this mode disables the shift arcs.
+set_disable_timing -from scan_clk [get_cells u_port*]
+
 # Port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -31,6 +31,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # Shift mode selects scan_clk at every clock root. scan_en stays free so that shift and capture are both timed.
 set_case_analysis 1 [get_ports scan_mode]
 
+# Partition clock pins
+# Each partition's clock mux selects scan_clk here, which its timing view times from the scan_clk
+# pin, so this mode disables the functional arcs from core_clk on the same tap.
+set_disable_timing -from core_clk [get_cells u_port*]
+
 # Port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -87,16 +87,24 @@ $(port_views_cts)/a2a_port.lef: $(port_results)/4_cts.odb flow/common/write_view
 port-views-cts: $(port_views_cts)/a2a_port.lef
 
 # Final views: abstract, Liberty and parasitics for each corner, with the netlist, GDS and constraints
+# Each corner's Liberty holds the functional model's arcs from core_clk and the shift model's from
+# scan_clk, because the partition's clock mux puts its registers about 100 ps later in shift mode
+# (445.7 against 346.1 ps of maximum insertion at SS on port-route-4). The top hangs both pins on one
+# tap, and each of its modes disables the other mode's arcs.
 port_view_corners := WC TC BC
 port_final_views := $(port_views_final)/a2a_port.lef $(foreach corner,$(port_view_corners),$(port_views_final)/a2a_port_$(corner).lib $(port_views_final)/a2a_port_$(corner).spef)
 
-$(port_final_views) &: $(port_results)/6_final.gds flow/common/write_views.tcl flow/common/extract_corners.tcl
+$(port_final_views) &: $(port_results)/6_final.gds flow/common/write_views.tcl flow/common/extract_corners.tcl flow/common/merge_mode_views.py
 	FLOW_HOME=$(FLOW_HOME) VIEW_DESIGN=a2a_port VIEW_DIR=$(port_views_final) VIEW_DB=$(port_results)/6_final.odb \
 		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/extract_corners.tcl
 	for corner in $(port_view_corners); do \
-		FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DESIGN=a2a_port VIEW_DIR=$(port_views_final) \
-		VIEW_DB=$(port_results)/6_final.odb VIEW_SDC=sdc/a2a_port.func.sdc VIEW_SPEF=$(port_views_final)/a2a_port_$$corner.spef \
-		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/write_views.tcl || exit 1; \
+		for mode in func shift; do \
+			FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DESIGN=a2a_port VIEW_DIR=$(port_views_final) \
+			VIEW_DB=$(port_results)/6_final.odb VIEW_SDC=sdc/a2a_port.$$mode.sdc VIEW_SPEF=$(port_views_final)/a2a_port_$$corner.spef \
+			openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/write_views.tcl || exit 1; \
+		done; \
+		$(PYTHON) flow/common/merge_mode_views.py --func $(port_views_final)/a2a_port_$$corner.lib \
+			--shift $(port_views_final)/a2a_port_$${corner}_shift.lib --out $(port_views_final)/a2a_port_$$corner.lib || exit 1; \
 	done
 	cp $(port_results)/6_final.gds $(port_views_final)/a2a_port.gds
 	cp $(port_results)/6_final.v $(port_views_final)/a2a_port.v

@@ -55,11 +55,15 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 set_propagated_clock [all_clocks]
 
 # Write the views
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+# A model from the shift constraints (VIEW_MODE=shift) goes to a file of its own, which
+# merge_mode_views.py adds to the functional one.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set lib [expr {$mode eq "func" ? "$out/${design}_$corner.lib" : "$out/${design}_${corner}_$mode.lib"}]
+write_timing_model -library_name ${design}_$corner $lib
 source [file join [file dirname [info script]] fix_clock_arcs.tcl]
-puts "view: [fix_forwarded_clock_arcs $out/${design}_$corner.lib] forwarded-clock arcs kept to their own edge"
-puts "wrote $out/${design}_$corner.lib"
-if {$corner eq "WC"} {
+puts "view: [fix_forwarded_clock_arcs $lib] forwarded-clock arcs kept to their own edge"
+puts "wrote $lib"
+if {$corner eq "WC" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
     # Widen each obstruction to the block's outline. The bloated obstructions end at the outermost
