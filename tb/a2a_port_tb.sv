@@ -2237,23 +2237,25 @@ module a2a_port_tb;
             restart();
         watchdog_end = cycle + watchdog_cycles(name);
         $display("test %s from cycle %0d, watchdog at cycle %0d", name, cycle, watchdog_end);
+        // Start each test in a fork of its own, which Verilator compiles as a function of its own.
+        // One process holding every test compiles for minutes.
         case (name)
-            "link":          test_link();
-            "traffic":       test_traffic();
-            "credit":        test_credit();
-            "crc_error":     test_crc_error();
-            "valid_slip":    test_valid_slip();
-            "reset_core":    test_reset_core();
-            "reset_lane0":   test_reset_lane(0);
-            "reset_lane1":   test_reset_lane(1);
-            "retrain":       test_retrain();
-            "flush":         test_flush();
-            "psum_starve":   test_psum_starve();
-            "saturate":      test_saturate();
-            "lane_skew":     test_lane_skew();
-            "retrain_burst": test_retrain_burst();
-            "lane_slip":     test_lane_slip();
-            "flush_traffic": test_flush_traffic();
+            "link":          fork test_link(); join
+            "traffic":       fork test_traffic(); join
+            "credit":        fork test_credit(); join
+            "crc_error":     fork test_crc_error(); join
+            "valid_slip":    fork test_valid_slip(); join
+            "reset_core":    fork test_reset_core(); join
+            "reset_lane0":   fork test_reset_lane(0); join
+            "reset_lane1":   fork test_reset_lane(1); join
+            "retrain":       fork test_retrain(); join
+            "flush":         fork test_flush(); join
+            "psum_starve":   fork test_psum_starve(); join
+            "saturate":      fork test_saturate(); join
+            "lane_skew":     fork test_lane_skew(); join
+            "retrain_burst": fork test_retrain_burst(); join
+            "lane_slip":     fork test_lane_slip(); join
+            "flush_traffic": fork test_flush_traffic(); join
             default:         fail($sformatf("unknown test '%s'", name));
         endcase
         errors += u_peer.errors;
@@ -2262,12 +2264,16 @@ module a2a_port_tb;
                  errors - errors_before);
     endtask
 
+    // Call run_test from one place, because Verilator copies a task's body into every call
     initial begin
+        string names [2];
         clear_bench();
         wait_cycles(1);
-        run_test(test_name, 1'b0);
-        if (next_test != "")
-            run_test(next_test, 1'b1);
+        names = '{test_name, next_test};
+        for (int i = 0; i < 2; i++) begin
+            if (names[i] != "")
+                run_test(names[i], i == 1);
+        end
         if (errors == 0)
             $display("BENCH PASS");
         else

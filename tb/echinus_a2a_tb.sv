@@ -2215,21 +2215,23 @@ module echinus_a2a_tb;
         else
             start_up();
         $display("links up at cycle %0d", cycle);
+        // Start each test in a fork of its own, which Verilator compiles as a function of its own.
+        // One process holding every test compiles for minutes.
         case (name)
-            "config": test_config();
-            "sweep": test_sweep();
-            "reduce": test_reduce();
-            "backpressure": test_backpressure();
-            "wrap": test_wrap();
-            "reset": test_reset();
-            "lanereset": test_lane_reset();
-            "flush": test_flush();
-            "discard": test_discard();
-            "linkerror": test_link_error();
-            "workload": test_workload();
-            "farretrain": test_far_retrain();
-            "configorder": test_config_order();
-            "winlive": test_window_live();
+            "config": fork test_config(); join
+            "sweep": fork test_sweep(); join
+            "reduce": fork test_reduce(); join
+            "backpressure": fork test_backpressure(); join
+            "wrap": fork test_wrap(); join
+            "reset": fork test_reset(); join
+            "lanereset": fork test_lane_reset(); join
+            "flush": fork test_flush(); join
+            "discard": fork test_discard(); join
+            "linkerror": fork test_link_error(); join
+            "workload": fork test_workload(); join
+            "farretrain": fork test_far_retrain(); join
+            "configorder": fork test_config_order(); join
+            "winlive": fork test_window_live(); join
             default: fail($sformatf("unknown test %s", name));
         endcase
         check_link_credits();
@@ -2239,8 +2241,10 @@ module echinus_a2a_tb;
         $display("test %s finished at cycle %0d with %0d errors", name, cycle, errors - errors_before);
     endtask
 
+    // Call run_test from one place, because Verilator copies a task's body into every call
     initial begin
-        real value;
+        real   value;
+        string names [2];
         if ($value$plusargs("period_ns=%f", value))
             period_ns = value;
         void'($value$plusargs("test=%s", test_name));
@@ -2262,9 +2266,11 @@ module echinus_a2a_tb;
             end
         join_none
         check_bench_crc();
-        run_test(test_name, 1'b0);
-        if (next_test != "")
-            run_test(next_test, 1'b1);
+        names = '{test_name, next_test};
+        for (int i = 0; i < 2; i++) begin
+            if (names[i] != "")
+                run_test(names[i], i == 1);
+        end
         if (errors == 0)
             $display("BENCH PASS");
         else
