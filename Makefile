@@ -38,9 +38,12 @@ ci: lock model-test ci-bench ci-checks ci-port ci-top
 # The project's own short checks on the RTL
 ci-checks: four-state reduction-latency
 
+# Function checks of both levels: testbench, coverage and mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
+
 ci-bench:
-	signoff run signoff/a2a_port.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(CI_OUT)/a2a_port.function
-	signoff run signoff/echinus_a2a.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_OUT)/echinus_a2a.function
+	signoff run signoff/a2a_port.toml --only $(CI_FUNCTION) -j $(FLOW_THREADS) --out $(CI_OUT)/a2a_port.function
+	signoff run signoff/echinus_a2a.toml --only $(CI_FUNCTION) -j $(FLOW_THREADS) --out $(CI_OUT)/echinus_a2a.function
 
 ci-port: port-place port-gate port-check port-timing port-scan-shift
 	signoff run signoff/a2a_port.toml --early $(port_results)/3_place.odb -j $(FLOW_THREADS) --out $(CI_OUT)/a2a_port.early
