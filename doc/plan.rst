@@ -660,4 +660,5 @@ RTL freeze
 
 The RTL of both levels is frozen at commit f98651b. After it, an RTL change
 needs a reason from a run report, a design review finding or a failing
-test, and the partition is hardened again from the changed RTL.
+test, and the partition is hardened again from the changed RTL. The
+changes of design review findings L15 to L18 are the only ones since.

@@ -526,6 +526,42 @@ reached. The records beside this table give the cause and the fix.
      - 142,755 at the global route; 695,522 with fill
      - \-
      - top-route-8
+   * - port-route-4 and port-signoff-8
+     - 7d1f7b3's RTL (16-entry lane FIFOs), 3a24595's flow
+     - a2a_port
+     - placement, clock tree, route on twelve threads; sign-off of the route without the ECO stage
+     - +14.0 (SS, port-signoff-8); -15.5 at placement
+     - 0
+     - -15.6 (FF, shift, 109 endpoints)
+     - \-
+     - 0 (router); 70 deck markers (V1.S.3, the grid's V1 arrays)
+     - 41,894
+     - 6,265.2
+     - port-route-4
+   * - port-eco-4 and port-signoff-9
+     - 06a91cb's ECO stage on port-route-4
+     - a2a_port
+     - shift and functional rounds, route, single V1 cuts, final, views; sign-off fails slack alone
+     - -19.2 (SS, 11 endpoints)
+     - -101.1
+     - -0.14 (FF, one scan hop)
+     - \-
+     - 0 (router); deck clean on its draw
+     - 43,126
+     - 6,355.2
+     - port-route-4
+   * - top-place-12
+     - a296f20 (the mended top RTL, port-route-4's clock-tree views)
+     - echinus_a2a
+     - synthesis, floorplan, placement; clock tree started
+     - -50.4 (s_axis_tready, placement parasitics)
+     - -128.6
+     - +22.8
+     - \-
+     - \-
+     - 106,768
+     - \-
+     - port-route-4
 
 Mutant survivors
 ----------------

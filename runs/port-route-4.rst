@@ -1,0 +1,111 @@
+port-route-4: the partition with 16-entry lane FIFOs, routed, through its ECO stage
+===================================================================================
+
+The partition ``a2a_port`` was built again from the RTL of commit 7d1f7b3
+(lane FIFOs of 16 words and the new hunt, review L15), on eight threads
+up to the clock tree and twelve for the route and the ECO rounds
+(``make port-place port-cts port-route port-eco port-final
+port-views-final FLOW_THREADS=8``, commits b7fd149 to a296f20). Its
+sign-off fails on 11 setup endpoints and one hold endpoint (below).
+
+Placement
+---------
+
+The first global placement stopped at iteration 170 with GPL-0307
+(divergence), at eight threads, at three, and with ``-max_phi_coef 1.02``.
+The TX launch fences hold 34 cells each and fit from the first iteration
+(overflow 0.12 to 0.22), so the placer's divergence test, which compares the
+wire length against its value at a region's lowest overflow, fired as the
+core spread. Commit 3a24595 makes those two fences after global placement
+and lets the detailed placer fill them: placement ends at iteration 569,
+largest displacement 14.5 um. 35,994 cells at synthesis (33,308 on the
+RTL of f98651b), 37,127 placed; func WNS -15.5 ps, TNS -25.5 ps at SS with
+placement parasitics (``make port-timing``).
+
+Clock tree and route
+--------------------
+
+The tree's repair ended at setup +10.8 ps at WC and hold +0.9 ps at BC with
+2,429 hold buffers; the three RX buffer clock gates were again delayed by
+four buffers each. Global route 4 min 36 s; detailed route on twelve threads
+49 min 41 s, 13.6 GB at its peak, violations after each iteration::
+
+    12101 1408 856 27 1 1 10 0
+
+port-signoff-8: the route before the ECO stage
+----------------------------------------------
+
+``signoff run signoff/a2a_port.toml -D flow_build=build/port_base`` on a
+copy of the route finished without the ECO stage (18 minutes)::
+
+    FAIL  slack        26 of 30 items passed
+            fail hold/func/FF: -0.002437 ns, ... 25 of 15775 endpoints miss
+            fail hold/shift/SS: -0.013336 ns, egr_class to u_tx_framer/slot_class[0]$_DFFE_PP_/D; 31 of 23711 endpoints miss
+            fail hold/shift/FF: -0.015591 ns, g_lane_fifo[0].u_lane_fifo/entry[10][1]$_DFFE_PP_/QN to u_lane_align/word[1]$_DFF_P_/D; 109 of 23711 endpoints miss
+    FAIL  clocks       8 of 10 items passed
+            fail port_skew/func/SS/core_clk: 0.076472 ns (at most 0.0444), u_rx_buffer/ing_data[58]$_DFF_P_/CLK at 0.3468, mean 0.2703; 64 of 783 port registers over
+    FAIL  drc          3 of 4 items passed
+            fail rule/V1.S.3: 70 of 'Min. corner-to-corner spacing between two V1 instances ...'
+
+Setup passed at every corner (+14.0 ps at SS), slew, clock slew (39.8 ps),
+IR (0.77 %), crossings, equivalence, LVS, coverage and mutants passed.
+The V1.S.3 markers are the grid's three-cut V1 arrays, which the ECO stage
+makes single cuts (``pdn_single_v1.tcl``).
+
+The shift-mode clock
+--------------------
+
+The same database in a timing session (SS, sign-off's parasitics): in shift
+mode ``scan_clk`` reaches the core clock mux's AND gate 61 ps after its pin
+and leaves the mux at 152.6 ps, against 57.1 ps for ``core_clk`` in the
+functional mode, so every core register comes about 95 ps later in shift.
+The views written from the functional constraints hid this from the top's
+shift-mode timing (review L18): with the shift model's arcs, the hold
+requirement at ``cfg_wr`` reads 227.85 ps against 128.28 ps. Commit a296f20
+merges the shift model into each corner's Liberty (``merge_mode_views.py``:
+512 arcs from ``scan_clk``) and disables each mode's arcs in the other
+mode's top constraints. The clock-tree views' abstract and the final one
+are the same file.
+
+ECO stage and port-signoff-9
+----------------------------
+
+Commit 06a91cb: the shift round with ``eco_edits.tcl`` (the output gate's
+clock from its second delay buffer, a buffer on its enable wire, the staging
+gates' far register pairs on their own buffers) and 775 hold buffers at 642
+endpoints; the functional round with 456 hold buffers at 440 endpoints and
+7 resized cells, routed in 50 minutes (10248 917 758 11 0 violations); the
+grid's V1 arrays to single cuts. No signal net used the grid's V1 via, so
+``eco_signal_vias.tcl`` replaced none.
+
+``signoff run signoff/a2a_port.toml`` (port-signoff-9)::
+
+    FAIL  slack        27 of 30 items passed
+            fail setup/func/SS: -0.019201 ns (at least 0), ing_ready[0] to u_rx_buffer/u_output_gate/u_icg/ENA; 11 of 15781 endpoints miss, by 0.1011 ns in all
+            fail hold/func/FF: -0.000141 ns (at least 0), u_rx_buffer/g_entry[14].g_word[1].value[54]$_DFF_P_/QN to u_rx_buffer/g_entry[13].g_word[1].value[53]$_DFF_P_/SI; 1 of 15775 endpoints miss
+            fail hold/shift/FF: -0.000141 ns (at least 0), the same scan hop; 1 of 23711 endpoints miss
+
+The setup miss is the path of port-signoff-4: with two of the output gate's
+four delay buffers taken out for port skew, its enable from ``ing_ready``
+(533 ps into the cycle) misses by 19.2 ps, through a hold buffer that the
+shift round put on ``ing_ready[0]`` (21 ps), an LVT OA211 (38 ps) and the
+LVT gate's 42.7 ps of setup time. A trial of threshold-voltage swaps along
+failing paths (a session of two corners with the functional constraints)
+was not a fair estimate: it timed the TX launch ports against the other
+corner's forwarded-clock latency, as the flow's own constraints warn, and it
+was not taken into the flow. The next step is a swap stage timed one corner
+at a time against sign-off's parasitics, as port-eco-3 did by hand.
+
+Everything else of port-signoff-9 passed (26 checks): setup +70.2 ps at TT
+and +116.0 ps at FF; hold +10.2 ps at SS and +4.8 ps at TT in shift; the
+clocks check with the output gate's registers back within the port skew
+limit; clock slew 43.6 ps; IR 0.85 %; 6.86 mW; drc clean on its draw; LVS,
+equivalence, crossings, gate-level simulation, coverage (99.85 % of lines,
+98.08 % of branches) and mutants (28 of 30, 18 of 20 in control logic).
+``record`` fails because runs/signoff.csv still holds port-signoff-7's
+figures (33,308 cells at synthesis, 5,956.6 um2), which the first passing
+sign-off of this layout records again. 43,126 placed cells, 7,847
+registers, 71.8 % utilization, die 135.6 x 68.9 um (9,334.9 um2 against
+port-signoff-7's 8,697.9). The bench files changed during the run's function checks
+(caa8801, the same runs). Not run on this layout: the scan shift and lane
+table scripts, and drc draws other than the default.

@@ -16,91 +16,97 @@ north edge, drawn as their abstracts, the top's routed logic below them
 with the reorder banks under their partitions, and the weight and
 reduction banks on the south edge at the centre. The placed top of
 top-place-9 is in runs/echinus_a2a_place.png, and the routed partition of
-port-route-3 in runs/a2a_port_route.png.
+port-route-4 after its ECO stage in runs/a2a_port_route.png.
 
-The partition `a2a_port` is signed off: `signoff run signoff/a2a_port.toml`
-reads SIGNOFF PASS on its routed database (port-signoff-7, this commit's
-flow, runs/port-eco-3.rst), with setup +1.8 ps at SS and hold +0.7 ps at
-FF. The top is not signed off. The RTL of both levels is complete, passes
-both testbenches, and is frozen at commit f98651b. The top's constraint
-audit has run on a routed top (top-signoff-3); its next route (top-route-8),
-from top-route-7's clock tree with the signed-off partition's views and
-hold cells at the endpoints in the repair after the global route, ended its
-detailed route without violations and reached the GDS; it has not been
-signed off. The top's
-insertion, cell count, IR drop and a routed sign-off are open.
+Neither level is signed off at this commit. The RTL of both levels was
+frozen at commit f98651b and then changed for four faults that tests found
+after the freeze (design review L15 to L18): lane FIFOs that overflowed
+through alignment, a packet right behind a CONFIG write that saw the state
+before it, window credit taken for a held peer, and the partitions' scan
+clock in shift mode. Each has a test that failed before its mend and
+passes after it (flat timing for L18, which needs a routed top). The
+partition has been laid out again (port-route-4): after its ECO stage
+sign-off fails only on setup at 11 endpoints (-19.2 ps at SS) and hold at
+one scan hop (-0.14 ps at FF). The top of the mended RTL is placed; its
+clock tree, routing and sign-off are open, and its routed figures below are
+of the RTL of f98651b. The top's insertion, cell count and IR drop are
+open as before.
 
 ## Targets and results
 
 The figures come from the runs named; runs/index.rst gives the commit of
-each. The frozen RTL is that of commit f98651b. Runs port-route-2,
-port-signoff-2 and the top's runs of this commit are on it; port-route-1,
-port-signoff-1 and port-place-ci2 are on the RTL of f268af2, which differs
-only in the RX framer's fall back to training (design review L14). The
-bench, coverage and mutant figures come from the benches of f98651b
-(port-signoff-2 repeated the partition's), and the script figures from the
-routed partition of port-route-1 and the top's clock trees. Figures of this
-commit are from the runs of 08f325b to this commit: top-route-4,
-top-signoff-1 and the top's scripts on 8b3a75f; top-route-5 (88495ce) with
-its partial sign-offs top-signoff-2 (73cbfb0's sign-off configuration) and
-top-signoff-3 (b710701's); top-route-6 (be97b91) and top-place-11
-(df0132f); top-route-7 (3db23a3) and top-early-1 (258bb0c's constraints);
-the partition's from port-signoff-7 (this commit's flow, port-eco-3,
-runs/port-eco-3.rst), port-signoff-5 (424e6ca's flow, runs/port-eco-2.rst)
-and port-signoff-4 (28ecbc6's flow, runs/port-eco-1.rst), with the partition's scan shift and lane table on port-eco-3. Placement figures use ideal clocks and
-placement parasitics; figures that rest on estimated top parasitics, the
-partition's views or the SRAMs' typical views are estimates.
+each. The partition's figures are from port-route-4 and its sign-offs
+port-signoff-8 (before the ECO stage) and port-signoff-9 (after it), on the
+RTL of 7d1f7b3 (runs/port-route-4.rst), unless a row names an earlier run.
+The top's placed figures are from top-place-12 (a296f20); its routed and
+script figures are from top-route-4 to top-route-8 on the RTL of f98651b
+(runs/top-route-4.rst to runs/top-route-8.rst), with the partition views of
+those runs. Coverage and mutant figures are CI's (`make ci-bench`) on the
+benches of this commit. Placement figures use ideal clocks and placement
+parasitics; figures that rest on estimated top parasitics, the partition's
+views or the SRAMs' typical views are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| placed WNS at SS, `func` (partition) | at least -44 ps | -9.4 ps, TNS -32.3 ps, hold +25.5 ps (port-place-ci2, CI on cfae1c4) | met at placement |
-| placed WNS at SS, `func` (top) | at least -44 ps | -4.3 ps, TNS -24.5 ps (top-place-9); -0.6 ps at WC after the tree and repair (top-cts-3), -6.7 ps after the global route's repair (top-route-3), all estimates | met at placement |
-| top after routing | setup and hold at SS and FF | setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); 258bb0c's shift constraints pass constrained in the early run (top-early-1) | sign-off fails |
-| partition after routing | setup and hold at SS and FF | signed off (port-signoff-7): setup +1.8 ps at SS, +83.4 ps at TT, +124.9 ps at FF; hold +0.7 ps at FF in func and shift, +8.1 ps at SS in shift; clock slew 39.3 ps, core_clk port skew 26.1 ps at SS; the deck clean on its draw of windows and on two further draws (runs/port-eco-3.rst); before its finishing edits setup -0.3 ps and shift hold -0.6 ps (port-signoff-5) | met |
+| placed WNS at SS, `func` (partition) | at least -44 ps | -15.5 ps, TNS -25.5 ps, hold +25.1 ps (port-route-4's placement, `make port-timing`) | met at placement |
+| placed WNS at SS, `func` (top) | at least -44 ps | -50.4 ps, TNS -128.6 ps (top-place-12, `make top-timing`), on `s_axis_tready` from the sequencer's `pair_busy` through the decoder's ready; -4.3 ps on the RTL of f98651b (top-place-9) | missed at placement |
+| top after routing | setup and hold at SS and FF | RTL of f98651b: setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); the mended RTL is not routed yet | open |
+| partition after routing | setup and hold at SS and FF | port-signoff-9: setup -19.2 ps at SS (11 endpoints, the RX buffer's output clock gate enable), +70.2 ps at TT, +116.0 ps at FF; hold -0.14 ps at FF on one scan hop, +10.2 ps at SS in shift; clocks, electrical, IR, drc (its draw), LVS, equivalence and crossings pass; port-signoff-7 signed off the layout of the RTL before the lane FIFO mend (runs/port-eco-3.rst) | sign-off fails |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
-| cells, partition | about 22,000 (limit 44,000) | 33,587 at first synthesis, 34,038 placed (port-place-ci2); on the frozen RTL 33,308 at synthesis and 38,420 routed without fill and tap cells, 71 % utilization (port-signoff-2), 40,251 placed instances and 72.4 % after the ECO stage (port-signoff-4), 40,271 after its third round (port-signoff-5, port-signoff-7) | within the limit |
-| cells, top's own logic | about 18,000 (limit 36,000) | 104,421 at synthesis with the 22 macros among them (top-route-3), 124,847 instances after the global route's repair with 8,328 hold buffers (top-route-3) | open |
+| cells, partition | about 22,000 (limit 44,000) | 35,994 at synthesis, 43,126 placed instances and 71.8 % utilization after the ECO stage (port-signoff-9); 33,308 and 40,271 on the RTL of f98651b (port-signoff-7) | within the limit |
+| cells, top's own logic | about 18,000 (limit 36,000) | 104,783 at synthesis with the 22 macros among them (top-place-12), 106,768 placed; on the RTL of f98651b 124,847 instances after the global route's repair with 8,328 hold buffers (top-route-3) | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 380,000 at `ARRAY_WIDTH` = 8 | open |
-| mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (sign-off run on f98651b) | met |
-| mutants, top | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (sign-off run on f98651b) | met |
-| coverage (lines, branches) | 90 % | partition 99.85 %, 98.11 %; top 98.74 %, 95.91 % (sign-off coverage runs on f98651b) | met (no exclusions) |
+| mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 18 of 20 (CI) | met |
+| mutants, top | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (CI) | met |
+| coverage (lines, branches) | 90 % | partition 99.85 %, 98.08 %; top 98.74 %, 96.08 % (CI) | met (no exclusions) |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles, forwarded sums exact (scripts/reduction_latency.py) | met |
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
 | scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on port-eco-3's routed database (the signed-off partition), top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
 | lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | signed-off partition (port-eco-3's database, its final views' parasitics): RX skew at most 3.0 ps SS and 3.2 ps FF, lane clock insertion 73.6 and 75.9 ps SS, RX hold at least 10.0 ps SS and 22.7 ps FF, TX lag 179.9 and 196.4 ps SS (177.6 to 203.5) and 101.6 and 110.2 ps FF, spread at most 9.8 ps; top, all 16 lanes on top-route-4 with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
 | core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; before routing 739.5 ps and 71.5 ps at SS (top-cts-2, estimated) | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
-| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.82 % on VDD and 0.76 % on VSS, fed over its pins (port-signoff-7); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
+| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.85 % at worst, fed over its pins (port-signoff-9); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
 
 ## What is closed and what is open
 
 Closed:
 
-* The partition's sign-off: SIGNOFF PASS on port-eco-3 (port-signoff-7,
-  27 checks). Its last misses (setup -0.3 ps, shift hold -0.6 ps, a via's
-  enclosure) were mended without routing: 25 threshold-voltage swaps that
-  keep each footprint, and the technology's V1 via in place of the grid's
-  generated one on 226 signal-net vias (flow/a2a_port/eco_finish.tcl,
-  flow/common/eco_vias.tcl).
+* The mends of design review L15 to L18 in the RTL: lane FIFOs of 16
+  words with a hunt that holds only the lane ahead and pops a lane with
+  more than 4 visible words; FLUSH and SWEEP writes decoded at the beat and
+  no sequencer credit in the two cycles after a FLUSH, OWNER_MAP or
+  resetting PCTRL write; `win_live` gating both window credits; each
+  partition's `scan_clk` pin on the trunk's tap with its `core_clk` pin,
+  and the partition's views carrying its shift-mode arcs beside its
+  functional ones (flow/common/merge_mode_views.py), each top mode
+  disabling the other's. The tests that failed before them: the partition
+  runs holding `lane_skew`, `retrain_burst`, `lane_slip` and
+  `flush_traffic`, and the top runs holding `configorder` and `winlive`.
+* The layout of port-eco-3 (RTL of f98651b) was signed off (SIGNOFF PASS,
+  port-signoff-7). Its finishing swaps (flow/a2a_port/eco_finish.tcl) and
+  the third ECO round's edits (flow/a2a_port/eco_edits_func.tcl) name cells
+  of that layout: they stay in the tree outside the build and run at
+  commit a929047.
 * The specification (doc/plan.rst) and the interface document, with the
   link rules that the two Rumur models found.
 * The bit-exact Python model and both Rumur models; `make model` passes.
 * The RTL of every unit of both levels at full size, with `ARRAY_WIDTH` = 8.
 * The partition bench (12 runs) and the top bench (12 runs), both passing,
-  including the reset with reduction words part filled (review case S6),
+  where a run can hold a second test (`+then=`), including the reset with reduction words part filled (review case S6),
   a partition run that fails without the sent-count restart, and a top run
   (`farretrain`) that fails on the RTL before f98651b.
 * RTL freeze, declared at commit f98651b. After it, an RTL change needs a
-  reason from a report, a review finding or a failing test.
-* The top's mutants: 28 of 30, 16 of 20 in control logic.
+  reason from a report, a review finding or a failing test; the mends of
+  L15 to L18 came after it, each on a failing test or flat timing.
+* Coverage and mutants at both levels in CI, on every landing.
 * The top's clock trunk (flow/echinus_a2a/clock_trunk.tcl and
   clock_balance.tcl): skew across the hierarchy 71.5 ps at SS and 59.2 ps
   at FF with estimated top parasitics, and 5,528 hold buffers after the
   tree instead of 18,185 (runs/top-cts-2.rst).
-* The flow through placement at both levels, with placed timing within the
-  target at both; the placement gate and the floorplan and scan check; the
+* The flow through placement at both levels, with the partition's placed
+  timing within the target (the top's is not, see below); the placement gate and the floorplan and scan check; the
   scan shift, four-state and reduction latency scripts, in CI.
 * The partition's clock trees, routing, GDS and hand-off views (LEF,
   Liberty and SPEF for each corner, netlist, GDS, constraints), with its
@@ -127,8 +133,6 @@ Closed:
   double-spacing rule off the one clock net whose pin access wire the
   router could not keep 36 nm from the VDD rail; port-signoff-3's routing
   check and the deck pass (runs/port-route-3.rst).
-* The partition's setup: port-signoff-3 passes setup at every corner
-  (+2.6 ps at SS) with 8b3a75f's chain head, setup margin and fanout cap.
 * The partition's clocks and slew: the ECO stage's edits (a buffer on each
   far pair of staging registers, two fewer delay buffers ahead of the
   output clock gate, a buffer for each net over the slew limit) take clock
@@ -141,6 +145,20 @@ Closed:
   (top-early-1, runs/top-route-7.rst); no whole run has read them yet.
 
 Open (signoff/pending lists each with its figure):
+
+* The partition's sign-off after its relayout (port-signoff-9,
+  runs/port-route-4.rst): setup -19.2 ps at SS on 11 endpoints, the RX
+  buffer's output clock gate enable from `ing_ready[0]`, and hold -0.14 ps
+  at FF on one scan hop. The swaps that closed the same path on port-eco-3
+  named cells of that layout; the next step is a swap stage timed one
+  corner at a time against sign-off's parasitics. The partition's scan
+  shift, lane table and SLVT share figures above are of the layout before.
+* The top of the mended RTL: placed (top-place-12), with WNS -50.4 ps at
+  placement on `s_axis_tready`, from the sequencer's `pair_busy` through
+  the decoder's ready logic to the port's 400 ps output budget; its clock
+  tree, route and sign-off have not run to the end.
+* CI takes about 37 minutes against its aim of 20: the top's mutants check
+  alone takes about 25 minutes, most of it the check's own proofs.
 
 * The top's insertion and skew across the hierarchy, from flat timing on
   the routed top: 742.2 ps and 110.1 ps at SS against 600 and 100 ps
@@ -193,16 +211,18 @@ Open (signoff/pending lists each with its figure):
 * The top's floorplan check: the outer weight banks face away from most of
   the cells on their nets (two items of scripts/check_floorplan.py).
 * The partition's deck coverage: sign-off's drc judges a draw of 36 of the
-  block's 98 windows. port-signoff-7's draw and the draws of `--seed 1` and
-  `--seed 2` pass; windows that no draw reached are not judged.
+  block's 98 windows. port-signoff-9's draw passes (port-signoff-7's and
+  its `--seed 1` and `--seed 2` draws passed on the layout before);
+  windows that no draw reached are not judged.
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
-  queues took it from 157,771 to 103,344 cells (104,421 at this commit's
+  queues took it from 157,771 to 103,344 cells (104,783 at this commit's
   synthesis, with the 22 macros), still 2.9 times the
   ceiling. The queues that the reserved-space rule needs hold 41,400 cells.
 * Known weaknesses: the top bench's 16 lane clocks sit on a grid of
   eighth periods with fixed phases between them (only their 100 ppm drift
   against `core_clk` moves them), so the partition bench carries the wider
-  phase cases; the lane FIFOs run with one or two words to spare;
+  phase cases; the lane FIFOs leave 5 words to spare at two word periods of
+  skew, and a skew above about three word periods keeps a port in training;
   six outstanding register reads behind a held `m_axis` stop a `FLUSH`;
   the top's reset and flush runs aim their pulses with a fixed delay of 22
   cycles into the reduction pipeline, so a change of that latency by about
@@ -239,10 +259,11 @@ NumPy, Icarus Verilog (`iverilog`), and the Debian package rumur for
     make ci
 
 runs what CI runs: the lock comparison, the Python model's self-tests,
-`signoff run --only lock,design,bench` on both levels, the partition's flow
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow
 through placement with its placement gate (unconstrained endpoints, SDC
 objects that match nothing, macros, supplies) and the floorplan and scan
 check and the scan shift through its chains, the four-state and reduction
 latency scripts, the top's synthesis, and `signoff run --early` on both
-levels.
+levels. It takes about 37 minutes on four threads, most of it the top's
+mutants check.
 `make model` runs the Rumur models (about 10 minutes, outside CI).
