@@ -89,12 +89,18 @@ The setup miss is the path of port-signoff-4: with two of the output gate's
 four delay buffers taken out for port skew, its enable from ``ing_ready``
 (533 ps into the cycle) misses by 19.2 ps, through a hold buffer that the
 shift round put on ``ing_ready[0]`` (21 ps), an LVT OA211 (38 ps) and the
-LVT gate's 42.7 ps of setup time. A trial of threshold-voltage swaps along
-failing paths (a session of two corners with the functional constraints)
-was not a fair estimate: it timed the TX launch ports against the other
-corner's forwarded-clock latency, as the flow's own constraints warn, and it
-was not taken into the flow. The next step is a swap stage timed one corner
-at a time against sign-off's parasitics, as port-eco-3 did by hand.
+LVT gate's 42.7 ps of setup time. A timing session of my own on the final
+database with sign-off's SS parasitics and its written constraints
+(``build/signoff_port9/timing/func/SS/effective.sdc``, read in ns), which
+reads the same -19.20 ps there, gave for footprint-keeping swaps: the gate
+to SLVT -12.37 ps, the OA211 to SLVT -8.96 ps, the input's hold buffer to
+SLVT -4.57 ps, with the worst hold unchanged at SS, TT and FF in both modes
+and the ``ing_data`` registers behind the gate at +37.0 ps of setup at SS.
+Every other cell of the path is SLVT already, and the database holds no RVT
+masters for a slower delay buffer on the gate's clock, so swaps alone leave
+about 4.6 ps; the hold buffer on ``ing_ready[0]`` or the path's structure
+has to change in a routed round. The one hold miss (a scan hop between two
+RX buffer words, QN to SI with no cell between) was not tried.
 
 Everything else of port-signoff-9 passed (26 checks): setup +70.2 ps at TT
 and +116.0 ps at FF; hold +10.2 ps at SS and +4.8 ps at TT in shift; the
@@ -107,5 +113,19 @@ figures (33,308 cells at synthesis, 5,956.6 um2), which the first passing
 sign-off of this layout records again. 43,126 placed cells, 7,847
 registers, 71.8 % utilization, die 135.6 x 68.9 um (9,334.9 um2 against
 port-signoff-7's 8,697.9). The bench files changed during the run's function checks
-(caa8801, the same runs). Not run on this layout: the scan shift and lane
-table scripts, and drc draws other than the default.
+(caa8801, the same runs). Not run on this layout: drc draws other than the
+default, and the SLVT share script.
+
+On the final database, ``make port-scan-shift SCAN_STAGE=6_final`` passes
+(4 chains of 1,962, 1,962, 1,962 and 1,961 flops) and ``make
+port-lane-table`` passes::
+
+    corner  lane  insertion  capture skew  setup slack  hold slack  TX lag (min to max)        spread
+    SS      rx0        79.5           4.5        245.5        12.0
+    SS      rx1        82.3           3.4        245.1        12.1
+    SS      tx0       205.4                       84.6        83.0   179.6 (174.6 to 190.0)    15.5
+    SS      tx1       188.3                       59.6       100.8   199.7 (196.2 to 214.2)    18.0
+    FF      rx0        45.9           4.6        264.6        24.7
+    FF      rx1        46.7           3.7        263.7        26.2
+    FF      tx0       115.6                      169.5        20.6   100.9 (96.3 to 107.7)    11.3
+    FF      tx1       106.4                      154.4        31.4   112.8 (109.5 to 122.2)    12.7

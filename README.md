@@ -63,8 +63,8 @@ views or the SRAMs' typical views are estimates.
 | coverage (lines, branches) | 90 % | partition 99.85 %, 98.08 %; top 98.74 %, 96.08 % (CI) | met (no exclusions) |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles, forwarded sums exact (scripts/reduction_latency.py) | met |
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
-| scan shift through every chain | every chain | partition 4 chains of 1,830 to 1,831 flops on port-eco-3's routed database (the signed-off partition), top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
-| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | signed-off partition (port-eco-3's database, its final views' parasitics): RX skew at most 3.0 ps SS and 3.2 ps FF, lane clock insertion 73.6 and 75.9 ps SS, RX hold at least 10.0 ps SS and 22.7 ps FF, TX lag 179.9 and 196.4 ps SS (177.6 to 203.5) and 101.6 and 110.2 ps FF, spread at most 9.8 ps; top, all 16 lanes on top-route-4 with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
+| scan shift through every chain | every chain | partition 4 chains of 1,961 to 1,962 flops on port-route-4's database after its ECO stage, top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
+| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition, port-route-4 after its ECO stage (its final views' parasitics): RX skew at most 4.5 ps SS and 4.6 ps FF, lane clock insertion 79.5 and 82.3 ps SS, RX hold at least 12.0 ps SS and 24.7 ps FF, TX lag 179.6 and 199.7 ps SS (174.6 to 214.2) and 100.9 and 112.8 ps FF, spread at most 18.0 ps; top, all 16 lanes on top-route-4 (RTL of f98651b) with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
 | core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; before routing 739.5 ps and 71.5 ps at SS (top-cts-2, estimated) | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
 | static IR drop | 3 % a rail (partition's share 1 %) | partition 0.85 % at worst, fed over its pins (port-signoff-9); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
@@ -149,10 +149,11 @@ Open (signoff/pending lists each with its figure):
 * The partition's sign-off after its relayout (port-signoff-9,
   runs/port-route-4.rst): setup -19.2 ps at SS on 11 endpoints, the RX
   buffer's output clock gate enable from `ing_ready[0]`, and hold -0.14 ps
-  at FF on one scan hop. The swaps that closed the same path on port-eco-3
-  named cells of that layout; the next step is a swap stage timed one
-  corner at a time against sign-off's parasitics. The partition's scan
-  shift, lane table and SLVT share figures above are of the layout before.
+  at FF on one scan hop. Footprint-keeping threshold-voltage swaps on the
+  setup path reach -4.6 ps in a timing session with sign-off's
+  parasitics, so the input's hold buffer or the path's structure has to
+  change in a routed round. The partition's SLVT share figure above is of
+  the layout before.
 * The top of the mended RTL: placed (top-place-12), with WNS -50.4 ps at
   placement on `s_axis_tready`, from the sequencer's `pair_busy` through
   the decoder's ready logic to the port's 400 ps output budget; its clock
