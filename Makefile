@@ -26,14 +26,25 @@ content = $(shell mkdir -p $(STAMPS) && sums=$$(sha1sum $(2)) && sum=$$(echo "$$
 # Synthesis maps to LVT alone, so that SLVT enters only where timing repair needs it.
 SYNTH_DONT_USE := *_ASAP7_75t_SL
 
-.PHONY: ci ci-bench ci-checks ci-port ci-top lock model-test model port-gate
+.PHONY: ci ci-bench ci-bench-port ci-checks ci-port ci-top lock model-test model port-gate
 .PHONY: port-synth port-floorplan port-global-place port-place port-check port-early port-views
 .PHONY: top-synth top-floorplan top-global-place top-place top-check top-power-sources top-early port-timing top-timing
 
-# CI: every landing runs these; each signoff run gets its own folder, since a run empties it
+# CI: every landing runs these; each signoff run gets its own folder, since a run empties it.
+# The top's function checks take most of CI's time, much of it in single-threaded proofs for the
+# mutants, so they run in the background beside the rest, and their log is printed at the end.
 CI_OUT := build/ci
+CI_TOP_THREADS ?= 8
 
-ci: lock model-test ci-bench ci-checks ci-port ci-top
+ci: lock model-test
+	mkdir -p $(CI_OUT)
+	signoff run signoff/echinus_a2a.toml --only $(CI_FUNCTION) -j $(CI_TOP_THREADS) --out $(CI_OUT)/echinus_a2a.function \
+		> $(CI_OUT)/echinus_a2a.function.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory ci-bench-port ci-checks ci-port ci-top; rest=$$?; \
+	wait $$top; status=$$?; \
+	cat $(CI_OUT)/echinus_a2a.function.log; \
+	echo "ci: top function checks exit $$status, other checks exit $$rest"; \
+	[ $$rest -eq 0 ] && [ $$status -eq 0 ]
 
 # The project's own short checks on the RTL
 ci-checks: four-state reduction-latency
@@ -41,9 +52,11 @@ ci-checks: four-state reduction-latency
 # Function checks of both levels: testbench, coverage and mutants
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
-ci-bench:
-	signoff run signoff/a2a_port.toml --only $(CI_FUNCTION) -j $(FLOW_THREADS) --out $(CI_OUT)/a2a_port.function
+ci-bench: ci-bench-port
 	signoff run signoff/echinus_a2a.toml --only $(CI_FUNCTION) -j $(FLOW_THREADS) --out $(CI_OUT)/echinus_a2a.function
+
+ci-bench-port:
+	signoff run signoff/a2a_port.toml --only $(CI_FUNCTION) -j $(FLOW_THREADS) --out $(CI_OUT)/a2a_port.function
 
 ci-port: port-place port-gate port-check port-timing port-scan-shift
 	signoff run signoff/a2a_port.toml --early $(port_results)/3_place.odb -j $(FLOW_THREADS) --out $(CI_OUT)/a2a_port.early

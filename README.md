@@ -265,6 +265,7 @@ through placement with its placement gate (unconstrained endpoints, SDC
 objects that match nothing, macros, supplies) and the floorplan and scan
 check and the scan shift through its chains, the four-state and reduction
 latency scripts, the top's synthesis, and `signoff run --early` on both
-levels. It takes about 37 minutes on four threads, most of it the top's
-mutants check.
+levels. The top's function checks run in the background beside the rest,
+because its mutants check alone takes about 25 minutes on four threads,
+most of it the check's own proofs.
 `make model` runs the Rumur models (about 10 minutes, outside CI).
