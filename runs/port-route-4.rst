@@ -102,6 +102,17 @@ about 4.6 ps; the hold buffer on ``ing_ready[0]`` or the path's structure
 has to change in a routed round. The one hold miss (a scan hop between two
 RX buffer words, QN to SI with no cell between) was not tried.
 
+A third functional round was tried on this ECO stage's output: an edit
+script that takes the LVT cells of that path to SLVT with ``replace_cell``,
+then setup repair to 5 ps and hold to 1 ps. The round's session read
+-21.1 ps before the swaps and -15.0 ps after them (its worst path was then a
+lane FIFO read pointer, which sign-off does not see failing), and its setup
+repair stopped in its first move with a segmentation fault
+(``grt::GlobalRouter::addDirtyNet`` under ``odb::dbInst::swapMaster`` from a
+threshold-voltage move). It wrote no database and is not in the flow; port-eco-2's
+third round changed masters with ``swapMaster`` in its edits and did not
+crash.
+
 Everything else of port-signoff-9 passed (26 checks): setup +70.2 ps at TT
 and +116.0 ps at FF; hold +10.2 ps at SS and +4.8 ps at TT in shift; the
 clocks check with the output gate's registers back within the port skew
