@@ -158,8 +158,11 @@ Open (signoff/pending lists each with its figure):
   placement on `s_axis_tready`, from the sequencer's `pair_busy` through
   the decoder's ready logic to the port's 400 ps output budget; its clock
   tree, route and sign-off have not run to the end.
-* CI takes about 37 minutes against its aim of 20: the top's mutants check
-  alone takes about 25 minutes, most of it the check's own proofs.
+* CI takes 21.8 minutes against its aim of 20 (on 41d912a, a clean clone
+  with an empty HOME): the top's coverage and mutants take 17.8 minutes of
+  it on eight threads beside the rest, most of that the mutants check's
+  own proofs (37 minutes with both levels' function checks one after the
+  other).
 
 * The top's insertion and skew across the hierarchy, from flat timing on
   the routed top: 742.2 ps and 110.1 ps at SS against 600 and 100 ps
@@ -266,6 +269,5 @@ objects that match nothing, macros, supplies) and the floorplan and scan
 check and the scan shift through its chains, the four-state and reduction
 latency scripts, the top's synthesis, and `signoff run --early` on both
 levels. The top's function checks run in the background beside the rest,
-because its mutants check alone takes about 25 minutes on four threads,
-most of it the check's own proofs.
+because its mutants check takes most of CI's 22 minutes.
 `make model` runs the Rumur models (about 10 minutes, outside CI).
