@@ -23,11 +23,12 @@ frozen at commit f98651b and then changed for four faults that tests found
 after the freeze (design review L15 to L18): lane FIFOs that overflowed
 through alignment, a packet right behind a CONFIG write that saw the state
 before it, window credit taken for a held peer, and the partitions' scan
-clock in shift mode. Each has a test that failed before its mend and
-passes after it (flat timing for L18, which needs a routed top). The
-partition has been laid out again (port-route-4): after its ECO stage
-sign-off fails only on setup at 11 endpoints (-19.2 ps at SS) and hold at
-one scan hop (-0.14 ps at FF). The top of the mended RTL is placed; its
+clock in shift mode. The first three have tests that failed before their
+mends and pass after them; the test of L18 is flat timing, which has not
+run on a routed top of the mended RTL. The partition has been laid out
+again (port-route-4): after its ECO stage, sign-off fails on setup at 11
+endpoints (-19.2 ps at SS) and hold at one scan hop (-0.14 ps at FF), and
+on the record of figures, which still holds the layout before. The top of the mended RTL is placed; its
 clock tree, routing and sign-off are open, and its routed figures below are
 of the RTL of f98651b. The top's insertion, cell count and IR drop are
 open as before.
