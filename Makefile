@@ -119,7 +119,7 @@ port-views: $(port_views)/a2a_port.lef
 # Top flow
 top_results := $(FLOW_BUILD)/echinus_a2a/results/asap7/echinus_a2a/base
 top_sources := $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/top/*.sv) flow/echinus_a2a/config.mk flow/echinus_a2a/flow.sdc sdc/echinus_a2a.func.sdc
-top_floorplan_scripts := $(wildcard flow/echinus_a2a/*.tcl) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
+top_floorplan_scripts := $(filter-out flow/echinus_a2a/eco_%.tcl,$(wildcard flow/echinus_a2a/*.tcl)) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
 
 # Synthesis needs only the partition's ports, so the placed partition's views serve it, as an
 # order-only prerequisite. Floorplan and placement read the views of the partition's clock tree, whose

@@ -52,15 +52,27 @@ define port_eco_round
 		openroad -no_splash -threads $(PORT_ROUTE_THREADS) -log $(port_eco_work)/$(notdir $(basename $(3))).log -exit flow/common/eco_timing.tcl
 endef
 
-$(port_results)/5_route.odb: $(port_results)/5_3_fillcell.odb $(port_eco_scripts)
+# Single V1 cuts in the grid's via stacks, and the technology's via for the signal nets' uses of the grid's
+define port_eco_finish
+	EDIT_DB=$(1) EDIT_TCL=flow/common/pdn_single_v1.tcl \
+		openroad -no_splash -exit flow/common/edit_db.tcl
+	PROJECT_ROOT=$(CURDIR) EDIT_DB=$(1) EDIT_TCL=flow/a2a_port/eco_signal_vias.tcl \
+		openroad -no_splash -exit flow/common/edit_db.tcl
+endef
+
+$(port_eco_work)/5_5_eco_func.odb: $(port_results)/5_3_fillcell.odb $(port_eco_scripts)
 	rm -rf $(port_eco_work)
 	mkdir -p $(port_eco_work)
 	$(call port_eco_round,flow/a2a_port/flow_shift.sdc,$<,$(port_eco_work)/5_4_eco_shift.odb,0,,flow/a2a_port/eco_edits.tcl,0,3,before_eco.txt)
 	$(call port_eco_round,flow/a2a_port/flow.sdc,$(port_eco_work)/5_4_eco_shift.odb,$@,1,20,,0,3,before_eco.txt)
-	EDIT_DB=$@ EDIT_TCL=flow/common/pdn_single_v1.tcl \
-		openroad -no_splash -exit flow/common/edit_db.tcl
-	PROJECT_ROOT=$(CURDIR) EDIT_DB=$@ EDIT_TCL=flow/a2a_port/eco_signal_vias.tcl \
-		openroad -no_splash -exit flow/common/edit_db.tcl
+	$(call port_eco_finish,$@)
+
+# A third round on the routed result of the first two: eco_edits_gate.tcl's swaps and edits, and hold
+# in the functional mode to 1 ps, with no slew or setup repair, routing only what this round changed
+$(port_results)/5_route.odb: $(port_eco_work)/5_5_eco_func.odb flow/a2a_port/eco_edits_gate.tcl
+	rm -f $(port_eco_work)/before_gate.txt
+	$(call port_eco_round,flow/a2a_port/flow.sdc,$<,$@,1,,flow/a2a_port/eco_edits_gate.tcl,0,1,before_gate.txt)
+	$(call port_eco_finish,$@)
 
 # Final report, extraction and GDS
 $(port_results)/6_final.gds: $(port_results)/5_route.odb
