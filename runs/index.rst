@@ -550,6 +550,18 @@ reached. The records beside this table give the cause and the fix.
      - 43,126
      - 6,355.2
      - port-route-4
+   * - port-eco-5, port-signoff-10 and port-signoff-11
+     - 1b1ceba's third ECO round on port-route-4
+     - a2a_port
+     - third round (named edits, hold to 1 ps, route), final, views; SIGNOFF PASS (port-signoff-11)
+     - +7.6 (SS)
+     - 0
+     - +0.77 (FF, shift)
+     - \-
+     - 0 (router); deck clean
+     - 43,124
+     - 6,355.1
+     - port-route-4
    * - top-place-12
      - a296f20 (the mended top RTL, port-route-4's clock-tree views)
      - echinus_a2a

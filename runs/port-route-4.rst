@@ -5,8 +5,10 @@ The partition ``a2a_port`` was built again from the RTL of commit 7d1f7b3
 (lane FIFOs of 16 words and the new hunt, review L15), on eight threads
 up to the clock tree and twelve for the route and the ECO rounds
 (``make port-place port-cts port-route port-eco port-final
-port-views-final FLOW_THREADS=8``, commits b7fd149 to a296f20). Its
-sign-off fails on 11 setup endpoints and one hold endpoint (below).
+port-views-final FLOW_THREADS=8``, commits b7fd149 to a296f20). After
+the ECO stage's first two rounds its sign-off failed on 11 setup endpoints
+and one hold endpoint (port-signoff-9); a third round (port-eco-5, commit
+1b1ceba) closed them, and port-signoff-11 is SIGNOFF PASS (below).
 
 Placement
 ---------
@@ -140,3 +142,58 @@ port-lane-table`` passes::
     FF      rx1        46.7           3.7        263.7        26.2
     FF      tx0       115.6                      169.5        20.6   100.9 (96.3 to 107.7)    11.3
     FF      tx1       106.4                      154.4        31.4   112.8 (109.5 to 122.2)    12.7
+
+Third ECO round (port-eco-5) and sign-off (port-signoff-10, port-signoff-11)
+-----------------------------------------------------------------------------
+
+Commit 1b1ceba adds a third round to the ECO stage: ``eco_edits_gate.tcl``
+on the routed result of the first two rounds, then hold repair to 1 ps in
+``func`` on the round's own extraction, with no slew or setup repair, and
+a route of what the round changed (``make port-eco port-final
+port-views-final FLOW_THREADS=8``; the round routes on twelve threads).
+
+The edits were chosen in timing sessions of mine on port-signoff-9's
+database and SPEF, each built from sign-off's own script for one mode and
+one corner (its ``sta.tcl`` up to the constraints, then the edits), so that
+the sessions read sign-off's figures before any edit (setup -19.20 ps at
+SS, hold -0.14 ps at FF). Port-signoff-9's 11 setup misses were three
+paths, each with hold buffers of the earlier rounds on it: the RX buffer's
+output clock gate enable from ``ing_ready[0]`` and ``[1]``, lane FIFO 0's
+read pointer through the lane aligner (four BUFx2 in a row inside it,
+-15.0 ps), and the TX credit's reservation counts from the egress inputs
+(-12.2 ps). The round takes five hold buffers out (``hold8551``,
+``hold8537``, two of the four in the read pointer logic, and one behind the
+egress inputs' AND4), each with at least 13.6 ps of hold slack through it
+at FF in shift before its removal; swaps 33 LVT cells on those paths to
+their SLVT twins by ``swapMaster`` (the clock gate, the aligner's and read
+pointer's gates, two egress hold buffers, the ``psum_reserved[0]``
+register); and puts a BUFx2 on the scan input of the hop that missed hold.
+In those sessions setup at SS went from -19.2 to +6.7 ps and the worst
+hold of every mode and corner stayed as it was. A first form of the round
+(the clock gate path alone) read -15.0 ps in its own session, because the
+read pointer and reservation paths were then worst; it was stopped in its
+route.
+
+The round's own session read setup -21.1 ps at WC before the edits and
++4.8 ps after them, hold +0.4 ps at BC; its hold repair inserted 2
+buffers; 36 cells were added, moved or resized and 151 nets routed again,
+with 0 violations after the router's fourth iteration.
+
+port-signoff-10 (``signoff run signoff/a2a_port.toml -j 8``): every check
+passed, and ``slack`` failed only because the pending row for the slack
+misses had nothing left under it; the row and the record row were taken
+out. port-signoff-11 (the same with ``--record``) is **SIGNOFF PASS**, 27
+checks passed, its figures in runs/signoff.csv:
+
+* setup +7.6 ps at SS, +94.4 ps at TT, +133.3 ps at FF in ``func``; hold
+  +12.0, +6.1 and +0.87 ps at SS, TT and FF in ``func``, +9.8, +4.5 and
+  +0.77 ps in ``shift``;
+* 43,124 placed cells, 7,847 registers, 6,355.1 um2 of cells, 71.8 %
+  utilization, die 135.6 x 68.9 um; 196,246 um of wire; power 6.86 mW;
+  IR drop 0.85 %; clock slew 43.7 ps; drc, LVS, equivalence, crossings,
+  gate-level simulation, coverage (99.85 % of lines, 98.08 % of branches)
+  and mutants (28 of 30, 18 of 20 in control logic) pass.
+
+The hold margins at FF (0.77 and 0.87 ps) are below the 4 to 6 ps by which
+flat timing has read hold inside a block worse than the block alone; flat
+timing on a routed top of this partition has not run (see the top's runs).
