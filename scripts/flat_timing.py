@@ -81,7 +81,28 @@ report_parasitic_annotation
 # Read the top's constraints against the built trees
 set ::clock_tree_built 1
 cd {%(root)s}
+# The top's constraints disable the other mode's arcs of the partition's timing model
+# (set_disable_timing on the partition instances). Linked from its netlist, the partition has no such
+# arcs: its own clock mux, held by the mode's case analysis on scan_mode, picks the clock. So those
+# lines are left out here, and each is printed.
+rename set_disable_timing sdc_set_disable_timing
+proc set_disable_timing {args} {
+    set objects [lindex $args end]
+    set partition_objects [lmap object $objects {
+        expr {[catch {get_property $object ref_name} ref] == 0 && $ref eq "%(partition)s" ? $object : [continue]}
+    }]
+    if {[llength $objects] && [llength $partition_objects] == [llength $objects]} {
+        puts "FLAT left_out [llength $objects] set_disable_timing [lrange $args 0 end-1]"
+        return
+    }
+    if {[llength $partition_objects]} {
+        error "set_disable_timing names partition instances among other objects: $args"
+    }
+    sdc_set_disable_timing {*}$args
+}
 read_sdc {%(top_sdc)s}
+rename set_disable_timing {}
+rename sdc_set_disable_timing set_disable_timing
 set_propagated_clock [all_clocks]
 
 # Map a clock of the partition to the top's clock of the same copy
@@ -151,11 +172,27 @@ proc clock_arrivals {pin clock} {
     return {}
 }
 
+# Names of the propagated clocks that reach a clock pin
+proc pin_clock_names {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set names {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) [\^v] \(clock prop\)} [$path tag] -> name] && $name ni $names} {
+            lappend names $name
+        }
+    }
+    $paths finish
+    return $names
+}
+
 # Clock arrivals by level: the top's flops, its SRAMs and each copy's flops
 if {%(insertion)d} {
     set sram_cells {%(sram_cells)s}
     set groups {}
     set missing 0
+    set other 0
     foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
         set level top
@@ -166,7 +203,14 @@ if {%(insertion)d} {
         }
         set arrivals [clock_arrivals $pin core_clk]
         if {$arrivals eq ""} {
-            incr missing
+            # all_registers also lists the registers of a clock mux's other input, such as the partition's
+            # lane clock registers, whose shift-mode input is the scan clock on core_clk's net; those that
+            # another clock reaches are counted apart
+            if {[llength [pin_clock_names $pin]]} {
+                incr other
+            } else {
+                incr missing
+            }
             continue
         }
         lassign $arrivals late early
@@ -189,6 +233,7 @@ if {%(insertion)d} {
         puts "FLAT clock $level $count [format %%.2f $low] [format %%.2f $high] [format %%.2f $early_low] [format %%.2f $early_high] $low_pin $high_pin"
     }
     puts "FLAT unclocked $missing"
+    puts "FLAT other_clocked $other"
 }
 puts "FLAT end"
 """
@@ -348,7 +393,7 @@ def parse_annotation(output):
 
 def parse_session(lines, output, mode, corner):
     figures = {"mode": mode, "corner": corner, "partitions": [], "slack": {}, "clock": {},
-               "paths": {"max": [], "min": []}, "worst": {"max": [], "min": []}}
+               "paths": {"max": [], "min": []}, "worst": {"max": [], "min": []}, "left_out": []}
     figures["unannotated"], figures["partial"] = parse_annotation(output)
     for line in lines[:-1]:
         words = line.split()
@@ -364,8 +409,12 @@ def parse_session(lines, output, mode, corner):
             figures["clock"][words[2]] = {"count": int(words[3]), "low": number(words[4]), "high": number(words[5]),
                                           "early_low": number(words[6]), "early_high": number(words[7]),
                                           "low_pin": words[8], "high_pin": words[9]}
+        elif kind == "left_out" and len(words) >= 4 and words[3] == "set_disable_timing":
+            figures["left_out"].append(f"{' '.join(words[3:])} on {int(words[2])} partition instances")
         elif kind == "unclocked" and len(words) == 3:
             figures["unclocked"] = int(words[2])
+        elif kind == "other_clocked" and len(words) == 3:
+            figures["other_clocked"] = int(words[2])
         else:
             raise RuntimeError(f"{mode} {corner}: unparsed line: {line}")
     if set(figures["slack"]) != {"max", "min"}:
@@ -413,6 +462,12 @@ def format_report(results, warnings, partitions):
     if warnings:
         rows.append("")
 
+    for figures in results:
+        for text in figures["left_out"]:
+            rows.append(f"{figures['mode']} at {figures['corner']}: left out of the top's constraints: {text}")
+    if any(figures["left_out"] for figures in results):
+        rows.append("")
+
     rows.append("Slack (ps)")
     rows.append("mode   corner  setup WNS   setup TNS   hold WNS    hold TNS  unannotated  partly annotated")
     for figures in results:
@@ -434,6 +489,8 @@ def format_report(results, warnings, partitions):
             rows.append(f"{level:10} {group['count']:9d}  {group['low']:9.1f} {group['high']:9.1f} {group['high'] - group['low']:8.1f}"
                         f"   ({group['early_low']:.1f} to {group['early_high']:.1f})")
         rows.append(f"insertion {high:.1f} ps (limit {INSERTION_MAX:.0f}), skew across the hierarchy {high - low:.1f} ps (limit {SKEW_MAX:.0f})")
+        if figures.get("other_clocked"):
+            rows.append(f"{figures['other_clocked']} registers that all_registers lists for core_clk are reached by other clocks only, and are left out")
 
     for figures in results:
         for delay, name in (("max", "setup"), ("min", "hold")):

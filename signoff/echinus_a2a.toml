@@ -4,10 +4,14 @@ design = "design.json"
 # The constraint audit of the whole top ran past its time-out at a patience of 3 (180 minutes) with one step left
 patience = 5
 
+# The flow's build folder, which a trial build elsewhere can name with -D flow_build=FOLDER
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/echinus_a2a/results/asap7/echinus_a2a/base/1_2_yosys.v"
-odb = "build/flow/echinus_a2a/results/asap7/echinus_a2a/base/6_final.odb"
-gds = "build/flow/echinus_a2a/results/asap7/echinus_a2a/base/6_final.gds"
+synth = "$flow_build/echinus_a2a/results/asap7/echinus_a2a/base/1_2_yosys.v"
+odb = "$flow_build/echinus_a2a/results/asap7/echinus_a2a/base/6_final.odb"
+gds = "$flow_build/echinus_a2a/results/asap7/echinus_a2a/base/6_final.gds"
 
 [[mode]]
 name = "func"
