@@ -88,23 +88,40 @@ module array_seq #(
     assign sweep_two = queue_two[queue_head];
     assign sweep_slots = queue_slots[queue_head];
 
-    always_ff @(posedge clk) begin
+    logic [1:0]  sweep_count_next;
+    logic        queue_head_next;
+    logic        queue_pair_next [2];
+
+    always_comb begin
         if (!rst_n || flush) begin
-            sweep_count <= '0;
-            queue_head <= 1'b0;
+            sweep_count_next = '0;
+            queue_head_next = 1'b0;
+        end else begin
+            sweep_count_next = sweep_count + 2'(sweep_write && sweep_count != 2'd2) - 2'(sweep_done);
+            queue_head_next = queue_head ^ sweep_done;
+        end
+    end
+
+    always_comb begin
+        queue_pair_next = queue_pair;
+        if (sweep_write && sweep_count != 2'd2) begin
+            queue_pair_next[queue_head ^ (sweep_count != 2'd0)] = sweep_data[0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sweep_count <= sweep_count_next;
+        queue_head <= queue_head_next;
+        queue_pair <= queue_pair_next;
+        if (!rst_n || flush) begin
             sweep_dropped <= 1'b0;
         end else begin
             sweep_dropped <= sweep_write && sweep_count == 2'd2;
-            sweep_count <= sweep_count + 2'(sweep_write && sweep_count != 2'd2) - 2'(sweep_done);
-            if (sweep_done) begin
-                queue_head <= !queue_head;
-            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (sweep_write && sweep_count != 2'd2) begin
-            queue_pair[queue_head ^ (sweep_count != 2'd0)] <= sweep_data[0];
             queue_two[queue_head ^ (sweep_count != 2'd0)] <= sweep_data[1];
             queue_slots[queue_head ^ (sweep_count != 2'd0)] <= written_slots;
         end
@@ -342,17 +359,22 @@ module array_seq #(
     logic       stage_tile [1:ARRAY_DELAY];
     logic       stage_pair [1:ARRAY_DELAY];
 
-    always_ff @(posedge clk) begin
+    logic       stage_valid_next [1:ARRAY_DELAY];
+
+    always_comb begin
+        stage_valid_next[1] = go;
+        for (int s = 2; s <= ARRAY_DELAY; s++) begin
+            stage_valid_next[s] = stage_valid[s-1];
+        end
         if (!rst_n || flush) begin
             for (int s = 1; s <= ARRAY_DELAY; s++) begin
-                stage_valid[s] <= 1'b0;
-            end
-        end else begin
-            stage_valid[1] <= go;
-            for (int s = 2; s <= ARRAY_DELAY; s++) begin
-                stage_valid[s] <= stage_valid[s-1];
+                stage_valid_next[s] = 1'b0;
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_valid <= stage_valid_next;
     end
 
     always_ff @(posedge clk) begin
@@ -369,34 +391,46 @@ module array_seq #(
     end
 
     // Keep the weight pair busy until its last step has reached the array
-    logic in_flight;
-    logic last_pair;
+    logic       in_flight_next;
+    logic       last_pair_next;
+    logic       last_pair;
+    logic       sweep_pair_next;
+    logic       queued_pair_next;
+    logic [1:0] pair_busy_next;
 
-    // Leave go out, because a step issues only while its own pair is marked busy
     always_comb begin
-        in_flight = 1'b0;
+        in_flight_next = 1'b0;
         for (int s = 1; s <= ARRAY_DELAY; s++) begin
-            in_flight = in_flight | stage_valid[s];
+            in_flight_next = in_flight_next | stage_valid_next[s];
+        end
+    end
+
+    assign last_pair_next = go ? sweep_pair : last_pair;
+
+    always_ff @(posedge clk) begin
+        last_pair <= last_pair_next;
+    end
+
+    // Register the busy flags from the next state of the queue and the pipeline, because they
+    // reach s_axis_tready through the decoder in the same cycle
+    assign sweep_pair_next = queue_pair_next[queue_head_next];
+    assign queued_pair_next = queue_pair_next[!queue_head_next];
+
+    always_comb begin
+        pair_busy_next = '0;
+        if (sweep_count_next != 2'd0) begin
+            pair_busy_next[sweep_pair_next] = 1'b1;
+        end
+        if (sweep_count_next == 2'd2) begin
+            pair_busy_next[queued_pair_next] = 1'b1;
+        end
+        if (in_flight_next) begin
+            pair_busy_next[last_pair_next] = 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (go) begin
-            last_pair <= sweep_pair;
-        end
-    end
-
-    always_comb begin
-        pair_busy = '0;
-        if (sweep_count != 2'd0) begin
-            pair_busy[sweep_pair] = 1'b1;
-        end
-        if (sweep_count == 2'd2) begin
-            pair_busy[queue_pair[!queue_head]] = 1'b1;
-        end
-        if (in_flight) begin
-            pair_busy[last_pair] = 1'b1;
-        end
+        pair_busy <= pair_busy_next;
     end
 
     // Read the weight rows three cycles ahead of the array
@@ -518,23 +552,30 @@ module array_seq #(
 
     // Send a remote result as six word pairs on the egress buses
     logic [2:0]  emit_step;
+    logic [2:0]  emit_step_next;
     logic [63:0] header [3];
 
     for (genvar f = 0; f < 3; f++) begin : g_header
         assign header[f] = {32'd0, 2'b10, (f == 2) ? 2'd2 : 2'd3, result_group, 3'(3 * f), 20'd0};
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+        emit_step_next = emit_step;
         if (!rst_n || flush) begin
-            emit_step <= '0;
+            emit_step_next = '0;
         end else if (result_valid && result_pending && result_col == 4'd15 && !result_local) begin
-            emit_step <= 3'd1;
+            emit_step_next = 3'd1;
         end else if (emit_step != 3'd0) begin
-            emit_step <= (emit_step == 3'd6) ? 3'd0 : emit_step + 1'b1;
+            emit_step_next = (emit_step == 3'd6) ? 3'd0 : emit_step + 1'b1;
         end
     end
 
-    assign seq_turn = emit_step != 3'd0;
+    // Register the bus turn from the next step, because it reaches s_axis_tready in the same cycle
+    always_ff @(posedge clk) begin
+        emit_step <= emit_step_next;
+        seq_turn <= emit_step_next != 3'd0;
+    end
+
     assign bus_port = result_port;
     assign bus_two = emit_step != 3'd6;
     assign bus_first_a = emit_step[0];

@@ -74,24 +74,29 @@ module cfg_decoder #(
 
     // Window and queue space for each peer
     logic [5:0]  started [8];
-    logic [5:0]  peer_rel [8];
     logic [4:0]  free_words [8];
-    logic [7:0]  slot_credit;
-    logic [7:0]  queue_room;
+    logic [7:0]  peer_live_next;
+    logic [5:0]  started_next [8];
+    logic [4:0]  free_words_next [8];
+    logic [2:0]  header_port_next;
+    logic [7:0]  slot_credit_next;
+    logic [7:0]  queue_room_next;
+    logic        port_ready;
     logic [2:0]  resp_reserved;
     logic        resp_room;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int n = 0; n < 8; n++) begin
-            peer_rel[n] <= peer_slot_rel[n];
+            slot_credit_next[n] = peer_live_next[n] && 6'(started_next[n] - peer_slot_rel[n]) < 6'd32;
+            queue_room_next[n] = free_words_next[n] >= 5'(PACKET_WORDS);
         end
     end
 
-    always_comb begin
-        for (int n = 0; n < 8; n++) begin
-            slot_credit[n] = peer_live[n] && 6'(started[n] - peer_rel[n]) < 6'd32;
-            queue_room[n] = free_words[n] >= 5'(PACKET_WORDS);
-        end
+    // Register the credit and room of the header's port from their next values, because they
+    // reach s_axis_tready in the same cycle. The peers' slot releases go straight into this
+    // register, with no stage of their own.
+    always_ff @(posedge clk) begin
+        port_ready <= slot_credit_next[header_port_next] && queue_room_next[header_port_next];
     end
 
     assign resp_room = resp_reserved < 3'(RESP_LIMIT);
@@ -100,7 +105,7 @@ module cfg_decoder #(
     always_comb begin
         case (state)
             IDLE:        state_ready = resp_room;
-            DATA_WAIT:   state_ready = slot_credit[header_port] && queue_room[header_port];
+            DATA_WAIT:   state_ready = port_ready;
             WEIGHT_WAIT: state_ready = !pair_busy[header_bank[1]];
             default:     state_ready = 1'b1;
         endcase
@@ -204,9 +209,11 @@ module cfg_decoder #(
     end
 
     // Keep the header fields of the packet in progress
+    assign header_port_next = (beat && state == IDLE) ? s_axis_tdata[114:112] : header_port;
+
     always_ff @(posedge clk) begin
+        header_port <= header_port_next;
         if (beat && state == IDLE) begin
-            header_port <= s_axis_tdata[114:112];
             header_bank <= s_axis_tdata[113:112];
         end
     end
@@ -287,12 +294,16 @@ module cfg_decoder #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         if (!rst_n || flush) begin
-            peer_live <= '0;
+            peer_live_next = '0;
         end else begin
-            peer_live <= win_live & ~written_port & ~(hold_count != 2'd0 ? hold_ports : 8'd0);
+            peer_live_next = win_live & ~written_port & ~(hold_count != 2'd0 ? hold_ports : 8'd0);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        peer_live <= peer_live_next;
     end
 
     // Hold the sequencer's credit take across a flush, an owner change or a PCTRL write
@@ -322,22 +333,24 @@ module cfg_decoder #(
     end
 
     // Take the slot and the queue space when the packet is complete
-    always_ff @(posedge clk) begin
-        if (!rst_n || flush) begin
-            for (int n = 0; n < 8; n++) begin
-                started[n] <= '0;
-                free_words[n] <= 5'(QUEUE_WORDS);
-            end
-        end else begin
-            for (int n = 0; n < 8; n++) begin
-                if (take_packet && header_port == 3'(n)) begin
-                    started[n] <= started[n] + 1'b1;
-                    free_words[n] <= free_words[n] - 5'(PACKET_WORDS) + 5'(data_pop_pulse[n]);
-                end else begin
-                    free_words[n] <= free_words[n] + 5'(data_pop_pulse[n]);
-                end
+    always_comb begin
+        for (int n = 0; n < 8; n++) begin
+            if (!rst_n || flush) begin
+                started_next[n] = '0;
+                free_words_next[n] = 5'(QUEUE_WORDS);
+            end else if (take_packet && header_port == 3'(n)) begin
+                started_next[n] = started[n] + 1'b1;
+                free_words_next[n] = free_words[n] - 5'(PACKET_WORDS) + 5'(data_pop_pulse[n]);
+            end else begin
+                started_next[n] = started[n];
+                free_words_next[n] = free_words[n] + 5'(data_pop_pulse[n]);
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        started <= started_next;
+        free_words <= free_words_next;
     end
 
     // Send the two ACT flits as three word pairs: header and word 0, words 1 and 2, header and word 3
