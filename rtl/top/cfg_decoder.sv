@@ -76,28 +76,18 @@ module cfg_decoder #(
     logic [5:0]  started [8];
     logic [4:0]  free_words [8];
     logic [7:0]  peer_live_next;
+    logic [5:0]  started_kept [8];
+    logic [5:0]  started_taken [8];
     logic [5:0]  started_next [8];
+    logic [4:0]  free_words_kept [8];
+    logic [4:0]  free_words_taken [8];
     logic [4:0]  free_words_next [8];
+    logic [7:0]  ready_kept;
+    logic        ready_taken;
     logic [2:0]  header_port_next;
-    logic [7:0]  slot_credit_next;
-    logic [7:0]  queue_room_next;
     logic        port_ready;
     logic [2:0]  resp_reserved;
     logic        resp_room;
-
-    always_comb begin
-        for (int n = 0; n < 8; n++) begin
-            slot_credit_next[n] = peer_live_next[n] && 6'(started_next[n] - peer_slot_rel[n]) < 6'd32;
-            queue_room_next[n] = free_words_next[n] >= 5'(PACKET_WORDS);
-        end
-    end
-
-    // Register the credit and room of the header's port from their next values, because they
-    // reach s_axis_tready in the same cycle. The peers' slot releases go straight into this
-    // register, with no stage of their own.
-    always_ff @(posedge clk) begin
-        port_ready <= slot_credit_next[header_port_next] && queue_room_next[header_port_next];
-    end
 
     assign resp_room = resp_reserved < 3'(RESP_LIMIT);
 
@@ -336,14 +326,22 @@ module cfg_decoder #(
     always_comb begin
         for (int n = 0; n < 8; n++) begin
             if (!rst_n || flush) begin
-                started_next[n] = '0;
-                free_words_next[n] = 5'(QUEUE_WORDS);
-            end else if (take_packet && header_port == 3'(n)) begin
-                started_next[n] = started[n] + 1'b1;
-                free_words_next[n] = free_words[n] - 5'(PACKET_WORDS) + 5'(data_pop_pulse[n]);
+                started_kept[n] = '0;
+                started_taken[n] = '0;
+                free_words_kept[n] = 5'(QUEUE_WORDS);
+                free_words_taken[n] = 5'(QUEUE_WORDS);
             end else begin
-                started_next[n] = started[n];
-                free_words_next[n] = free_words[n] + 5'(data_pop_pulse[n]);
+                started_kept[n] = started[n];
+                started_taken[n] = started[n] + 1'b1;
+                free_words_kept[n] = free_words[n] + 5'(data_pop_pulse[n]);
+                free_words_taken[n] = free_words[n] - 5'(PACKET_WORDS) + 5'(data_pop_pulse[n]);
+            end
+            if (take_packet && header_port == 3'(n)) begin
+                started_next[n] = started_taken[n];
+                free_words_next[n] = free_words_taken[n];
+            end else begin
+                started_next[n] = started_kept[n];
+                free_words_next[n] = free_words_kept[n];
             end
         end
     end
@@ -351,6 +349,24 @@ module cfg_decoder #(
     always_ff @(posedge clk) begin
         started <= started_next;
         free_words <= free_words_next;
+    end
+
+    // Register the credit and room of the header's port from their next values, because they
+    // reach s_axis_tready in the same cycle. Both outcomes of the take are computed first and
+    // the stream's beat selects between them last, to keep the input paths short. The peers'
+    // slot releases go straight into this register, with no stage of their own.
+    always_comb begin
+        for (int n = 0; n < 8; n++) begin
+            ready_kept[n] = peer_live_next[n] && 6'(started_kept[n] - peer_slot_rel[n]) < 6'd32
+                            && free_words_kept[n] >= 5'(PACKET_WORDS);
+        end
+    end
+
+    assign ready_taken = peer_live_next[header_port] && 6'(started_taken[header_port] - peer_slot_rel[header_port]) < 6'd32
+                         && free_words_taken[header_port] >= 5'(PACKET_WORDS);
+
+    always_ff @(posedge clk) begin
+        port_ready <= take_packet ? ready_taken : ready_kept[header_port_next];
     end
 
     // Send the two ACT flits as three word pairs: header and word 0, words 1 and 2, header and word 3
