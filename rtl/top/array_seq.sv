@@ -103,7 +103,9 @@ module array_seq #(
     end
 
     always_comb begin
-        queue_pair_next = queue_pair;
+        for (int q = 0; q < 2; q++) begin
+            queue_pair_next[q] = queue_pair[q];
+        end
         if (sweep_write && sweep_count != 2'd2) begin
             queue_pair_next[queue_head ^ (sweep_count != 2'd0)] = sweep_data[0];
         end
@@ -112,7 +114,9 @@ module array_seq #(
     always_ff @(posedge clk) begin
         sweep_count <= sweep_count_next;
         queue_head <= queue_head_next;
-        queue_pair <= queue_pair_next;
+        for (int q = 0; q < 2; q++) begin
+            queue_pair[q] <= queue_pair_next[q];
+        end
         if (!rst_n || flush) begin
             sweep_dropped <= 1'b0;
         end else begin
@@ -374,7 +378,9 @@ module array_seq #(
     end
 
     always_ff @(posedge clk) begin
-        stage_valid <= stage_valid_next;
+        for (int s = 1; s <= ARRAY_DELAY; s++) begin
+            stage_valid[s] <= stage_valid_next[s];
+        end
     end
 
     always_ff @(posedge clk) begin

@@ -347,8 +347,10 @@ module cfg_decoder #(
     end
 
     always_ff @(posedge clk) begin
-        started <= started_next;
-        free_words <= free_words_next;
+        for (int n = 0; n < 8; n++) begin
+            started[n] <= started_next[n];
+            free_words[n] <= free_words_next[n];
+        end
     end
 
     // Register the credit and room of the header's port from their next values, because they
