@@ -660,5 +660,10 @@ RTL freeze
 
 The RTL of both levels is frozen at commit f98651b. After it, an RTL change
 needs a reason from a run report, a design review finding or a failing
-test, and the partition is hardened again from the changed RTL. The
-changes of design review findings L15 to L18 are the only ones since.
+test, and the partition is hardened again from the changed RTL. Since
+then the RTL has changed for design review findings L15 to L18, and once
+for timing: the decoder takes the sequencer's pair busy flags, its
+sequencing turn and the header port's credit and queue room from registers
+that hold their next values, because the path into ``s_axis_tready``
+missed its output budget by 50.4 ps after placement (top-place-12). That
+change leaves every port's behaviour the same in every cycle.
