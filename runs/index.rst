@@ -574,6 +574,30 @@ reached. The records beside this table give the cause and the fix.
      - 106,768
      - \-
      - port-route-4
+   * - top-cts-3 and top-route-9
+     - a296f20's RTL, top-place-12's placement, 1b1ceba's flow, port-route-4's views
+     - echinus_a2a
+     - clock tree, global route and its repair; detailed route stopped in its eighth iteration
+     - -34.8 (global-route parasitics; -61.1 after the tree)
+     - -9,751.9 (after the tree)
+     - -26.7 (global-route parasitics)
+     - 0 (global route)
+     - 92 (router, after its seventh iteration)
+     - 9,639 hold buffers at the tree, 8,344 delay cells at the global route
+     - \-
+     - top-route-9
+   * - top-place-13
+     - 34cd8ad (s_axis_tready from registers), in a build of its own, port-route-4's clock-tree views
+     - echinus_a2a
+     - synthesis, floorplan, placement
+     - -2.9
+     - -21.9
+     - +22.4
+     - \-
+     - \-
+     - 104,638 (synthesis), 106,605 placed
+     - \-
+     - top-route-9
 
 Mutant survivors
 ----------------

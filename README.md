@@ -18,29 +18,35 @@ reduction banks on the south edge at the centre. The placed top of
 top-place-9 is in runs/echinus_a2a_place.png, and the routed partition of
 port-route-4 after its ECO stage in runs/a2a_port_route.png.
 
-Neither level is signed off at this commit. The RTL of both levels was
-frozen at commit f98651b and then changed for four faults that tests found
-after the freeze (design review L15 to L18): lane FIFOs that overflowed
+At this commit the partition is signed off and the top is not. The RTL of
+both levels was frozen at commit f98651b and then changed for four faults
+that tests found after the freeze (design review L15 to L18): lane FIFOs that overflowed
 through alignment, a packet right behind a CONFIG write that saw the state
 before it, window credit taken for a held peer, and the partitions' scan
-clock in shift mode. The first three have tests that failed before their
-mends and pass after them; the test of L18 is flat timing, which has not
-run on a routed top of the mended RTL. The partition has been laid out
-again (port-route-4): after its ECO stage, sign-off fails on setup at 11
-endpoints (-19.2 ps at SS) and hold at one scan hop (-0.14 ps at FF), and
-on the record of figures, which still holds the layout before. The top of the mended RTL is placed; its
-clock tree, routing and sign-off are open, and its routed figures below are
-of the RTL of f98651b. The top's insertion, cell count and IR drop are
-open as before.
+clock in shift mode, and once for the top's timing (34cd8ad, no change at
+any port). The first three faults have tests that failed before their
+mends and pass after them; the test of L18 is flat timing across the hierarchy. The partition has
+been laid out again (port-route-4) and is signed off (SIGNOFF PASS,
+port-signoff-11, after the third round of its ECO stage). The top of the
+mended RTL has its clock tree and global route (top-cts-3, top-route-9):
+flat timing on its tree reads the shift-mode hold across the partition
+boundary at +64.2 ps or better at SS, where top-route-4 read -246.5 ps,
+from estimated top parasitics. Its detailed route, ECO stage and
+sign-off are open. The path into `s_axis_tready` missed placement
+timing by 50.4 ps; commit 34cd8ad takes it from registers without a
+change at any port, and that RTL places at -2.9 ps (top-place-13). The
+top's insertion, cell count and IR drop are open as before.
 
 ## Targets and results
 
 The figures come from the runs named; runs/index.rst gives the commit of
-each. The partition's figures are from port-route-4 and its sign-offs
-port-signoff-8 (before the ECO stage) and port-signoff-9 (after it), on the
+each. The partition's figures are from port-route-4 and its sign-off
+port-signoff-11 (after the ECO stage's third round, SIGNOFF PASS), on the
 RTL of 7d1f7b3 (runs/port-route-4.rst), unless a row names an earlier run.
-The top's placed figures are from top-place-12 (a296f20); its routed and
-script figures are from top-route-4 to top-route-8 on the RTL of f98651b
+The top's placed figures are from top-place-13 (34cd8ad); its tree and
+global route figures from top-cts-3 and top-route-9 (runs/top-route-9.rst,
+the RTL of a296f20 with port-route-4's views); its routed and script
+figures are from top-route-4 to top-route-8 on the RTL of f98651b
 (runs/top-route-4.rst to runs/top-route-8.rst), with the partition views of
 those runs. Coverage and mutant figures are CI's (`make ci-bench`) on the
 benches of this commit. Placement figures use ideal clocks and placement
@@ -50,13 +56,13 @@ views or the SRAMs' typical views are estimates.
 | target | specification | measured | state |
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -15.5 ps, TNS -25.5 ps, hold +25.1 ps (port-route-4's placement, `make port-timing`) | met at placement |
-| placed WNS at SS, `func` (top) | at least -44 ps | -50.4 ps, TNS -128.6 ps (top-place-12, `make top-timing`), on `s_axis_tready` from the sequencer's `pair_busy` through the decoder's ready; -4.3 ps on the RTL of f98651b (top-place-9) | missed at placement |
-| top after routing | setup and hold at SS and FF | RTL of f98651b: setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); the mended RTL is not routed yet | open |
-| partition after routing | setup and hold at SS and FF | port-signoff-9: setup -19.2 ps at SS (11 endpoints, the RX buffer's output clock gate enable), +70.2 ps at TT, +116.0 ps at FF; hold -0.14 ps at FF on one scan hop, +10.2 ps at SS in shift; clocks, electrical, IR, drc (its draw), LVS, equivalence and crossings pass; port-signoff-7 signed off the layout of the RTL before the lane FIFO mend (runs/port-eco-3.rst) | sign-off fails |
+| placed WNS at SS, `func` (top) | at least -44 ps | -2.9 ps, TNS -21.9 ps (top-place-13, the RTL of 34cd8ad, placed in a build of its own and timed by flow/common/report_placed.tcl); -50.4 ps on `s_axis_tready` before that change (top-place-12) | met at placement |
+| top after routing | setup and hold at SS and FF | RTL of f98651b: setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); the mended RTL of a296f20 after its global route: setup -34.8 ps, hold -26.7 ps (TNS -58.7 ps) on global-route parasitics (top-route-9) | open |
+| partition after routing | setup and hold at SS and FF | port-signoff-11, SIGNOFF PASS: setup +7.6 ps at SS, +94.4 ps at TT, +133.3 ps at FF; hold +0.87 ps at FF in func and +0.77 ps in shift, +9.8 ps at SS in shift; every other check passes (27 in all) | met |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
-| cells, partition | about 22,000 (limit 44,000) | 35,994 at synthesis, 43,126 placed instances and 71.8 % utilization after the ECO stage (port-signoff-9); 33,308 and 40,271 on the RTL of f98651b (port-signoff-7) | within the limit |
+| cells, partition | about 22,000 (limit 44,000) | 35,994 at synthesis, 43,124 placed instances and 71.8 % utilization after the ECO stage (port-signoff-11); 33,308 and 40,271 on the RTL of f98651b (port-signoff-7) | within the limit |
 | cells, top's own logic | about 18,000 (limit 36,000) | 104,783 at synthesis with the 22 macros among them (top-place-12), 106,768 placed; on the RTL of f98651b 124,847 instances after the global route's repair with 8,328 hold buffers (top-route-3) | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 380,000 at `ARRAY_WIDTH` = 8 | open |
 | mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 18 of 20 (CI) | met |
@@ -64,11 +70,11 @@ views or the SRAMs' typical views are estimates.
 | coverage (lines, branches) | 90 % | partition 99.85 %, 98.08 %; top 98.74 %, 96.08 % (CI) | met (no exclusions) |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles, forwarded sums exact (scripts/reduction_latency.py) | met |
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
-| scan shift through every chain | every chain | partition 4 chains of 1,961 to 1,962 flops on port-route-4's database after its ECO stage, top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
-| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition, port-route-4 after its ECO stage (its final views' parasitics): RX skew at most 4.5 ps SS and 4.6 ps FF, lane clock insertion 79.5 and 82.3 ps SS, RX hold at least 12.0 ps SS and 24.7 ps FF, TX lag 179.6 and 199.7 ps SS (174.6 to 214.2) and 100.9 and 112.8 ps FF, spread at most 18.0 ps; top, all 16 lanes on top-route-4 (RTL of f98651b) with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
-| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; before routing 739.5 ps and 71.5 ps at SS (top-cts-2, estimated) | open |
+| scan shift through every chain | every chain | partition 4 chains of 1,961 to 1,962 flops on port-route-4's final database (after the third ECO round), top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
+| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition, port-route-4 after its ECO stage's third round (its final views' parasitics): RX skew at most 4.5 ps SS and 4.6 ps FF, lane clock insertion 79.6 and 82.3 ps SS, RX hold at least 12.0 ps SS and 24.7 ps FF, TX lag 179.6 and 199.7 ps SS (174.6 to 214.2) and 100.9 and 112.8 ps FF, spread at most 18.0 ps; top, all 16 lanes on top-route-4 (RTL of f98651b) with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
+| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; the mended RTL's tree (top-cts-3, estimated): 853.0 ps and 142.8 ps at SS, 553.7 ps and 82.0 ps at FF | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
-| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.85 % at worst, fed over its pins (port-signoff-9); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
+| static IR drop | 3 % a rail (partition's share 1 %) | partition 0.85 % at worst, fed over its pins (port-signoff-11); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
 
 ## What is closed and what is open
 
@@ -85,6 +91,11 @@ Closed:
   disabling the other's. The tests that failed before them: the partition
   runs holding `lane_skew`, `retrain_burst`, `lane_slip` and
   `flush_traffic`, and the top runs holding `configorder` and `winlive`.
+* The partition of the mended RTL is signed off (SIGNOFF PASS,
+  port-signoff-11, runs/port-route-4.rst): port-route-4 with the ECO
+  stage's third round (flow/a2a_port/eco_edits_gate.tcl), which takes five
+  hold buffers off setup-critical paths, swaps 33 cells on them to SLVT and
+  buffers one scan hop. Its figures are in runs/signoff.csv.
 * The layout of port-eco-3 (RTL of f98651b) was signed off (SIGNOFF PASS,
   port-signoff-7). Its finishing swaps (flow/a2a_port/eco_finish.tcl) and
   the third ECO round's edits (flow/a2a_port/eco_edits_func.tcl) name cells
@@ -101,7 +112,9 @@ Closed:
 * RTL freeze, declared at commit f98651b. After it, an RTL change needs a
   reason from a report, a review finding or a failing test; the mends of
   L15 to L18 came after it, each on a failing test or flat timing.
-* Coverage and mutants at both levels in CI, on every landing.
+* Coverage and mutants at both levels in CI, on every landing. CI took
+  18.7 minutes on 405e77d (a clean clone with an empty HOME), within its
+  aim of 20.
 * The top's clock trunk (flow/echinus_a2a/clock_trunk.tcl and
   clock_balance.tcl): skew across the hierarchy 71.5 ps at SS and 59.2 ps
   at FF with estimated top parasitics, and 5,528 hold buffers after the
@@ -147,23 +160,23 @@ Closed:
 
 Open (signoff/pending lists each with its figure):
 
-* The partition's sign-off after its relayout (port-signoff-9,
-  runs/port-route-4.rst): setup -19.2 ps at SS on 11 endpoints, the RX
-  buffer's output clock gate enable from `ing_ready[0]`, and hold -0.14 ps
-  at FF on one scan hop. Footprint-keeping threshold-voltage swaps on the
-  setup path reach -4.6 ps in a timing session with sign-off's
-  parasitics, so the input's hold buffer or the path's structure has to
-  change in a routed round. The partition's SLVT share figure above is of
-  the layout before.
-* The top of the mended RTL: placed (top-place-12), with WNS -50.4 ps at
-  placement on `s_axis_tready`, from the sequencer's `pair_busy` through
-  the decoder's ready logic to the port's 400 ps output budget; its clock
-  tree, route and sign-off have not run to the end.
-* CI takes 21.8 minutes against its aim of 20 (on 41d912a, a clean clone
-  with an empty HOME): the top's coverage and mutants take 17.8 minutes of
-  it on eight threads beside the rest, most of that the mutants check's
-  own proofs (37 minutes with both levels' function checks one after the
-  other).
+* The partition's hold margin at FF is 0.77 ps in shift and 0.87 ps in
+  func (port-signoff-11), below the 4 to 6 ps by which flat timing can
+  read hold inside a block worse than the block alone. The partition's
+  SLVT share figure above is of an earlier layout.
+* The top of the mended RTL (top-cts-3, top-route-9, runs/top-route-9.rst):
+  after its tree, setup -61.1 ps (on `s_axis_tready`) and hold -36.9 ps
+  with 9,639 hold buffers from 19,951 endpoints below the 15 ps margin;
+  after the global route, setup -34.8 ps and hold -26.7 ps on global-route
+  parasitics. Flat timing on the tree (estimated) reads shift hold across
+  the partition boundary at +64.2 ps or better, the test of L18, with
+  hold misses of up to 40.4 ps inside the top (scan hops and scan inputs).
+  Its detailed route was stopped after its seventh iteration (92
+  violations), because one tile did not move for an hour and its RTL had
+  been replaced. The ECO stage of the top (top-eco, flow/echinus_a2a/backend.mk) is
+  in the flow and has not run yet. The RTL of 34cd8ad, which takes
+  `s_axis_tready` from registers, is placed (top-place-13) and not yet
+  taken further.
 
 * The top's insertion and skew across the hierarchy, from flat timing on
   the routed top: 742.2 ps and 110.1 ps at SS against 600 and 100 ps
@@ -216,7 +229,7 @@ Open (signoff/pending lists each with its figure):
 * The top's floorplan check: the outer weight banks face away from most of
   the cells on their nets (two items of scripts/check_floorplan.py).
 * The partition's deck coverage: sign-off's drc judges a draw of 36 of the
-  block's 98 windows. port-signoff-9's draw passes (port-signoff-7's and
+  block's 98 windows. port-signoff-11's draw passes (port-signoff-7's and
   its `--seed 1` and `--seed 2` draws passed on the layout before);
   windows that no draw reached are not judged.
 * The top's cell count. Setting `ARRAY_WIDTH` to 8 and rebuilding the
@@ -270,5 +283,5 @@ objects that match nothing, macros, supplies) and the floorplan and scan
 check and the scan shift through its chains, the four-state and reduction
 latency scripts, the top's synthesis, and `signoff run --early` on both
 levels. The top's function checks run in the background beside the rest,
-because its mutants check takes most of CI's 22 minutes.
+because its mutants check takes most of CI's 19 minutes.
 `make model` runs the Rumur models (about 10 minutes, outside CI).
