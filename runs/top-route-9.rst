@@ -115,3 +115,6 @@ Its worst endpoints are the array's accumulator (-2.9 ps) and the new
 ``port_ready`` register (-2.7 ps). Three pins miss the slew limit (up to
 378.8 ps against 320 ps, scan mode repeaters and a decoder buffer). The
 routed top of this run (top-route-9) is of the RTL before this change.
+``make top-place FLOW_THREADS=8`` in the main build then placed the same
+RTL with the same figures (``make top-timing``: WNS -2.9 ps, TNS -21.9 ps,
+106,605 cells), and its clock tree was started at the end of this stop.
