@@ -77,8 +77,10 @@ model:
 # Stage files carry the dependencies here, and ORFS runs each stage unconditionally.
 port_results := $(FLOW_BUILD)/a2a_port/results/asap7/a2a_port/base
 port_sources := $(wildcard rtl/common/*.sv rtl/port/*.sv) flow/a2a_port/config.mk flow/a2a_port/flow.sdc sdc/a2a_port.func.sdc
-# The ECO scripts act on the routed block only, so they do not start the flow again from the floorplan.
-port_floorplan_scripts := $(filter-out flow/a2a_port/eco_%.tcl,$(wildcard flow/a2a_port/*.tcl)) $(addprefix flow/common/,keep_cells.tcl scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
+# The hooks of floorplan and placement (config.mk) and the scripts that they source; the later stages'
+# scripts are their own stages' inputs, so that a change there does not start the flow again here.
+port_floorplan_scripts := $(addprefix flow/a2a_port/,pins.tcl post_floorplan.tcl regions.tcl pdn.tcl post_global_place.tcl) \
+	$(addprefix flow/common/,keep_cells.tcl scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
 
 $(port_results)/1_synth.odb: $(call content,port_sources,$(port_sources))
 	$(call orfs,a2a_port,$(SYNTH_DONT_USE)) synth
@@ -107,7 +109,7 @@ port-early: $(port_results)/3_place.odb
 port_views := $(FLOW_BUILD)/a2a_port/views
 port_views_cts := $(FLOW_BUILD)/a2a_port/views_cts
 
-$(port_views)/a2a_port.lef $(port_views)/a2a_port_WC.lib $(port_views)/a2a_port_TC.lib $(port_views)/a2a_port_BC.lib &: $(port_results)/3_place.odb flow/common/write_views.tcl
+$(port_views)/a2a_port.lef $(port_views)/a2a_port_WC.lib $(port_views)/a2a_port_TC.lib $(port_views)/a2a_port_BC.lib &: $(port_results)/3_place.odb $(call content,view_scripts,flow/common/write_views.tcl flow/common/fix_clock_arcs.tcl sdc/a2a_port.func.sdc)
 	for corner in WC TC BC; do \
 		FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DESIGN=a2a_port VIEW_DIR=$(port_views) \
 		VIEW_DB=$(port_results)/3_place.odb VIEW_SDC=sdc/a2a_port.func.sdc \
@@ -119,7 +121,9 @@ port-views: $(port_views)/a2a_port.lef
 # Top flow
 top_results := $(FLOW_BUILD)/echinus_a2a/results/asap7/echinus_a2a/base
 top_sources := $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/top/*.sv) flow/echinus_a2a/config.mk flow/echinus_a2a/flow.sdc sdc/echinus_a2a.func.sdc
-top_floorplan_scripts := $(filter-out flow/echinus_a2a/eco_%.tcl,$(wildcard flow/echinus_a2a/*.tcl)) $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
+# As for the partition: the hooks of floorplan and placement and what they source
+top_floorplan_scripts := $(addprefix flow/echinus_a2a/,floorplan.tcl pdn.tcl lane_nets.tcl static_buffers.tcl post_detail_place.tcl place_repair.tcl) \
+	$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl connect_supplies.tcl)
 
 # Synthesis needs only the partition's ports, so the placed partition's views serve it, as an
 # order-only prerequisite. Floorplan and placement read the views of the partition's clock tree, whose

@@ -7,7 +7,7 @@ port_cts_scripts := $(addprefix flow/a2a_port/,clock_roots.tcl clock_taps.tcl cl
 
 # Clock tree, with the taps and the functional repair in its post-tree hook, then the shift mode's
 # hold repair on the same database
-$(port_results)/4_cts.odb: $(port_results)/3_place.odb $(port_cts_scripts)
+$(port_results)/4_cts.odb: $(port_results)/3_place.odb $(call content,port_cts_scripts,$(port_cts_scripts))
 	$(call orfs,a2a_port) do-cts
 	FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(CURDIR) SHIFT_DB=$(port_results)/4_1_cts.odb SHIFT_SDC=flow/a2a_port/flow_shift.sdc SHIFT_OUT=$@ \
 		SHIFT_HOLD_MARGIN=2 SHIFT_ENABLE_MARGIN=10 DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
@@ -18,7 +18,7 @@ $(port_results)/4_cts.odb: $(port_results)/3_place.odb $(port_cts_scripts)
 # eco_drc.tcl takes the double-spacing rule off the clock nets whose rule spacing to a rail the router
 # could not meet, and fails on any other violation.
 PORT_ROUTE_THREADS := 12
-$(port_results)/5_3_fillcell.odb: $(port_results)/4_cts.odb flow/a2a_port/pre_global_route.tcl flow/common/eco_drc.tcl
+$(port_results)/5_3_fillcell.odb: $(port_results)/4_cts.odb $(call content,port_route_scripts,flow/a2a_port/pre_global_route.tcl flow/common/eco_drc.tcl)
 	$(call orfs,a2a_port) NUM_CORES=$(PORT_ROUTE_THREADS) do-5_1_grt do-5_2_route
 	DRC_DB=$(port_results)/5_2_route.odb DRC_REPORT=$(FLOW_BUILD)/a2a_port/reports/asap7/a2a_port/base/5_route_drc.rpt \
 		openroad -no_splash -exit flow/common/eco_drc.tcl
@@ -60,7 +60,7 @@ define port_eco_finish
 		openroad -no_splash -exit flow/common/edit_db.tcl
 endef
 
-$(port_eco_work)/5_5_eco_func.odb: $(port_results)/5_3_fillcell.odb $(port_eco_scripts)
+$(port_eco_work)/5_5_eco_func.odb: $(port_results)/5_3_fillcell.odb $(call content,port_eco_scripts,$(port_eco_scripts))
 	rm -rf $(port_eco_work)
 	mkdir -p $(port_eco_work)
 	$(call port_eco_round,flow/a2a_port/flow_shift.sdc,$<,$(port_eco_work)/5_4_eco_shift.odb,0,,flow/a2a_port/eco_edits.tcl,0,3,before_eco.txt)
@@ -69,7 +69,7 @@ $(port_eco_work)/5_5_eco_func.odb: $(port_results)/5_3_fillcell.odb $(port_eco_s
 
 # A third round on the routed result of the first two: eco_edits_gate.tcl's swaps and edits, and hold
 # in the functional mode to 1 ps, with no slew or setup repair, routing only what this round changed
-$(port_results)/5_route.odb: $(port_eco_work)/5_5_eco_func.odb flow/a2a_port/eco_edits_gate.tcl
+$(port_results)/5_route.odb: $(port_eco_work)/5_5_eco_func.odb $(call content,port_eco_gate_scripts,flow/a2a_port/eco_edits_gate.tcl)
 	rm -f $(port_eco_work)/before_gate.txt
 	$(call port_eco_round,flow/a2a_port/flow.sdc,$<,$@,1,,flow/a2a_port/eco_edits_gate.tcl,0,1,before_gate.txt)
 	$(call port_eco_finish,$@)
@@ -89,7 +89,7 @@ port-final: $(port_results)/6_final.gds
 port_views_cts := $(FLOW_BUILD)/a2a_port/views_cts
 port_views_final := $(FLOW_BUILD)/a2a_port/views_final
 
-$(port_views_cts)/a2a_port.lef: $(port_results)/4_cts.odb flow/common/write_views.tcl
+$(port_views_cts)/a2a_port.lef: $(port_results)/4_cts.odb $(call content,view_scripts,flow/common/write_views.tcl flow/common/fix_clock_arcs.tcl sdc/a2a_port.func.sdc)
 	for corner in WC TC BC; do \
 		FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DESIGN=a2a_port VIEW_DIR=$(port_views_cts) \
 		VIEW_DB=$< VIEW_SDC=sdc/a2a_port.func.sdc VIEW_SPEF= \
@@ -106,7 +106,7 @@ port-views-cts: $(port_views_cts)/a2a_port.lef
 port_view_corners := WC TC BC
 port_final_views := $(port_views_final)/a2a_port.lef $(foreach corner,$(port_view_corners),$(port_views_final)/a2a_port_$(corner).lib $(port_views_final)/a2a_port_$(corner).spef)
 
-$(port_final_views) &: $(port_results)/6_final.gds flow/common/write_views.tcl flow/common/extract_corners.tcl flow/common/merge_mode_views.py
+$(port_final_views) &: $(port_results)/6_final.gds $(call content,final_view_scripts,flow/common/write_views.tcl flow/common/fix_clock_arcs.tcl flow/common/extract_corners.tcl flow/common/merge_mode_views.py sdc/a2a_port.func.sdc sdc/a2a_port.shift.sdc)
 	FLOW_HOME=$(FLOW_HOME) VIEW_DESIGN=a2a_port VIEW_DIR=$(port_views_final) VIEW_DB=$(port_results)/6_final.odb \
 		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/extract_corners.tcl
 	for corner in $(port_view_corners); do \

@@ -130,7 +130,17 @@ proc ::hold_prefix {} {
             continue
         }
         set iterm [dict get $iterms $name]
-        set location [[$iterm getInst] getLocation]
+        # At the pin itself, from where the legalizer moves the cells to the nearest free sites. An
+        # SRAM's inputs stand along one edge, and the macro's origin, where these cells stood before,
+        # is one corner: on top-route-9's global route 53 to 69 delay cells stood within 10 um of each
+        # reorder bank's lower left corner, and 103 of the detailed router's 106 violations after its
+        # fifth iteration lay around column 4's (its pins face that corner's edge).
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$found} {
+            set location [list $pin_x $pin_y]
+        } else {
+            set location [[$iterm getInst] getLocation]
+        }
         for {set k 0} {$k < $count} {incr k} {
             set net [$iterm getNet]
             set cell_name hold_prefix_$inserted
