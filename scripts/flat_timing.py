@@ -38,6 +38,14 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical {%(netlist)s}
+
+# Define the clocks first: the estimate gives the clock wire's RC only to nets that the timer knows as
+# clock nets, and without them every clock net got the signal layers' RC
+set ::clock_tree_built 1
+cd {%(root)s}
+read_sdc {%(sdc)s}
+set_propagated_clock [all_clocks]
+puts "ESTIMATE clocks [llength [all_clocks]]"
 source {%(platform)s/setRC.tcl}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file {%(spef)s}
@@ -289,8 +297,10 @@ def estimate_top(args, out):
     odb = Path(args.top_odb).resolve()
     if not odb.is_file():
         raise RuntimeError(f"{odb} is missing")
-    script = LIBRARIES % {"platform": PLATFORM, "stem": "SS", "sram_libs": " ".join(str(path) for path in args.sram_lib or SRAM_LIBS)}
-    script += ESTIMATE % {"odb": odb, "netlist": netlist, "spef": spef, "platform": PLATFORM}
+    libraries = [*(args.sram_lib or SRAM_LIBS), Path(args.partition_netlist).parent / f"{args.partition}_WC.lib"]
+    script = LIBRARIES % {"platform": PLATFORM, "stem": "SS", "sram_libs": " ".join(str(path) for path in libraries)}
+    sdc = Path(args.sdc_dir).resolve() / f"{args.top}.func.sdc"
+    script += ESTIMATE % {"odb": odb, "netlist": netlist, "spef": spef, "platform": PLATFORM, "root": ROOT, "sdc": sdc}
     print(f"flat timing: writing the netlist and estimated parasitics of {odb}", flush=True)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)
@@ -300,6 +310,9 @@ def estimate_top(args, out):
     finally:
         os.unlink(script_path)
     (out / "estimate.log").write_text(result.stdout + result.stderr)
+    clocks = re.search(r"ESTIMATE clocks (\d+)", result.stdout)
+    if not clocks or int(clocks.group(1)) == 0:
+        raise RuntimeError(f"no clock was defined for the estimate of {odb}; see {out / 'estimate.log'}")
     if result.returncode != 0 or "ESTIMATE end" not in result.stdout or not spef.is_file():
         raise RuntimeError(f"openroad could not write the netlist and parasitics of {odb} (exit {result.returncode})")
     args.top_netlist = str(netlist)

@@ -27,15 +27,15 @@ clock in shift mode, and once for the top's timing (34cd8ad, no change at
 any port). The first three faults have tests that failed before their
 mends and pass after them; the test of L18 is flat timing across the hierarchy. The partition has
 been laid out again (port-route-4) and is signed off (SIGNOFF PASS,
-port-signoff-11, after the third round of its ECO stage). The top of the
-mended RTL has its clock tree and global route (top-cts-3, top-route-9):
-flat timing on its tree reads the shift-mode hold across the partition
-boundary at +64.2 ps or better at SS, where top-route-4 read -246.5 ps,
-from estimated top parasitics. Its detailed route, ECO stage and
-sign-off are open. The path into `s_axis_tready` missed placement
-timing by 50.4 ps; commit 34cd8ad takes it from registers without a
-change at any port, and that RTL places at -2.9 ps (top-place-13). The
-top's insertion, cell count and IR drop are open as before.
+port-signoff-11, after the third round of its ECO stage). The path into
+`s_axis_tready` missed placement timing by 50.4 ps; commit 34cd8ad takes
+it from registers without a change at any port. The top of that RTL has
+its clock tree and global route (top-cts-4, top-route-10): setup -1.0 ps
+and hold -8.0 ps on global-route parasitics, and flat timing there reads
+the shift-mode hold across the partition boundary at +60.0 ps or better at
+SS, where top-route-4 read -246.5 ps, from estimated top parasitics. Its
+detailed route, ECO stage and sign-off are open. The top's insertion,
+cell count and IR drop are open as before.
 
 ## Targets and results
 
@@ -44,8 +44,8 @@ each. The partition's figures are from port-route-4 and its sign-off
 port-signoff-11 (after the ECO stage's third round, SIGNOFF PASS), on the
 RTL of 7d1f7b3 (runs/port-route-4.rst), unless a row names an earlier run.
 The top's placed figures are from top-place-13 (34cd8ad); its tree and
-global route figures from top-cts-3 and top-route-9 (runs/top-route-9.rst,
-the RTL of a296f20 with port-route-4's views); its routed and script
+global route figures from top-cts-4 and top-route-10 (runs/top-route-10.rst,
+the RTL of 34cd8ad with port-route-4's views); its routed and script
 figures are from top-route-4 to top-route-8 on the RTL of f98651b
 (runs/top-route-4.rst to runs/top-route-8.rst), with the partition views of
 those runs. Coverage and mutant figures are CI's (`make ci-bench`) on the
@@ -57,7 +57,7 @@ views or the SRAMs' typical views are estimates.
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -15.5 ps, TNS -25.5 ps, hold +25.1 ps (port-route-4's placement, `make port-timing`) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -2.9 ps, TNS -21.9 ps (top-place-13, the RTL of 34cd8ad, placed in a build of its own and timed by flow/common/report_placed.tcl); -50.4 ps on `s_axis_tready` before that change (top-place-12) | met at placement |
-| top after routing | setup and hold at SS and FF | RTL of f98651b: setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); the mended RTL of a296f20 after its global route: setup -34.8 ps, hold -26.7 ps (TNS -58.7 ps) on global-route parasitics (top-route-9) | open |
+| top after routing | setup and hold at SS and FF | RTL of f98651b: setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); the RTL of 34cd8ad after its global route: setup -1.0 ps, hold -8.0 ps (TNS -8.0 ps) on global-route parasitics (top-route-10); flat timing on that database (estimated): func setup -30.5 ps at SS, hold -9.1 ps at SS and -29.6 ps at FF, shift hold -15.9 ps at FF | open |
 | partition after routing | setup and hold at SS and FF | port-signoff-11, SIGNOFF PASS: setup +7.6 ps at SS, +94.4 ps at TT, +133.3 ps at FF; hold +0.87 ps at FF in func and +0.77 ps in shift, +9.8 ps at SS in shift; every other check passes (27 in all) | met |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
@@ -72,7 +72,7 @@ views or the SRAMs' typical views are estimates.
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
 | scan shift through every chain | every chain | partition 4 chains of 1,961 to 1,962 flops on port-route-4's final database (after the third ECO round), top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
 | lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition, port-route-4 after its ECO stage's third round (its final views' parasitics): RX skew at most 4.5 ps SS and 4.6 ps FF, lane clock insertion 79.6 and 82.3 ps SS, RX hold at least 12.0 ps SS and 24.7 ps FF, TX lag 179.6 and 199.7 ps SS (174.6 to 214.2) and 100.9 and 112.8 ps FF, spread at most 18.0 ps; top, all 16 lanes on top-route-4 (RTL of f98651b) with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
-| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; the mended RTL's tree (top-cts-3, estimated): 853.0 ps and 142.8 ps at SS, 553.7 ps and 82.0 ps at FF | open |
+| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; 34cd8ad's global-route database (top-route-10, estimated): 858.4 ps and 148.7 ps at SS, 556.1 ps and 84.5 ps at FF | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
 | static IR drop | 3 % a rail (partition's share 1 %) | partition 0.85 % at worst, fed over its pins (port-signoff-11); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
 
@@ -136,7 +136,8 @@ Closed:
   as scripts with make targets (`flat-timing`, `top-lane-table`,
   `slvt-share`).
 * Stages are rebuilt when the content of their inputs changes, not their
-  dates (stamps in build/stamps).
+  dates (stamps in build/stamps), at both levels from synthesis to the
+  hand-off views (003870a).
 * The partition's Liberty views keep each forwarded-clock arc to its own
   edge (84751a4). The views had given `tx<L>_fclk` a falling-edge arc from
   `core_clk` whose rise tables were a cycle late; with it stripped, every output check of
@@ -164,19 +165,30 @@ Open (signoff/pending lists each with its figure):
   func (port-signoff-11), below the 4 to 6 ps by which flat timing can
   read hold inside a block worse than the block alone. The partition's
   SLVT share figure above is of an earlier layout.
-* The top of the mended RTL (top-cts-3, top-route-9, runs/top-route-9.rst):
-  after its tree, setup -61.1 ps (on `s_axis_tready`) and hold -36.9 ps
-  with 9,639 hold buffers from 19,951 endpoints below the 15 ps margin;
-  after the global route, setup -34.8 ps and hold -26.7 ps on global-route
-  parasitics. Flat timing on the tree (estimated) reads shift hold across
-  the partition boundary at +64.2 ps or better, the test of L18, with
-  hold misses of up to 40.4 ps inside the top (scan hops and scan inputs).
-  Its detailed route was stopped after its seventh iteration (92
-  violations), because one tile did not move for an hour and its RTL had
-  been replaced. The ECO stage of the top (top-eco, flow/echinus_a2a/backend.mk) is
-  in the flow and has not run yet. The RTL of 34cd8ad, which takes
-  `s_axis_tready` from registers, is placed (top-place-13) and not yet
-  taken further.
+* The top of 34cd8ad (top-cts-4, top-route-10, runs/top-route-10.rst):
+  after its tree, setup -46.1 ps (on the decoder's `port_ready`) and hold
+  -63.2 ps with 5,438 hold buffers; after the global route, setup -1.0 ps
+  and hold -8.0 ps on global-route parasitics. Its detailed route was at
+  60 violations in its fifth iteration when this stop ended. top-route-9's
+  router had stalled beside the reorder banks, where the global route's
+  hold delay cells stood in one pile at each bank's corner; 003870a starts
+  them at their pins, and the router then stood at 79 violations after its
+  third iteration where top-route-9's stood at 131. Its iterations by guide
+  tiles still wait 16 to 40 minutes on single tiles, and the global
+  router's congestion stays beside the reorder banks of columns 3 and 4.
+  The ECO stage of the top (top-eco, flow/echinus_a2a/backend.mk) is in
+  the flow and has not run yet.
+* Flat timing against the partition's views: on top-route-10's global
+  route database, hold at FF from `u_port5`'s `cfg_rdata` into `u_regs`
+  reads -20.3 ps flat and +31.3 ps in the top's own timing with the
+  partition's fast view. The view's clock-to-output arc carries about the
+  mean of the partition's early and late arrival (21.9 ps of the
+  difference), so the top's repair and sign-off read hold on paths from
+  the partitions about 20 ps optimistic; the rest is the boundary wire
+  that flat timing leaves out (below). A port path into `u_axis_egress`
+  reads 20.9 ps worse flat because the constraints' reference register at
+  the mean clock arrival is picked among the partitions' registers too
+  (runs/top-route-10.rst).
 
 * The top's insertion and skew across the hierarchy, from flat timing on
   the routed top: 742.2 ps and 110.1 ps at SS against 600 and 100 ps
