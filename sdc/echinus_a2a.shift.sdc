@@ -27,6 +27,18 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
+# Partition derate
+# The partition's views carry each output's clock-to-output from its latest path, without derates, so
+# the global early derate leaves the top reading the earliest arrival up to 24.3 ps late (at SS, in
+# shift mode). The partition's own earliest arrivals are at least 0.898 of each arc at both corners
+# and in both modes (scripts/view_margin.py), so the partition's arcs take 0.89 early. Flat timing
+# links the partition from its netlist, where the view's cell does not exist, and an empty list would
+# set the derate on every cell.
+set partition_views [get_lib_cells -quiet {*/a2a_port}]
+if {[llength $partition_views]} {
+    set_timing_derate -early 0.89 -cell_delay $partition_views
+}
+
 # Mode
 # Shift mode selects scan_clk at every clock root. scan_en stays free so that shift and capture are both timed.
 set_case_analysis 1 [get_ports scan_mode]

@@ -1,6 +1,6 @@
 # Project scripts on the hierarchy: flat timing, the top's lane table and the SLVT share
 
-.PHONY: flat-timing top-lane-table slvt-share
+.PHONY: flat-timing top-lane-table slvt-share view-margin
 
 FLAT_OUT ?= build/flat
 
@@ -35,3 +35,15 @@ SLVT_INPUTS ?= $(FLAT_PORT_NETLIST) $(if $(FLAT_TOP_DB),$(FLAT_TOP_DB),$(FLAT_TO
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(SLVT_INPUTS)
+
+# The partition's views against the routed partition: the top must read no output's earliest
+# clock-to-output later than the partition's own timing gives it, at either corner in either mode
+view-margin:
+	mkdir -p $(FLAT_OUT)/views
+	set -e; for corner in SS:WC FF:BC; do for mode in func:core_clk shift:scan_clk; do \
+		$(PYTHON) scripts/view_margin.py --corner $${corner%:*} --sdc sdc/a2a_port.$${mode%:*}.sdc --clock $${mode#*:} \
+			--netlist $(FLAT_PORT_NETLIST) --spef $(port_views_final)/a2a_port_$${corner#*:}.spef \
+			--liberty $(port_views_final)/a2a_port_$${corner#*:}.lib --top-sdc sdc/echinus_a2a.$${mode%:*}.sdc \
+			--report $(FLAT_OUT)/views/view_margin_$${corner%:*}_$${mode%:*}.txt \
+			--log $(FLAT_OUT)/views/view_margin_$${corner%:*}_$${mode%:*}.log; \
+	done; done
