@@ -33,6 +33,40 @@ foreach layer {M2 M4} {
     set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.95
 }
 
+# The reorder banks block M2 to M4 from 94 to 127 um, so the row's horizontal traffic crosses each
+# of them on M6 alone. On top-route-10 the global route ended without overflow, but its fifth
+# iteration had put 144 gcells over capacity, every one over or beside the banks of columns 2 to 5
+# (congestion-5.rpt), and the detailed router then spent 35 to 40 minutes of each of its guide-tile
+# iterations on one tile over column 4's bank (M6 shorts and spacing between the gated clocks' root
+# nets and crossing signals, 52 of the 60 violations after its fifth iteration). M6 keeps a third of
+# its tracks in reserve, so that the global router takes the surplus round the banks' lower ends,
+# where M2 and M4 are free; the die as a whole used 19 % of M6. A region adjustment over the banks
+# alone was tried first and raised M6's derated resources above the layer's own (GRT-0053), so it
+# was dropped.
+set_global_routing_layer_adjustment M6 0.35
+
+# The tree builder gives the root net of each clock gate's tree a double-spacing rule. The queue
+# entries' gates (nets named *gated_clk*) drive a few flops within a few microns, and those rules
+# took M6 tracks over column 4's bank in the violations above. Their nets take the default rule;
+# the trunk and the columns' register trees keep theirs.
+set gated 0
+set freed 0
+foreach net [$block getNets] {
+    if {![string match *gated_clk* [$net getName]]} {
+        continue
+    }
+    incr gated
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+        $net setNonDefaultRule NULL
+        incr freed
+    }
+}
+if {$gated == 0} {
+    error "pre_global_route: no gated clock net"
+}
+puts "pre_global_route: $freed of $gated gated clock nets take the default rule"
+
 # Hold: delay cells at the endpoints, inside the repair after the global route
 #
 # top-route-7's repair after the global route found 9,501 endpoints below the 15 ps hold margin on
