@@ -112,15 +112,13 @@ session and in a session of the top with the views on the same database:
 
 * ``u_port5/u_port_regs/cfg_rdata[31]`` to ``u_regs/port_data_4[1][63]``
   reads -20.3 ps flat and +31.3 ps with the views. Of the 51.6 ps, 23.7 ps
-  is the top's wire from the partition pin to the register, which the flat
-  session does not annotate (it reads the partition's SPEF and the top's
-  apart, a weakness listed in the README), and 6 ps is the register's hold
-  time at the slew that that wire sets. The other 21.9 ps is the view's:
-  its clock-to-output arc is 211.2 ps where the flat launch reaches the
-  pin after 189.3 ps. Timed alone at FF, the partition gives that output
-  194.8 ps early and 225.0 ps late, so the fast view carries about the
-  mean and not the early arrival, and the top's hold repair and sign-off
-  read boundary paths from the partitions about 20 ps optimistic.
+  is the top's wire from the partition pin to the register, which this
+  flat session left out, and 6 ps is the register's hold time at the slew
+  that that wire sets. The flat launch reached the pin after 189.3 ps
+  where the view's clock-to-output arc is 211.2 ps, but without the
+  wire's load on the partition's output buffer. Timed alone at FF, the
+  partition gives that output 194.8 ps early and 225.0 ps late. The next
+  section times the path again with the wire.
 * ``m_axis_tready`` into ``u_axis_egress/m_axis_tdata[124]`` reads -29.6 ps
   flat and -8.7 ps with the views. The constraint takes its reference
   register at core_clk's mean arrival (``at_mean_arrival``); flat, the
@@ -134,6 +132,80 @@ estimates the top's parasitics, so that clock nets get the clock layer's
 RC; before, no constraints were read there. It moved these figures by up
 to 1.9 ps (func FF hold -31.5 ps before). A run with constraints that
 define no clock fails with "no clock was defined for the estimate".
+
+Flat timing with the boundary nets joined
+-----------------------------------------
+
+OpenSTA keeps one parasitic network for a net that crosses a partition
+boundary, on the top's net. A copy's SPEF, read with ``-path``, adds its
+port net to that network, but ``read_spef`` at the top starts each net's
+network afresh. The session above read the copies first, so the top's
+SPEF replaced the partition's half of all 2,760 nets that have pins on
+both levels, and the annotation report listed each of their drivers as
+partly annotated. ``scripts/flat_timing.py`` now reads the top's SPEF
+first, and fails unless every top net on a partition pin reaches all its
+loads from its driver through the network. The same inputs, timed again:
+
+=============================================  ===================  ===================
+figure                                         before               after
+=============================================  ===================  ===================
+func setup WNS / TNS at SS                     -30.5 / -1,750.0     -81.1 / -9,980.8
+func hold WNS / TNS at SS                      -9.1 / -9.1          -5.4 / -5.4
+func setup WNS at FF                           +155.0               +154.3
+func hold WNS / TNS at FF                      -29.6 / -322.5       -27.6 / -114.3
+shift hold WNS at SS                           +9.4                 +8.7
+shift hold WNS / TNS at FF                     -15.9 / -95.5        -16.1 / -95.0
+func hold across the boundary at FF            -20.3                +7.7
+shift hold across the boundary at SS / FF      +59.0 / +19.2        +61.6 / +19.8
+core_clk insertion / skew at SS                858.4 / 148.7        867.4 / 149.5
+core_clk insertion / skew at FF                556.1 / 84.5         563.3 / 85.2
+drivers partly annotated                       2,760                0
+=============================================  ===================  ===================
+
+The copies have 3,056 pins, all connected at the top, on 2,789 top nets:
+2,760 with pins on both levels, all joined, and 29 ``cfg_wdata`` bits
+that the partition leaves unused. The 5,885 drivers that stay
+unannotated are the clock trees' load cells, whose outputs drive nothing
+(4,288 in the copies, 1,597 in the top).
+
+From ``u_port5/u_port_regs/cfg_rdata[31]`` into
+``u_regs/port_data_4[1][63]`` at FF:
+
+==========================================  ========  ========
+figure (ps, fF)                             before    after
+==========================================  ========  ========
+launch clock at the register                431.85    437.52
+load of ``u_port5/output2059``              0.58      18.10
+delay of ``output2059``                     10.15     21.49
+wire from ``output2059/Y`` to the D pin     0.00      25.07
+slew at the D pin                           4.57      92.61
+hold time                                   6.64      1.44
+slack                                       -20.34    +25.23
+==========================================  ========  ========
+
+The wire reads 25.1 ps where the top's own timing reads 23.7 ps, and the
+launch clock is later because the clock nets into the copies carry their
+wire as well. Against +31.3 ps with the views, the view reads this path
+6.1 ps optimistic.
+
+Func setup at SS now misses on paths into the copies: the register
+address from ``u_regs`` into ``u_port0``'s ``cfg_rdata`` registers (to
+-81.1 ps), the reduction unit's ``group_rel`` into ``u_port7``'s framer
+(-74.1 ps) and the egress queues' read select into ``u_port7``'s slot
+registers (-63.8 ps). The worst path crosses into ``u_port0`` with
+64.5 ps of wire at a slew of 199 ps (``rebuffer33716`` to
+``u_port0/hold8666``), and ``u_port0``'s register takes its clock 107 ps
+before the launch register, the skew across the hierarchy above.
+
+``scripts/lane_table.py --level top`` on the same inputs passes before
+and after. Against the table before, lane clock insertion reads 2.8 to
+3.4 ps later at SS (1.4 to 1.8 ps at FF), RX setup slack 4.4 to 7.2 ps
+lower at SS, and the TX spread at most 18.0 ps at SS and 12.6 ps at FF.
+
+A top SPEF without the D_NETs of ``cfg_rdata[95]``, ``egr_valid[4]`` and
+``p2_rx1_data[7]`` (from a partition output, into a partition input, and
+a lane) fails the check on exactly those three nets, each partly
+annotated.
 
 Flow
 ----

@@ -79,12 +79,148 @@ foreach instance $partitions {
 }
 set partition_names [lmap instance $partitions {get_full_name $instance}]
 
-# Read each copy's parasitics, then the top's
+# Read the top's parasitics first, then each copy's. OpenSTA adds a D_NET that a copy's SPEF gives for a
+# port net to the network of the top's net on that pin, while read_spef at the top starts every net's
+# network afresh. Only this order joins both halves of a net that crosses the boundary.
+%(top_spef_command)s
 foreach instance $partitions {
     read_spef -path [get_full_name $instance] {%(partition_spef)s}
 }
-%(top_spef_command)s
-report_parasitic_annotation
+
+# Collect the drivers that the annotation report lists
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set partial {}
+set section none
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set section unannotated
+        puts $line
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+        set section partial
+        puts $line
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne "none"} {
+        dict set $section [string map {\\ {}} $name] $name
+    }
+}
+
+# Net of a pin or a top port's pin, empty where it is unconnected (the commands give NULL there)
+proc pin_net {pin} {
+    if {[$pin is_top_level_port]} {
+        set net [[$pin term] net]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
+    }
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+# Drivers, loads and levels of a net through the hierarchy
+proc net_ends {net} {
+    global partition_names
+    set drivers {}
+    set loads 0
+    set levels {}
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[get_property $pin is_hierarchical]} {
+            continue
+        }
+        set name [string map {\\ {}} [get_full_name $pin]]
+        set level top
+        if {[regexp {^([^/]+)/} $name -> head] && $head in $partition_names} {
+            set level $head
+        }
+        if {$level ni $levels} {
+            lappend levels $level
+        }
+        set direction [get_property $pin direction]
+        set drives [expr {$direction in {output tristate bidirect}}]
+        set receives [expr {$direction in {input bidirect}}]
+        # A port of the top drives the design when it is an input
+        if {[$pin is_top_level_port]} {
+            lassign [list $receives $drives] drives receives
+        }
+        if {$drives} {
+            lappend drivers $name
+        }
+        incr loads $receives
+    }
+    $iterator finish
+    return [list $drivers $loads $levels]
+}
+
+# Check the top's net on every pin of every copy: each driver must reach all of the net's loads on
+# both levels through the parasitic network
+set pin_count 0
+set boundary_nets {}
+foreach instance $partitions {
+    foreach pin [get_pins -of_objects $instance] {
+        incr pin_count
+        set net [pin_net $pin]
+        if {[llength $net]} {
+            dict lappend boundary_nets [get_full_name $net] $net
+        }
+    }
+}
+set counts [dict create stitched 0 one_level 0 no_load 0 undriven 0 unannotated 0 partial 0]
+set connected 0
+dict for {name nets} $boundary_nets {
+    incr connected [llength $nets]
+    lassign [net_ends [lindex $nets 0]] drivers loads levels
+    if {[llength $drivers] == 0} {
+        set state undriven
+    } elseif {$loads == 0} {
+        set state no_load
+    } else {
+        set state [expr {[llength $levels] > 1 ? "stitched" : "one_level"}]
+        foreach driver $drivers {
+            if {[dict exists $partial $driver]} {
+                set state partial
+            }
+            if {[dict exists $unannotated $driver]} {
+                set state unannotated
+            }
+        }
+    }
+    dict incr counts $state
+    if {$state in {undriven unannotated partial}} {
+        puts "FLAT boundary_miss $state $name [join $drivers ,]"
+    }
+}
+puts "FLAT boundary pins $pin_count connected $connected nets [dict size $boundary_nets] [join $counts]"
+
+# An unannotated driver is expected only where nothing loads it, such as the clock tree's load cells
+set expected 0
+set unexpected [dict create unannotated 0 partial [dict size $partial] unknown 0]
+dict for {name original} $unannotated {
+    set pin [get_pins -quiet $original]
+    if {[llength $pin] != 1 && [llength [get_ports -quiet $original]] == 1} {
+        set pin [sta::find_pin $original]
+    }
+    if {[llength $pin] != 1} {
+        dict incr unexpected unknown
+        if {[dict get $unexpected unknown] <= 20} {
+            puts "FLAT unexpected unknown $name"
+        }
+        continue
+    }
+    set net [pin_net $pin]
+    if {[llength $net] && [lindex [net_ends $net] 1] > 0} {
+        dict incr unexpected unannotated
+        if {[dict get $unexpected unannotated] <= 20} {
+            puts "FLAT unexpected unannotated $name"
+        }
+    } else {
+        incr expected
+    }
+}
+foreach name [lrange [dict keys $partial] 0 19] {
+    puts "FLAT unexpected partial $name"
+}
+puts "FLAT unannotated expected $expected [join $unexpected]"
 
 # Read the top's constraints against the built trees
 set ::clock_tree_built 1
@@ -396,22 +532,76 @@ def run_session(script, log_path, tag, threads, timeout):
     return lines, output
 
 
+ANNOTATION_KINDS = ("boundary", "boundary_miss", "unexpected", "unannotated")
+BOUNDARY_STATES = ("stitched", "one_level", "no_load", "undriven", "unannotated", "partial")
+UNEXPECTED_STATES = ("unannotated", "partial", "unknown")
+
+
 def parse_annotation(output):
+    """The annotation report and the check of the boundary nets, from a session's output."""
     unannotated = re.findall(r"^Found (\d+) unannotated drivers\.", output, re.M)
     partial = re.findall(r"^Found (\d+) partially unannotated drivers\.", output, re.M)
     if len(unannotated) != 1 or len(partial) != 1:
         raise RuntimeError("no parasitic annotation report")
-    return int(unannotated[0]), int(partial[0])
+    annotation = {"unannotated": int(unannotated[0]), "partial": int(partial[0]), "misses": [], "unexpected_pins": []}
+    for line in output.splitlines():
+        words = line.split()
+        if len(words) < 2 or words[0] != "FLAT" or words[1] not in ANNOTATION_KINDS:
+            continue
+        fields = dict(zip(words[2::2], words[3::2]))
+        if words[1] == "boundary" and len(words) == 8 + 2 * len(BOUNDARY_STATES):
+            annotation["pins"] = int(fields["pins"])
+            annotation["connected"] = int(fields["connected"])
+            annotation["nets"] = int(fields["nets"])
+            annotation["states"] = {state: int(fields[state]) for state in BOUNDARY_STATES}
+        elif words[1] == "boundary_miss" and len(words) == 5 and words[2] in ("unannotated", "partial"):
+            state = "unannotated" if words[2] == "unannotated" else "partly annotated"
+            annotation["misses"].append(f"boundary net {words[3]} {state}, driver {words[4]}")
+        elif words[1] == "boundary_miss" and len(words) == 4 and words[2] == "undriven":
+            annotation["misses"].append(f"boundary net {words[3]} without a driver")
+        elif words[1] == "unexpected" and len(words) == 4:
+            state = {"unannotated": "unannotated", "partial": "partly annotated", "unknown": "unannotated, pin not looked up"}[words[2]]
+            annotation["unexpected_pins"].append(f"driver {words[3]} {state}")
+        elif words[1] == "unannotated" and len(words) == 4 + 2 * len(UNEXPECTED_STATES):
+            annotation["expected"] = int(fields["expected"])
+            annotation["unexpected"] = {state: int(fields[state]) for state in UNEXPECTED_STATES}
+        else:
+            raise RuntimeError(f"unparsed line: {line}")
+    if "states" not in annotation or "unexpected" not in annotation:
+        raise RuntimeError("no check of the boundary nets' parasitics")
+    return annotation
+
+
+def annotation_misses(annotation):
+    """Boundary nets that are not annotated in full, and unannotated drivers that something loads."""
+    misses = []
+    if annotation["connected"] == 0:
+        misses.append(f"none of the {annotation['pins']} partition pins is connected at the top, so no boundary net was checked")
+    states = annotation["states"]
+    missed = states["undriven"] + states["unannotated"] + states["partial"]
+    if missed:
+        misses.append(f"{missed} of {annotation['nets']} boundary nets not annotated in full: "
+                      f"{states['unannotated']} unannotated, {states['partial']} partly annotated, {states['undriven']} without a driver"
+                      + "".join(f"\n    {text}" for text in annotation["misses"][:20]))
+    unexpected = annotation["unexpected"]
+    if sum(unexpected.values()):
+        misses.append(f"unannotated drivers that the check does not expect: {unexpected['unannotated']} with loads, "
+                      f"{unexpected['partial']} partly annotated, {unexpected['unknown']} that the session could not look up"
+                      + "".join(f"\n    {text}" for text in annotation["unexpected_pins"][:20]))
+    return misses
 
 
 def parse_session(lines, output, mode, corner):
     figures = {"mode": mode, "corner": corner, "partitions": [], "slack": {}, "clock": {},
                "paths": {"max": [], "min": []}, "worst": {"max": [], "min": []}, "left_out": []}
-    figures["unannotated"], figures["partial"] = parse_annotation(output)
+    figures["annotation"] = parse_annotation(output)
+    figures["unannotated"], figures["partial"] = figures["annotation"]["unannotated"], figures["annotation"]["partial"]
     for line in lines[:-1]:
         words = line.split()
         kind = words[1]
-        if kind == "partition" and len(words) == 3:
+        if kind in ANNOTATION_KINDS:
+            continue
+        elif kind == "partition" and len(words) == 3:
             figures["partitions"].append(words[2])
         elif kind == "slack" and len(words) == 5:
             figures["slack"][words[2]] = (number(words[3]), number(words[4]))
@@ -446,6 +636,7 @@ def check(results, partitions):
         where = f"{figures['mode']} at {figures['corner']}"
         if figures["partitions"] != partitions:
             misses.append(f"{where}: partitions {' '.join(figures['partitions'])} linked, not {' '.join(partitions)}")
+        misses += [f"{where}: {text}" for text in annotation_misses(figures["annotation"])]
         for delay, name in (("max", "setup"), ("min", "hold")):
             worst, total = figures["slack"][delay]
             if worst < 0:
@@ -487,6 +678,19 @@ def format_report(results, warnings, partitions):
         setup, hold = figures["slack"]["max"], figures["slack"]["min"]
         rows.append(f"{figures['mode']:6} {figures['corner']:6}  {setup[0]:9.2f}  {setup[1]:10.2f}  {hold[0]:9.2f}  {hold[1]:10.2f}"
                     f"  {figures['unannotated']:11d}  {figures['partial']:16d}")
+
+    rows.append("")
+    rows.append("Boundary nets: the top's nets on the pins of the partition copies, each with the parasitics of both levels")
+    rows.append("mode   corner  pins connected   nets  stitched  one level  no load  missed  unannotated without load  unexpected")
+    for figures in results:
+        annotation = figures["annotation"]
+        states = annotation["states"]
+        missed = states["undriven"] + states["unannotated"] + states["partial"]
+        rows.append(f"{figures['mode']:6} {figures['corner']:6}  {annotation['connected']:14d}  {annotation['nets']:5d}  {states['stitched']:8d}"
+                    f"  {states['one_level']:9d}  {states['no_load']:7d}  {missed:6d}  {annotation['expected']:25d}  {sum(annotation['unexpected'].values()):10d}")
+    for figures in results:
+        for text in annotation_misses(figures["annotation"]):
+            rows.append(f"{figures['mode']} at {figures['corner']}: {text}")
 
     for figures in results:
         if not figures["clock"]:

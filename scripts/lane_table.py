@@ -157,7 +157,12 @@ def run_top_corner(args, corner):
     print(f"lane table: timing {corner} flat from {inputs.top_netlist}", flush=True)
     script = flat_timing.session_script(inputs, "func", corner, LANES)
     log = Path(f"{args.log}.{corner}.log" if args.log else os.devnull)
-    lines, _ = flat_timing.run_session(script, log, "LANE", args.threads, args.timeout)
+    lines, output = flat_timing.run_session(script, log, "LANE", args.threads, args.timeout)
+    annotation = flat_timing.parse_annotation(output)
+    misses = flat_timing.annotation_misses(annotation)
+    if misses:
+        raise RuntimeError(f"the {corner} session's parasitics are incomplete:\n" + "\n".join(misses))
+    print(f"lane table: {corner} boundary nets {annotation['nets']}, {annotation['states']['stitched']} stitched", flush=True)
     return lines[:-1]
 
 

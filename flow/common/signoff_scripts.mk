@@ -11,6 +11,8 @@ FLAT_PORT_SPEF_FF ?= $(port_views_final)/a2a_port_BC.spef
 
 # Top: the routed netlist with its parasitics. Before the top is routed, set FLAT_TOP_DB to a
 # placed or clock-tree database instead, and the scripts estimate the top's parasitics from it.
+# Without the top's parasitics the nets on the partition pins stay partly annotated, and both
+# scripts fail.
 FLAT_TOP_NETLIST ?= $(top_results)/6_final.v
 FLAT_TOP_SPEF_SS ?=
 FLAT_TOP_SPEF_FF ?=

@@ -72,7 +72,7 @@ views or the SRAMs' typical views are estimates.
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
 | scan shift through every chain | every chain | partition 4 chains of 1,961 to 1,962 flops on port-route-4's final database (after the third ECO round), top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
 | lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition, port-route-4 after its ECO stage's third round (its final views' parasitics): RX skew at most 4.5 ps SS and 4.6 ps FF, lane clock insertion 79.6 and 82.3 ps SS, RX hold at least 12.0 ps SS and 24.7 ps FF, TX lag 179.6 and 199.7 ps SS (174.6 to 214.2) and 100.9 and 112.8 ps FF, spread at most 18.0 ps; top, all 16 lanes on top-route-4 (RTL of f98651b) with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
-| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; 34cd8ad's global-route database (top-route-10, estimated): 858.4 ps and 148.7 ps at SS, 556.1 ps and 84.5 ps at FF | open |
+| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; 34cd8ad's global-route database (top-route-10, estimated): 867.4 ps and 149.5 ps at SS, 563.3 ps and 85.2 ps at FF | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
 | static IR drop | 3 % a rail (partition's share 1 %) | partition 0.85 % at worst, fed over its pins (port-signoff-11); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
 
@@ -180,15 +180,13 @@ Open (signoff/pending lists each with its figure):
   the flow and has not run yet.
 * Flat timing against the partition's views: on top-route-10's global
   route database, hold at FF from `u_port5`'s `cfg_rdata` into `u_regs`
-  reads -20.3 ps flat and +31.3 ps in the top's own timing with the
-  partition's fast view. The view's clock-to-output arc carries about the
-  mean of the partition's early and late arrival (21.9 ps of the
-  difference), so the top's repair and sign-off read hold on paths from
-  the partitions about 20 ps optimistic; the rest is the boundary wire
-  that flat timing leaves out (below). A port path into `u_axis_egress`
-  reads 20.9 ps worse flat because the constraints' reference register at
-  the mean clock arrival is picked among the partitions' registers too
-  (runs/top-route-10.rst).
+  reads +25.2 ps flat and +31.3 ps in the top's own timing with the
+  partition's fast view. Both carry the wire of that net (25.1 ps flat,
+  where the partition's part of the net joins the top's, and 23.7 ps in
+  the top's own timing), so the view reads this path 6.1 ps optimistic.
+  A port path into `u_axis_egress` reads 18.9 ps worse flat because the
+  constraints' reference register at the mean clock arrival is picked
+  among the partitions' registers too (runs/top-route-10.rst).
 
 * The top's insertion and skew across the hierarchy, from flat timing on
   the routed top: 742.2 ps and 110.1 ps at SS against 600 and 100 ps
@@ -256,10 +254,8 @@ Open (signoff/pending lists each with its figure):
   six outstanding register reads behind a held `m_axis` stop a `FLUSH`;
   the top's reset and flush runs aim their pulses with a fixed delay of 22
   cycles into the reduction pipeline, so a change of that latency by about
-  7 cycles would let them pass without testing anything in flight;
-  flat timing annotates the partition's SPEF and the top's separately, so
-  boundary nets miss part of their wire. doc/design_review.rst lists every
-  finding and its state.
+  7 cycles would let them pass without testing anything in flight.
+  doc/design_review.rst lists every finding and its state.
 
 ## Layout of the repository
 
