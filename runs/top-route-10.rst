@@ -84,6 +84,9 @@ crossbar's horizontal traffic at the die's centre and block M2 to M4
 over their 33.6 um height, and the 12 um channel above them is closed on
 M2 and M4 for the clock trunk. At the end of the stop the router was in
 its fifth iteration at 60 violations, 4 h 10 min after the stage began.
+It went on after the landing: the fifth iteration ended at 60 after 65
+minutes, the sixth (stubborn tiles) at 38 after 18, and the session ended
+during the seventh, 12 minutes in, without a database.
 
 Flat timing on the global-route database
 ----------------------------------------
@@ -118,7 +121,11 @@ session and in a session of the top with the views on the same database:
   where the view's clock-to-output arc is 211.2 ps, but without the
   wire's load on the partition's output buffer. Timed alone at FF, the
   partition gives that output 194.8 ps early and 225.0 ps late. The next
-  section times the path again with the wire.
+  section times the path again with the wire. At the partition's own load
+  (4.1 fF), the view under the top's early derate reads 202.9 ps where the
+  partition alone gives 194.8 ps (scripts/view_margin.py, see
+  runs/top-route-11.rst); this record first put the whole 21.9 ps
+  difference in the launch on the view.
 * ``m_axis_tready`` into ``u_axis_egress/m_axis_tdata[124]`` reads -29.6 ps
   flat and -8.7 ps with the views. The constraint takes its reference
   register at core_clk's mean arrival (``at_mean_arrival``); flat, the
