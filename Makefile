@@ -191,4 +191,5 @@ signoff: port-views-final top-final
 	cp $(port_views_final)/a2a_port.lef $(port_views_final)/a2a_port_WC.lib $(port_views_final)/a2a_port_TC.lib $(port_views_final)/a2a_port_BC.lib $(port_views)/
 	signoff run signoff/echinus_a2a.toml -j $(FLOW_THREADS) --out build/signoff/echinus_a2a
 	$(MAKE) port-scan-shift top-scan-shift SCAN_STAGE=6_final
-	$(MAKE) four-state reduction-latency port-lane-table flat-timing top-lane-table slvt-share
+	$(MAKE) top-extract
+	$(MAKE) four-state reduction-latency port-lane-table flat-timing top-lane-table slvt-share view-margin

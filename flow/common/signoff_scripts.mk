@@ -9,13 +9,13 @@ FLAT_PORT_NETLIST ?= $(port_views_final)/a2a_port.v
 FLAT_PORT_SPEF_SS ?= $(port_views_final)/a2a_port_WC.spef
 FLAT_PORT_SPEF_FF ?= $(port_views_final)/a2a_port_BC.spef
 
-# Top: the routed netlist with its parasitics. Before the top is routed, set FLAT_TOP_DB to a
-# placed or clock-tree database instead, and the scripts estimate the top's parasitics from it.
-# Without the top's parasitics the nets on the partition pins stay partly annotated, and both
-# scripts fail.
+# Top: the routed netlist with the parasitics of top-extract. Before the top is routed, set
+# FLAT_TOP_DB to a placed or clock-tree database instead, and the scripts estimate the top's
+# parasitics from it. Without the top's parasitics the nets on the partition pins stay partly
+# annotated, and both scripts fail.
 FLAT_TOP_NETLIST ?= $(top_results)/6_final.v
-FLAT_TOP_SPEF_SS ?=
-FLAT_TOP_SPEF_FF ?=
+FLAT_TOP_SPEF_SS ?= $(top_final_parasitics)/echinus_a2a_WC.spef
+FLAT_TOP_SPEF_FF ?= $(top_final_parasitics)/echinus_a2a_BC.spef
 FLAT_TOP_DB ?=
 
 flat_top = $(if $(FLAT_TOP_DB),--top-odb $(FLAT_TOP_DB),--top-netlist $(FLAT_TOP_NETLIST) \

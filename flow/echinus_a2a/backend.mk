@@ -1,6 +1,6 @@
 # echinus_a2a back end: clock tree, routing and finishing
 
-.PHONY: top-cts top-route top-eco top-final
+.PHONY: top-cts top-route top-eco top-final top-extract
 
 top_cts_scripts := $(addprefix flow/echinus_a2a/,pre_cts.tcl clock_trunk.tcl post_cts.tcl clock_balance.tcl) flow/common/cts_repair.tcl
 
@@ -41,7 +41,14 @@ $(top_results)/5_route.odb: $(top_results)/5_3_fillcell.odb $(call content,top_e
 $(top_results)/6_final.gds: $(top_results)/5_route.odb $(port_results)/6_final.gds $(call content,top_final_scripts,flow/echinus_a2a/final_report.tcl)
 	$(call orfs,echinus_a2a) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# Parasitics of the final top for flat timing and the lane table
+top_final_parasitics := $(FLOW_BUILD)/echinus_a2a/final_parasitics
+$(top_final_parasitics)/echinus_a2a_WC.spef: $(top_results)/6_final.gds $(call content,top_extract_scripts,flow/common/extract_corners.tcl)
+	FLOW_HOME=$(FLOW_HOME) VIEW_DESIGN=echinus_a2a VIEW_DIR=$(top_final_parasitics) VIEW_DB=$(top_results)/6_final.odb \
+		openroad -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/common/extract_corners.tcl
+
 top-cts: $(top_results)/4_cts.odb
 top-route: $(top_results)/5_3_fillcell.odb
 top-eco: $(top_results)/5_route.odb
 top-final: $(top_results)/6_final.gds
+top-extract: $(top_final_parasitics)/echinus_a2a_WC.spef
