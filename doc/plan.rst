@@ -621,6 +621,13 @@ minimum and maximum clock tree paths). Each lane clock has its own short tree
 to its 33 capture flops, and ``tx<L>_fclk`` leaves from a tap of the core
 tree placed for the TX lag.
 
+Each arc of the partition's views comes from the block's latest path with
+the derates set aside, so the top's usual early derate of 0.95 would read
+the partition's outputs up to 24 ps later than the block's own earliest
+arrival. The top's constraints derate the partition's cells by 0.89 early
+instead, and ``make view-margin`` checks at both corners in both modes that
+the top reads no partition output later than the routed block gives it.
+
 At the top, a placed trunk carries ``core_clk`` from the clock mux at the
 south edge to the channel under the partition row, and there branches in
 halves, three times, to one tap under each partition's clock pin. Every

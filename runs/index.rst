@@ -601,12 +601,12 @@ reached. The records beside this table give the cause and the fix.
    * - top-cts-4 and top-route-10
      - 34cd8ad's RTL, the main build's placement (as top-place-13), 003870a's flow, port-route-4's views
      - echinus_a2a
-     - clock tree, global route and its repair; detailed route running at the stop's end (60 violations after its fourth iteration)
+     - clock tree, global route and its repair; detailed route stopped with the session in its seventh iteration (38 violations after its sixth)
      - -1.0 (global-route parasitics; -46.1 after the tree)
      - -4,799.8 (after the tree)
      - -8.0 (global-route parasitics)
      - 0 (global route)
-     - 60 (router, after its fourth iteration)
+     - 38 (router, after its sixth iteration)
      - 5,438 hold buffers at the tree, 8,876 delay cells at the global route
      - \-
      - top-route-10
