@@ -11,7 +11,7 @@ and 14 SRAMs.
 
 ![Routed top echinus_a2a](runs/echinus_a2a_route.png)
 
-The routed top (run top-route-4): the eight partitions in a row on the
+The routed top (run top-route-11): the eight partitions in a row on the
 north edge, drawn as their abstracts, the top's routed logic below them
 with the reorder banks under their partitions, and the weight and
 reduction banks on the south edge at the centre. The placed top of
@@ -29,13 +29,16 @@ mends and pass after them; the test of L18 is flat timing across the hierarchy. 
 been laid out again (port-route-4) and is signed off (SIGNOFF PASS,
 port-signoff-11, after the third round of its ECO stage). The path into
 `s_axis_tready` missed placement timing by 50.4 ps; commit 34cd8ad takes
-it from registers without a change at any port. The top of that RTL has
-its clock tree and global route (top-cts-4, top-route-10): setup -1.0 ps
-and hold -8.0 ps on global-route parasitics, and flat timing there reads
-the shift-mode hold across the partition boundary at +60.0 ps or better at
-SS, where top-route-4 read -246.5 ps, from estimated top parasitics. Its
-detailed route, ECO stage and sign-off are open. The top's insertion,
-cell count and IR drop are open as before.
+it from registers without a change at any port. The top of that RTL is
+routed, through its ECO stage and finished (top-route-11): with a third of
+M6 kept in reserve over the reorder banks, its detailed route ends clean
+in 57 minutes, where top-route-10's had not ended after six hours. Part of
+its sign-off has run on it (top-signoff-4, below): setup -2.2 ps at SS
+on 3 endpoints and hold -4.1 ps at FF on one. Flat timing on its
+extracted parasitics misses setup by 43.2 ps at SS on paths into the
+partitions' TX framers, which the partition's views read as met, and
+hold by 5.2 ps at FF. The top's insertion, cell count and IR drop are open
+as before.
 
 ## Targets and results
 
@@ -43,12 +46,10 @@ The figures come from the runs named; runs/index.rst gives the commit of
 each. The partition's figures are from port-route-4 and its sign-off
 port-signoff-11 (after the ECO stage's third round, SIGNOFF PASS), on the
 RTL of 7d1f7b3 (runs/port-route-4.rst), unless a row names an earlier run.
-The top's placed figures are from top-place-13 (34cd8ad); its tree and
-global route figures from top-cts-4 and top-route-10 (runs/top-route-10.rst,
-the RTL of 34cd8ad with port-route-4's views); its routed and script
-figures are from top-route-4 to top-route-8 on the RTL of f98651b
-(runs/top-route-4.rst to runs/top-route-8.rst), with the partition views of
-those runs. Coverage and mutant figures are CI's (`make ci-bench`) on the
+The top's placed figures are from top-place-13 (34cd8ad); its routed,
+sign-off and script figures from top-route-11 and top-signoff-4
+(runs/top-route-11.rst, the RTL of 34cd8ad with port-route-4's views),
+unless a row names an earlier run. Coverage and mutant figures are CI's (`make ci-bench`) on the
 benches of this commit. Placement figures use ideal clocks and placement
 parasitics; figures that rest on estimated top parasitics, the partition's
 views or the SRAMs' typical views are estimates.
@@ -57,7 +58,7 @@ views or the SRAMs' typical views are estimates.
 |---|---|---|---|
 | placed WNS at SS, `func` (partition) | at least -44 ps | -15.5 ps, TNS -25.5 ps, hold +25.1 ps (port-route-4's placement, `make port-timing`) | met at placement |
 | placed WNS at SS, `func` (top) | at least -44 ps | -2.9 ps, TNS -21.9 ps (top-place-13, the RTL of 34cd8ad, placed in a build of its own and timed by flow/common/report_placed.tcl); -50.4 ps on `s_axis_tready` before that change (top-place-12) | met at placement |
-| top after routing | setup and hold at SS and FF | RTL of f98651b: setup -3.8 ps at SS (6 endpoints), hold -28.5 ps at FF (1,646 endpoints), shift hold -12.6 ps at SS; every output check passes (top-signoff-2 on top-route-5, part of sign-off, estimates: port-signoff-2's partition views, typical SRAM views); the constraint audit (top-signoff-3) passes sdc and exceptions and fails the lane clocks' missing input delay in shift mode and clock slew at 282 register clock pins (128.6 ps at TT); the RTL of 34cd8ad after its global route: setup -1.0 ps, hold -8.0 ps (TNS -8.0 ps) on global-route parasitics (top-route-10); flat timing on that database (estimated): func setup -30.5 ps at SS, hold -9.1 ps at SS and -29.6 ps at FF, shift hold -15.9 ps at FF | open |
+| top after routing | setup and hold at SS and FF | top-route-11 (RTL of 34cd8ad), top-signoff-4: setup -2.2 ps at SS in func (3 endpoints), hold -4.1 ps at FF (1 endpoint in func, 2 in shift), every other corner and mode met (estimates: the partition's views, typical SRAM views); flat timing on the same layout: func setup -43.2 ps at SS across the partition boundary, hold -5.2 ps at FF in func and -4.1 ps in shift | open |
 | partition after routing | setup and hold at SS and FF | port-signoff-11, SIGNOFF PASS: setup +7.6 ps at SS, +94.4 ps at TT, +133.3 ps at FF; hold +0.87 ps at FF in func and +0.77 ps in shift, +9.8 ps at SS in shift; every other check passes (27 in all) | met |
 | link throughput (`bench_link_bits_per_cycle`) | at least 63.95 | 63.969 (partition bench, saturate) | met |
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
@@ -70,9 +71,9 @@ views or the SRAMs' typical views are estimates.
 | coverage (lines, branches) | 90 % | partition 99.85 %, 98.08 %; top 98.74 %, 96.08 % (CI) | met (no exclusions) |
 | reduction read-add-write latency | at most 5 cycles | 5 cycles, forwarded sums exact (scripts/reduction_latency.py) | met |
 | no control output unknown after reset | none | none at either level (scripts/four_state.py) | met |
-| scan shift through every chain | every chain | partition 4 chains of 1,961 to 1,962 flops on port-route-4's final database (after the third ECO round), top 8 chains of 6,989 to 14,648 flops on top-route-4's routed database (scripts/scan_shift.py) | met |
-| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition, port-route-4 after its ECO stage's third round (its final views' parasitics): RX skew at most 4.5 ps SS and 4.6 ps FF, lane clock insertion 79.6 and 82.3 ps SS, RX hold at least 12.0 ps SS and 24.7 ps FF, TX lag 179.6 and 199.7 ps SS (174.6 to 214.2) and 100.9 and 112.8 ps FF, spread at most 18.0 ps; top, all 16 lanes on top-route-4 (RTL of f98651b) with extracted parasitics: RX skew at most 3.1 ps, lane clock insertion 73.7 ps SS, RX hold at least 12.2 ps SS, TX lag 184.5 and 185.4 ps SS (181.2 to 195.7) and 104.6 and 105.6 ps FF, spread at most 13.5 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
-| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | routed top (top-route-4, scripts/flat_timing.py): 742.2 ps and 110.1 ps at SS, 508.6 ps and 93.9 ps at FF; 34cd8ad's global-route database (top-route-10, estimated): 867.4 ps and 149.5 ps at SS, 563.3 ps and 85.2 ps at FF | open |
+| scan shift through every chain | every chain | partition 4 chains of 1,961 to 1,962 flops on port-route-4's final database (after the third ECO round), top 8 chains of 6,983 to 15,696 flops on top-route-11's final database (scripts/scan_shift.py) | met |
+| lane table, 16 lanes (RX skew, TX lag 111 to 268 ps at SS) | see the specification | partition, port-route-4 after its ECO stage's third round (its final views' parasitics): RX skew at most 4.5 ps SS and 4.6 ps FF, lane clock insertion 79.6 and 82.3 ps SS, RX hold at least 12.0 ps SS and 24.7 ps FF, TX lag 179.6 and 199.7 ps SS (174.6 to 214.2) and 100.9 and 112.8 ps FF, spread at most 18.0 ps; top, all 16 lanes on top-route-11 with extracted parasitics, flat: RX skew at most 4.5 ps SS and 4.6 ps FF, lane clock insertion 79.9 to 82.8 ps SS, RX hold at least 11.6 ps SS and 24.5 ps FF, TX lag 179.7 and 199.7 ps SS (174.6 to 214.2) and 100.9 and 112.8 ps FF, spread at most 18.0 ps (scripts/lane_table.py) | met (estimates: typical SRAM views) |
+| core_clk insertion and skew across the hierarchy | at most 600 ps and 100 ps | top-route-11, routed and extracted (scripts/flat_timing.py): 773.4 ps and 157.8 ps at SS, 486.4 ps and 87.8 ps at FF | open |
 | SLVT share of cells | at most 28 % | partition 0.95 %, top 1.44 %, all 1.09 % (scripts/slvt_share.py on port-signoff-2's routed partition netlist and top-route-3's global-route database) | met so far |
 | static IR drop | 3 % a rail (partition's share 1 %) | partition 0.85 % at worst, fed over its pins (port-signoff-11); top 3.3 % on VDD and 4.3 % on VSS against its 2 %, worst at the reorder banks on the die's edges (top-signoff-2 on 88495ce's grid, estimate: typical SRAM views); on placed databases with top-signoff-2's cell powers, 1.70 % and 2.60 % with be97b91's grid and 1.48 % and 1.73 % with df0132f's (top-place-11, estimates) | top open |
 
@@ -96,6 +97,28 @@ Closed:
   stage's third round (flow/a2a_port/eco_edits_gate.tcl), which takes five
   hold buffers off setup-critical paths, swaps 33 cells on them to SLVT and
   buffers one scan hop. Its figures are in runs/signoff.csv.
+* The top of 34cd8ad is routed, through its ECO stage and finished
+  (top-route-11, runs/top-route-11.rst). With 35 % of M6 kept in reserve
+  and the default rule on the queue entries' gated clocks (2490284), the
+  global route ends without overflow and the detailed route ends clean
+  after its fifth iteration in 57 minutes; top-route-10's had stood at 38
+  violations after six hours. The ECO stage's first run took 46 slew
+  misses, setup -12.1 ps and hold -12.1 ps on extracted parasitics to its
+  repairs' +1.6 ps and +3.4 ps and routed its 568 changed nets clean. The
+  top's lane table passes on it (all 32 lanes flat on extracted
+  parasitics: RX skew at most 4.6 ps, RX hold at least 11.6 ps at SS, TX
+  lag 179.7 and 199.7 ps at SS), and so does the scan shift through all
+  eight chains of 6,983 to 15,696 flops.
+* The partition's arcs at the top. The views carry each clock-to-output
+  arc from the block's latest path with the derates set aside, so the
+  top's early derate read the partitions' outputs up to 24.3 ps later than
+  the block's own earliest arrival. The top's constraints derate the
+  partition's cells by 0.89 early (feca5a4), and `make view-margin`
+  (scripts/view_margin.py) passes at both corners in both modes, worst
+  -3.7 ps; with 0.95 it failed in all four.
+* Flat timing joins both halves of every net that crosses a partition
+  boundary and fails on any that it does not (8f80114); it had left out
+  the top's half of 2,760 such nets.
 * The layout of port-eco-3 (RTL of f98651b) was signed off (SIGNOFF PASS,
   port-signoff-7). Its finishing swaps (flow/a2a_port/eco_finish.tcl) and
   the third ECO round's edits (flow/a2a_port/eco_edits_func.tcl) name cells
@@ -165,77 +188,38 @@ Open (signoff/pending lists each with its figure):
   func (port-signoff-11), below the 4 to 6 ps by which flat timing can
   read hold inside a block worse than the block alone. The partition's
   SLVT share figure above is of an earlier layout.
-* The top of 34cd8ad (top-cts-4, top-route-10, runs/top-route-10.rst):
-  after its tree, setup -46.1 ps (on the decoder's `port_ready`) and hold
-  -63.2 ps with 5,438 hold buffers; after the global route, setup -1.0 ps
-  and hold -8.0 ps on global-route parasitics. Its detailed route was at
-  60 violations in its fifth iteration when this stop ended. top-route-9's
-  router had stalled beside the reorder banks, where the global route's
-  hold delay cells stood in one pile at each bank's corner; 003870a starts
-  them at their pins, and the router then stood at 79 violations after its
-  third iteration where top-route-9's stood at 131. Its iterations by guide
-  tiles still wait 16 to 40 minutes on single tiles, and the global
-  router's congestion stays beside the reorder banks of columns 3 and 4.
-  The ECO stage of the top (top-eco, flow/echinus_a2a/backend.mk) is in
-  the flow and has not run yet.
-* Flat timing against the partition's views: on top-route-10's global
-  route database, hold at FF from `u_port5`'s `cfg_rdata` into `u_regs`
-  reads +25.2 ps flat and +31.3 ps in the top's own timing with the
-  partition's fast view. Both carry the wire of that net (25.1 ps flat,
-  where the partition's part of the net joins the top's, and 23.7 ps in
-  the top's own timing), so the view reads this path 6.1 ps optimistic.
-  A port path into `u_axis_egress` reads 18.9 ps worse flat because the
-  constraints' reference register at the mean clock arrival is picked
-  among the partitions' registers too (runs/top-route-10.rst).
-
+* The top's sign-off on top-route-11 (runs/top-route-11.rst), of which
+  only part has run: setup -2.2 ps at SS in func
+  on 3 endpoints (`m_axis_tready` into `u_regs`), hold -4.1 ps at FF on one
+  scan hop inside the top (two endpoints in shift), every other corner and
+  mode met (top-signoff-4, estimates: the partition's views, typical SRAM
+  views). The slew limit fails on two repeaters of the static `scan_mode`
+  net (400.8 ps at SS), and the 1,072 lane ports have no buffer by design.
+  Corners, parasitics, power, placement, grid, macros, structure, equiv
+  and crossings pass; size fails (94,375 cells against 54,000).
+  LATER_CHECKS Not run on this top: drc, the constraint audit (sdc,
+  constrained and exceptions, which took 2.5 hours on top-route-5 in
+  top-signoff-3; CI's early run passes them on the synthesized netlist),
+  gatesim, rtl, frozen, rebuilt, goals, faults and record. A second ECO
+  round for the last misses has not been run.
+* Flat timing on top-route-11's extracted parasitics (scripts/flat_timing.py,
+  estimates: typical SRAM views) misses setup by 43.2 ps at SS in func on
+  20 paths from column 7's egress queue read selects into `u_port7`'s TX
+  framer (up to 19.5 ps into `u_port0` and `u_port3`), which the top's own
+  timing with the partition's views reads as met. The views' setup and
+  hold arcs at the partition's inputs, like their clock-to-output arcs,
+  come from the block's paths with the derates set aside, so the top reads
+  the partition's internal clock and data paths without their 5 % of
+  variation; the output arcs are now derated at the top (closed above),
+  the input checks are not. Hold misses by 5.2 ps at FF in func
+  (`s_axis_tdata[4]` into `u_weights`) and by 4.1 ps in shift, inside the
+  top. Across the partition boundary, hold is +16.9 ps or better at FF in
+  func.
 * The top's insertion and skew across the hierarchy, from flat timing on
-  the routed top: 742.2 ps and 110.1 ps at SS against 600 and 100 ps
-  (508.6 and 93.9 ps at FF). The trunk takes 433 to 483 ps of it to the
-  partition pins, in stages whose delay the wire's resistance sets, on M4
-  and M2 (runs/top-route-5.rst); 5efabe6 takes it to M6, whose extracted
-  resistance is a third lower, not yet run in the flow. Flat timing also shows the scan inputs'
-  crossing miss inside `u_port0` (-300.3 ps at SS, removed by 8b3a75f's
-  chain head once the partition is routed again) and shift hold misses of
-  up to 246.5 ps from partition registers to top registers on `scan_clk`.
-* The top's sign-off. top-signoff-1 (runs/top-route-4.rst) ran every
-  check but drc and the function checks on top-route-4; it failed LVS and
-  the macro check because that top was routed with the partition's
-  clock-tree abstract. top-signoff-2 (runs/top-route-5.rst) ran ir, power,
-  electrical, slack, parasitics, corners, placement and grid on
-  top-route-5: setup -3.8 ps at SS, hold -28.5 ps at FF on 1,646 endpoints,
-  slew on 4 pins, the ports-without-buffer item (the lane nets are bare
-  wires by design), and IR drop 3.3 % and 4.3 % against 2 %. top-signoff-3
-  ran the constraint audit alone on the same top in 2.5 hours: constrained
-  fails the lane clock inputs' missing input delay in shift mode, and
-  clocks fails clock slew at 282 register clock pins (128.6 ps at TT), most
-  of them on the leaves that carried an SRAM's clock pins. be97b91 gives
-  each SRAM its own clock buffer, spaces the M8 and M9 straps as the deck
-  asks (top-route-5's stood 0.4 um apart where the deck wants 1 um) and
-  repairs hold 15 ps past zero; df0132f moves the outer reorder banks under
-  VSS pad columns (1.48 % and 1.73 % of drop at placement, estimates).
-  Their route, top-route-6, stopped in the global route's repair: hold on
-  the stream registers from their inputs, against a budget whose reference
-  register the repair timed 104 ps early, did not improve for 400
-  iterations (runs/top-route-6.rst). The stream registers' clock, not the
-  reference register, was the cause: an SRAM's clock buffer at its pins
-  loaded the parent net of their leaf. 3db23a3 puts each SRAM buffer beside
-  its leaf buffer, and top-route-7 then read +61.9 ps of hold there after
-  the tree; its global route ended without overflow and its repair met
-  setup (+0.005 ps at WC), but its hold repair stalled at -35.3 ps on scan
-  hops from gated queue words to column 2's flop tree, whose gate tree
-  comes 94 ps early at FF, and it ended with this stop without a database
-  (runs/top-route-7.rst). That repair had in fact been visiting 9,501
-  endpoints below its 15 ps margin at about 15 a minute. top-route-8 puts
-  delay cells in front of each such endpoint in one step instead (7caa807,
-  1cda4ea): its global route ended without overflow, with hold -26.4 ps
-  (TNS -51.2 ps) and setup -1.7 ps on global-route parasitics
-  (runs/top-route-8.rst); its detailed route ended at 0 violations after
-  2 h 10 min on fourteen threads, and fill and the GDS with the
-  partition's layout followed. No extraction or sign-off has read that
-  database yet. The levels check failed with the
-  partition's report until port-signoff-7, and no top run has read it since. The partition's abstract now gives every obstruction
-  the block's outline, so that a top routed before the partition's ECO
-  stage keeps the same abstract.
+  top-route-11: 773.4 ps and 157.8 ps at SS against 600 and 100 ps (486.4
+  and 87.8 ps at FF). The trunk takes about 370 ps to the partition pins,
+  and the partitions' own trees and their spread (139 ps from the first
+  to the last register at SS) the rest.
 * The top's floorplan check: the outer weight banks face away from most of
   the cells on their nets (two items of scripts/check_floorplan.py).
 * The partition's deck coverage: sign-off's drc judges a draw of 36 of the
