@@ -614,9 +614,9 @@ reached. The records beside this table give the cause and the fix.
      - 34cd8ad's RTL on top-cts-4's tree, 2490284's global route, feca5a4's constraints from the ECO stage on
      - echinus_a2a
      - detailed route, ECO stage, fill, GDS; part of sign-off
-     - sign-off: see runs/top-route-11.rst
-     - \-
-     - sign-off: see runs/top-route-11.rst
+     - -2.2 (top-signoff-4, func at SS; flat timing -43.2)
+     - -5.1 (top-signoff-4)
+     - -4.1 (top-signoff-4, FF)
      - 0 (global route)
      - 0 (router after its fifth iteration, ECO router after its third)
      - 8,644 hold delay cells at the global route; the ECO stage's 168 slew buffers and 21 hold buffers

@@ -197,3 +197,42 @@ abstract, so its pending row is removed. The second run's process was
 killed by the kernel for memory during its LVS step, after the four
 checks above, with the first run and the flat sessions beside it; LVS
 was started again alone (top-signoff-5).
+
+LVS, run again alone (``--only lvs``, top-signoff-5), stopped before
+tracing::
+
+    OPEN  lvs          1 of 3 items passed, 314 s
+            fail gds/cells: 1 cells differ between the GDS and the database: a2a_port is not drawn as in its library
+            error run: the connections were not traced, since the cells differ
+
+The top's GDS and the partition's were read with KLayout, and the
+``a2a_port`` cell of the one XORed with the top cell of the other, layer
+by layer: only V1 (layer 21) differs, in 12,400 pieces. Both files
+define the router's via cell ``VIA_via1_2_120_18_1_3_36_36``, with one
+shape (88 nm wide) in the partition's and an array 376 nm wide in the
+top's, and the merged file's cell holds four shapes: the merge joins
+cells of one name, so the partition's vias of that kind take the top's
+array. The standard cells are likewise defined in both files and hold
+their shapes twice in the merged file, where both copies are equal. The
+merge must keep each level's generated via cells apart before LVS can
+trace the top; that has not been done.
+
+The first run's clocks, routing, levels and ir checks were still running
+(the clock audit at func SS, single-threaded, for over 30 minutes) when
+this record was committed, so they are not judged here.
+
+Not run or not checked
+----------------------
+
+* drc, for time (the deck is most of a top's sign-off); the routers of
+  the route and of the ECO stage ended with no violation.
+* The constraint audit (sdc, constrained, exceptions), gatesim, rtl,
+  frozen, rebuilt, goals, faults and record. CI's early run passes sdc,
+  constrained and exceptions on the synthesized netlist.
+* A second ECO round for sign-off's last misses (setup -2.2 ps, hold
+  -4.1 ps, two slew pins).
+* The top's stages up to the route ran with the constraints before
+  feca5a4. The top's synthesis stamp holds the constraints, so that
+  commit marks the whole top stale; the stamp was dated back by hand so
+  that the ECO stage read the new constraints on this tree. A clean
+  rebuild runs every stage with the derate.

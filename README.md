@@ -64,7 +64,7 @@ views or the SRAMs' typical views are estimates.
 | array throughput (`bench_dot_per_cycle`) | at least 1.0 | 1.0000 (top bench, workload) | met |
 | TX bits a cycle, host sending to two ports | 128 (two ports at 64) | 127.11 (top bench, workload) | near |
 | cells, partition | about 22,000 (limit 44,000) | 35,994 at synthesis, 43,124 placed instances and 71.8 % utilization after the ECO stage (port-signoff-11); 33,308 and 40,271 on the RTL of f98651b (port-signoff-7) | within the limit |
-| cells, top's own logic | about 18,000 (limit 36,000) | 104,783 at synthesis with the 22 macros among them (top-place-12), 106,768 placed; on the RTL of f98651b 124,847 instances after the global route's repair with 8,328 hold buffers (top-route-3) | open |
+| cells, top's own logic | about 18,000 (limit 36,000) | 94,375 at synthesis with buffers and ties aside, the partitions and SRAMs among them (top-signoff-5's size check); 104,783 with the 22 macros (top-place-12), 106,768 placed | open |
 | cells in all (eight partitions and the top) | about 194,000 | about 380,000 at `ARRAY_WIDTH` = 8 | open |
 | mutants, partition | 26 of 30, control 14 of 20 | 28 of 30, control 18 of 20 (CI) | met |
 | mutants, top | 26 of 30, control 14 of 20 | 28 of 30, control 16 of 20 (CI) | met |
@@ -195,9 +195,16 @@ Open (signoff/pending lists each with its figure):
   mode met (top-signoff-4, estimates: the partition's views, typical SRAM
   views). The slew limit fails on two repeaters of the static `scan_mode`
   net (400.8 ps at SS), and the 1,072 lane ports have no buffer by design.
-  Corners, parasitics, power, placement, grid, macros, structure, equiv
-  and crossings pass; size fails (94,375 cells against 54,000).
-  LATER_CHECKS Not run on this top: drc, the constraint audit (sdc,
+  Corners, parasitics, power, placement, grid and macros pass, and in
+  top-signoff-5 structure, equiv and crossings; size fails there (94,375
+  cells against 54,000).
+  LVS (top-signoff-5) does not trace the top: the partition is not drawn
+  as in its library, because the top's GDS and the partition's both
+  define the router's via cell `VIA_via1_2_120_18_1_3_36_36`, with
+  different shapes, and the merge joins them (runs/top-route-11.rst).
+  The clocks, routing, levels and ir checks of the same run were still
+  running when this commit was made, so they are not judged here. Not run
+  on this top: drc, the constraint audit (sdc,
   constrained and exceptions, which took 2.5 hours on top-route-5 in
   top-signoff-3; CI's early run passes them on the synthesized netlist),
   gatesim, rtl, frozen, rebuilt, goals, faults and record. A second ECO
